@@ -1,0 +1,167 @@
+=======================
+Riez-RCO design review
+=======================
+
+The plan was reviewed against the statement of work by reviewers who had no
+part in writing it. Each of them worked concrete cases through the plan and
+reported only faults they could show with a failing case. R1 to R12 came from
+that review, and R13 and R14 from a second review of the plan. The plan was
+changed as the fix column says, and the specification describes the design
+after those changes. The last column names the test or check that covers
+each case, not its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All traffic goes to one slice with waves of about 8 records. The
+       arbiter could grant only a FIFO whose head starts a wave, so each
+       wave of that slice waited one idle cycle after the last, and the
+       slice fell to about 889 records per 1,000 cycles.
+     - high
+     - FIFO entries flag that the entry behind starts a wave. The arbiter
+       decides in the cycle that pops a wave's last record, may pick the
+       same slice's next wave, prefers another waiting slice, and
+       allocates the free ports together.
+     - test=single (FIGURE single_rate_x1000)
+   * - R2
+     - All four ports send to one slice. With a fixed port order, the single
+       free queue entry per cycle always went to port 0, and records in the
+       other ports' skids waited without bound.
+     - medium
+     - The first port served by each ingress queue rotates every cycle.
+     - test=single (share per port, longest wait for rec_ready)
+   * - R3
+     - The throughput window opened when every slice had sent a wave. A
+       single-slice run never opened it, and in the spread run it opened
+       before any sorted batch was held in reserve, giving 3,999.
+     - medium
+     - The window covers 4,096 cycles from the point at which every
+       targeted slice has launched three batches, and the run fails unless
+       every accepted record is launched exactly once after the final drain.
+     - test=workload, test=single
+   * - R4
+     - Nodes in round-robin order send both records of every row to one
+       sorted bank for runs of 32 rows. With a one-entry skid the scatter
+       took 504 to 510 cycles, and with scan and reload a batch overran the
+       512 cycles after which its arrival buffer is refilled.
+     - medium
+     - Eight-entry skid per sorted bank, which bounds the row phase at
+       512 - 256 x 8 / R cycles (448 at 64 buckets, 480 at 128). Two-stage
+       scan in its own registers, reloaded after the previous batch's last
+       match. The specification proves the bound.
+     - test=roundrobin, scatter unit run at BUCKETS = 32 and 128
+   * - R5
+     - The AHB reset went through a two-flop synchronizer. A master may start
+       a transfer in the first cycle after HRESETn rises, and that write was
+       lost while the slave still sat in reset with HREADYOUT high.
+     - high
+     - ahb_hresetn is timed as an hclk input and used directly as the
+       synchronous reset of the slave and its registers. Only its copy into
+       the core domain is synchronized.
+     - test=reset_traffic (write and read in the first hclk cycle after
+       each reset)
+   * - R6
+     - With a toggle handshake and independent resets, a core reset alone
+       could leave the core with an old configuration word, or miss one
+       written during the reset, depending on how many writes came before.
+       Readback then differed from what the core used.
+     - high
+     - Each domain's reset state crosses as a synchronized level, and when
+       either reset ends the hclk side sends every configuration word again.
+     - test=reset_config (odd and even write counts, each cycle of the
+       crossing)
+   * - R7
+     - scan_en held constant in both modes breaks the constraint check, and
+       timing it in functional mode leaves about 405 ps for some 32,000
+       pins. A registered slice scan port would also shift its own enable.
+     - medium
+     - scan_en is 0 by case analysis in functional mode and live in shift,
+       at 50% of the 10 ns shift clock. Clock, reset and scan ports are not
+       registered at the slice boundary. Synchronizer stages stay in order
+       in the chains.
+     - sign-off constraint checks in both modes, scan shift simulation
+   * - R8
+     - A 70 um column between slices 3 and 4 for the top's logic is a channel
+       between partitions, where at most 12 um is allowed.
+     - high
+     - Slices stand in one row with gaps of at most 12 um (die 1,364 um
+       wide), and the top's logic moves into the north and south corridors.
+     - CI floorplan check (gaps between slices)
+   * - R9
+     - A slice meeting its own 350 ps insertion and 80 ps skew under a
+       300 ps trunk with 30 ps of tap spread gives 630 ps and 110 ps through
+       the hierarchy, over 595 and 100.
+     - medium
+     - The slice is planned at 265 ps and 65 ps, the trunk at 300 ps with
+       taps within 30 ps, all read as propagated arrival without derate at
+       every corner.
+     - clock tree script per level and through the hierarchy, flat timing
+       script
+   * - R10
+     - No output order was defined. Port 1 accepts X for node 8 at cycle 10
+       and port 0 accepts Z for node 8 at cycle 11 while the queue is full,
+       and Z can reach the slice first. A node's next wave can also overtake
+       on another launch port while the first port is held.
+     - medium
+     - Within a wave records keep their order of arrival at the slice, so
+       one port's records of one node keep acceptance order. The order
+       between waves and slices is free, as the interface document says.
+     - scoreboard in every run, test=backpressure
+   * - R11
+     - A record accepted at cycle 0 reaches the intake at edge 5, but a flush
+       seen at cycle 1 reached the slice near edge 4, so the record fell into
+       the next batch and waited for the timeout. An idle flag built from
+       slice status two or three cycles old could rise while a record was in
+       a corridor.
+     - medium
+     - The flush travels in-band behind earlier records. sb_idle is built
+       from the skids, queues, credits, corridor registers, slice status and
+       launch FIFOs.
+     - test=flush
+   * - R12
+     - At batch hand-over, a scan reading live counts over several cycles
+       counted the next batch's first record, a record in the closing cycle
+       could split between batches, the emitter could start while a skid
+       still held a write, and the empty lane of an odd partial batch could
+       match.
+     - medium
+     - Counts are copied in one cycle at close, a record in the closing
+       cycle belongs to the closing batch, a batch is sorted only when the
+       write stage and skids are empty, the empty lane is masked, and the
+       stall comes from registered state.
+     - test=handover
+   * - R13
+     - The port registers are clocked 500 to 565 ps after the core_clk pin,
+       because they are matched to the slice registers. A 40% output delay
+       counted from the pin leaves about 518 ps, so every launch output and
+       rec_ready fails and sb_idle has about 428 ps, while inputs need over
+       500 ps of hold padding. Matching external latency in the constraints
+       hides this, and the silicon then works only if the neighbours'
+       registers are clocked as late, and the plan did not say so.
+     - high
+     - Port delays are referenced to the mean clock arrival at the port
+       registers, with the percentages kept. The integration notes require
+       the neighbouring registers to be clocked at that arrival within
+       30 ps and give a table of the measured arrival per corner.
+     - sign-off timing check (port budgets and skew at port registers),
+       flat timing script
+   * - R14
+     - A core reset during a counter read cleared the snapshot flops at the
+       edge where the hclk side captured them, so the read returned a mixture
+       of old and cleared or metastable bits. An AHB reset could likewise
+       clear the configuration word while the core was capturing it. RTL
+       simulation shows only clean values and a structural check sees a
+       qualified crossing.
+     - high
+     - Snapshot and configuration holding registers have no reset, load only
+       when a new handshake starts and never during their own domain's
+       reset, so the data is stable until the receiver has captured it.
+     - test=reset_config, test=reset_counter (each reset in each cycle of
+       both handshakes), sign-off crossing check

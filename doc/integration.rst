@@ -1,0 +1,225 @@
+=============================
+Riez-RCO integration notes
+=============================
+
+Riez-RCO is a strip of 1,364 by 140 um that sits between the shader-export
+fabric on its north side and the workgroup dispatcher on its south side. It
+takes record descriptors from the fabric on four valid/ready ports and hands
+waves of records to the dispatcher on four launch ports. A 32-bit AHB-Lite
+slave gives enable, timeout, flush and status counters. This page gives what
+chip integration needs to place, clock, reset and power the block. The port
+behaviour is specified in the Riez-RCO interface document.
+
+Pins and sides
+==============
+
+Every pin is on the long edges, within about 90 um of mid-strip. The short
+(east and west) edges carry none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - interface
+     - side
+     - pins
+     - faces
+   * - ``rec_``
+     - north
+     - 264
+     - shader-export fabric
+   * - ``ahb_``
+     - north
+     - 114
+     - AHB-Lite interconnect (hclk)
+   * - ``sb_``
+     - north
+     - 2
+     - sb_flush from, and sb_idle to, the fabric's control
+   * - ``scan_``
+     - north
+     - 33
+     - chip scan controller (16 chains)
+   * - core_clk, hclk, core_rst_n
+     - north
+     - 3
+     - clock and reset distribution
+   * - ``lch_``
+     - south
+     - 268
+     - workgroup dispatcher
+
+The record and AHB pins sit over the top's input logic, and the launch pins
+under its output logic, so the routes on either side of the boundary stay
+short. Port p of a 256-bit bus uses bits 64p + 63 to 64p, and the pins of one
+port lie together.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - clock
+     - frequency
+     - relation
+   * - core_clk
+     - 1.10 GHz (909 ps), 1.15 GHz (870 ps) in the ECO revision
+     - Half the shader clock that drives the export fabric (2.20 GHz, and
+       2.30 GHz for the boost bin of the next stepping). It must arrive at
+       the core_clk pin as that divided clock, and the fabric's and the
+       dispatcher's registers that face the block must be clocked on the
+       same rising edges.
+   * - hclk
+     - 400 MHz (2.5 ns)
+     - Asynchronous to core_clk. All crossings are inside the block.
+   * - both, in scan shift
+     - 100 MHz (10 ns)
+     - The scan controller drives both clock pins with the shift clock.
+
+The two revisions have the same outline, pins, macro placement and clock
+tree. Only cell sizes, threshold voltages and buffers differ, so one set of
+abstracts (LEF) serves both, while each revision has its own GDS, netlist,
+Liberty, SPEF and SDC.
+
+Port timing
+===========
+
+Port budgets are percentages of the period, so they hold at both
+frequencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - ports
+     - clock
+     - outside, inputs
+     - outside, outputs
+     - at 1.10 GHz
+   * - ``rec_``, ``lch_``
+     - core_clk
+     - 40%
+     - 40%
+     - 364 ps
+   * - ``sb_``
+     - core_clk
+     - 50%
+     - 50%
+     - 455 ps
+   * - ``ahb_``
+     - hclk
+     - 50%
+     - 50%
+     - 1,250 ps
+   * - ``scan_``
+     - shift clock
+     - 50%
+     - 50%
+     - 5 ns (shift only)
+
+The outside share is what the neighbouring block may use, from its register's
+clock edge to our pin for an input, and from our pin to its register's setup
+for an output. Minimum delays are 0, so the neighbour covers its own hold
+with respect to the reference below. core_rst_n is asynchronous and has no
+budget.
+
+The port delays are referenced to the clock arrival at the block's own port
+registers, not to the clock pin. The core_clk tree through the hierarchy is
+balanced to the slice registers, which sit about 500 to 565 ps after the
+core_clk pin at the slow corner (a 300 ps trunk and up to 265 ps in a slice).
+The top's port registers are clocked with that same arrival. A 40% budget
+counted from the pin edge would leave the launch outputs and rec_ready about
+520 ps, which the clock arrival alone would use up.
+
+This makes a requirement on the neighbouring blocks. The fabric's and the
+dispatcher's registers that face a ``rec_``, ``lch_`` or ``sb_`` port must be
+clocked with the block's mean port-register arrival at the same corner, within
+plus or minus 30 ps. A larger difference comes out of the neighbour's own
+share, and its hold margin must cover it. The ``ahb_`` ports follow the same
+rule against the hclk arrival at the AHB registers. The block itself holds
+its port registers within 30 ps of their mean arrival at every corner, and
+sign-off checks that.
+
+The arrivals below are read from the routed layout of each revision as
+propagated clock latency at the port registers, without derate. They are not
+yet measured, and the table is filled in from the first routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - corner
+     - core_clk mean arrival, 1.10 GHz
+     - core_clk mean arrival, 1.15 GHz
+     - core_clk spread at port registers
+     - hclk mean arrival
+   * - slow (SS, 0.63 V, 100 C)
+     - not yet measured (plan 500 to 565 ps)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - typical
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Resets
+======
+
+core_rst_n resets the core_clk domain. It may be asserted and released at any
+time, because it is synchronized inside, and it must stay low for at least 16
+core_clk cycles and at least 4 hclk cycles. ahb_hresetn resets the hclk
+domain. It is the AHB-Lite HRESETn, released synchronously to hclk, and it
+must stay low for at least 4 hclk cycles. Both clocks must run during either
+reset. At power-up both are held low for their minimum lengths with both
+clocks running, in either order.
+
+A core reset alone loses every record that has not been launched and clears
+the counters, while the AHB registers keep their values and are sent to the
+core again. An AHB reset alone restores the register defaults and loses no
+record. The details are in the Riez-RCO interface document, section Resets.
+
+AHB usage
+=========
+
+The slave decodes ahb_haddr[7:0], so the interconnect gives it a 256-byte
+window through ahb_hsel. Writes take no wait state. Counter reads take up to
+11 wait states at the nominal clocks and every other read none. ahb_hresp is
+always OKAY. Registers and their fields are listed in the Riez-RCO interface
+document, section Register map.
+
+After reset, software waits for STATUS.CORE_RESET to read 0, sets TIMEOUT if
+the default of 2,048 cycles does not suit, and leaves CTRL.ENABLE at its reset
+value of 1. To drain the block, it writes 1 to CTRL.FLUSH (or the fabric
+raises sb_flush for one cycle) and waits for STATUS.IDLE or sb_idle. Writing
+0 to CTRL.ENABLE stops the record ports without losing anything already
+accepted.
+
+Power
+=====
+
+The block has one supply, VDD, with its ground VSS. VDD is 0.7 V nominal and
+0.63 V at the slow corner. The top's grid is on M7 to M9 and is fed on M9 at
+bumps on the strip's centre line, 70 um from the south edge. VDD bumps sit at
+x = 32 + 100k um for k = 0 to 13 and VSS bumps at x = 82 + 100k um for k = 0
+to 12, measured from the west edge. The block takes 3% static IR drop per
+rail, 2% at the top and 1% in the slices, measured from these bumps, so the
+chip grid must keep its own drop to the bumps outside that figure. Each of the 64 SRAMs draws 1.5 mW, 96 mW in all.
+The logic's power comes from the activity of the sustained workload run and
+is reported with the sign-off results.
+
+Hand-off views
+==============
+
+The block is delivered as GDS, LEF, Liberty for each corner, a netlist, SPEF
+and an SDC for each revision. The SDC has a functional and a scan shift mode,
+derives every port delay from the period, and references the port delays to
+the port registers' clock arrival as described above.

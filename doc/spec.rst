@@ -1,0 +1,816 @@
+======================
+Riez-RCO specification
+======================
+
+Riez-RCO is the work-graph record coalescer of a desktop GPU. Shader engines
+export record descriptors, each naming a node (a 10-bit slot), a 48-bit record
+pointer and a 6-bit size, and the workgroup dispatcher wants them back grouped
+by node, so that one launch carries up to 32 records that run the same code.
+We do the grouping in eight identical slices. The top routes every descriptor
+by slot[2:0] to its slice, each slice gathers 512 records into a batch, sorts
+the batch by node with a counting sort, and cuts each node's run into waves.
+The top then arbitrates finished waves onto four launch ports.
+
+The block is built in ASAP7 at 1.10 GHz (core_clk, 909 ps), with a 1.15 GHz
+revision reached later by timing ECO. It takes four descriptors per cycle
+when the nodes are spread evenly, and one per cycle when every descriptor goes
+to one slice. Everything seen at the ports and registers, with every rule a
+testbench checks, is in the Riez-RCO interface document. This document
+explains how the block works and why it is sized as it is.
+
+::
+
+        rec_ x4 (north)                               AHB-Lite (north)
+            |                                               |
+     port skids, drop ----> ingress queue x8         registers, counters
+            |                     |                         |
+            |          north corridor, one cycle per crossing
+            v                     v
+      +-----------+ +-----------+       +-----------+
+      |  slice 0  | |  slice 1  |  ...  |  slice 7  |   intake, scan,
+      +-----------+ +-----------+       +-----------+   scatter, emitter
+            |                     |
+           south corridor, one cycle per crossing
+            v                     v
+     launch FIFO x8 ----> wave arbiter ----> launch skids ----> lch_ x4 (south)
+
+A slot's bucket is slot[9:3]. Each slice has BUCKETS buckets, so the block
+serves 8 x BUCKETS nodes. BUCKETS is set in the package ``rco_pkg`` and may be
+32 to 128 without changing the throughput. It is chosen from the first
+synthesis, within that range, to come nearest 25,000 cells per slice.
+BUCKETS is 64, pending the first cell count.
+
+Slices
+======
+
+Each slice owns eight 256x64 single-port SRAMs (``fakeram_256x64`` behind the
+wrapper ``rco_sram_256x64``): two arrival buffers A0 and A1 and two sorted
+buffers S0 and S1, each made of two banks. A record is stored as 64 bits,
+three zero bits above the 61-bit slice record {bucket, pointer, size}. The
+buffers are ping-ponged, so the intake fills one batch while the scatter sorts
+the one before it and the emitter sends the one before that.
+
+Intake
+------
+
+The intake pops one entry per cycle from the slice input buffer. Record i of
+the open batch goes to arrival buffer A[cur], bank i[0], row i[8:1], and
+increments the 10-bit count of its bucket. The batch closes when its 512th
+record is written, when the timeout has run out since its first record was
+written, or when a flush marker is popped while the batch holds any record. A
+marker popped on an empty batch is discarded.
+
+At the close the intake copies every count, including that of a record
+written in the same cycle, and the batch size into the scan stage in one
+cycle. It then clears the counts and flips cur. A close that is due waits,
+and the intake pops nothing, while the scan stage still holds the previous
+batch's counts or while the scatter is still reading the arrival buffer that
+the next batch would use. In steady state at one record per cycle neither
+happens (see Scatter bound).
+
+Scan
+----
+
+The scan forms the exclusive prefix sum base[b] of the copied counts with a
+parallel prefix tree in two pipeline stages and holds the result in its own
+registers. base[b] is the sorted address of bucket b's first record. The
+result is loaded into the BUCKETS write pointers in the cycle after the
+previous batch's last match, which is the batch reload.
+
+Scatter
+-------
+
+The scatter moves a closed batch from its arrival buffer to a sorted buffer
+on two lanes. In each step it reads row r of both arrival banks, so lane 0
+holds record 2r and lane 1 holds record 2r + 1, the newer one. The read data
+is registered before the bucket match. Each write pointer ptr[b] then adds
+the number of lanes whose bucket is b (0, 1 or 2) in one cycle, and the lanes
+get their sorted addresses from two BUCKETS:1 muxes:
+
+* lane 0 writes to ptr[b0],
+* lane 1 writes to ptr[b1] + (b0 == b1).
+
+Sorted address a goes to bank a[0], row a[8:1] of S[cur]. Two records of one
+bucket in one step always land in different banks. Two records of different
+buckets may meet on one bank, and then lane 0 writes and lane 1 is parked in
+that bank's eight-entry skid. Once a skid holds entries, new records for its
+bank queue behind them in order, and the bank writes the oldest. A skid drains
+whenever its bank has no other write. The row stage stalls only when a skid
+cannot take what the next row brings, and the stall is computed from
+registered skid levels, so the pointer update never waits on the write stage's
+own logic. The read pipeline holds its data through a stall.
+
+In a partial batch with an odd size the last row has no lane 1 record. Lane 1
+is then masked from the match, from the b0 == b1 term and from the write. The
+batch is sorted only when the write stage and both skids are empty.
+
+Emitter
+-------
+
+The emitter reads the sorted batch in address order, one record per cycle,
+and looks one record ahead. A record ends its wave (out_last) when the next
+record has another bucket, when the wave has reached 32 records, or when it is
+the batch's last record. Every record needs a launch credit, which the top
+returns as its launch FIFO frees entries. Because the sort places bucket 0
+first, a slice sends each batch's waves in ascending bucket order, but the
+launch ports do not keep that order.
+
+Slice ports
+-----------
+
+The slice is hardened once and placed eight times (``u_slice0`` to
+``u_slice7``). Every data port is registered inside the slice, and the top
+register that faces it sits at the corridor tap for that slice, so each
+crossing takes one cycle. Clock, reset and scan ports are the exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - core_clk
+     - in
+     - 1
+     - north
+     - clock
+   * - core_rst_n
+     - in
+     - 1
+     - north
+     - synchronous reset, active low, already synchronized and staged by the top
+   * - in_valid
+     - in
+     - 1
+     - north
+     - an entry for the input buffer
+   * - in_flush
+     - in
+     - 1
+     - north
+     - with in_valid, the entry is a flush marker and in_data is ignored
+   * - in_data
+     - in
+     - 61
+     - north
+     - slice record {bucket[6:0], pointer[47:0], size[5:0]}
+   * - in_credit
+     - out
+     - 1
+     - north
+     - one input buffer entry freed (the top starts with 8 credits)
+   * - cfg_timeout
+     - in
+     - 16
+     - north
+     - batch timeout in cycles, 0 for never, held stable by the top
+   * - sts_batch_closed
+     - out
+     - 1
+     - north
+     - one-cycle pulse per closed batch
+   * - sts_empty
+     - out
+     - 1
+     - north
+     - the slice holds no record and no marker anywhere
+   * - out_valid
+     - out
+     - 1
+     - south
+     - one record for the top's launch FIFO
+   * - out_data
+     - out
+     - 61
+     - south
+     - slice record
+   * - out_last
+     - out
+     - 1
+     - south
+     - last record of its wave
+   * - out_credit
+     - in
+     - 1
+     - south
+     - one launch FIFO entry freed (the slice starts with 8 credits)
+   * - scan_en
+     - in
+     - 1
+     - north
+     - to every scan flop and clock gate
+   * - scan_in, scan_out
+     - in, out
+     - 4, 4
+     - north
+     - four scan chains
+
+The slice has no enable input, because enable acts at the record ports.
+
+Top
+===
+
+Each record port has a two-entry skid, so rec_ready comes from a flop and the
+port can still take a record every cycle. A descriptor whose bucket is
+BUCKETS or more is counted and discarded as it leaves the skid. Every other
+descriptor is written into the ingress queue of its slice.
+
+Each slice has an eight-entry ingress queue near mid-strip. A queue takes up
+to four writes per cycle, one from each skid head that targets it, and gives
+one entry per cycle to its slice while it holds a credit for the slice input
+buffer. Skid heads that compete for a queue are written in rotating order.
+The first port served is ``rot``, then rot + 1 and so on, and the two-bit
+counter rot advances every cycle. When all four ports target one slice, each
+still gets a quarter of it. The queue output register drives the corridor to
+the slice input register, and the credit comes back through a top register.
+
+On the way out, the slice output register feeds a tap register at the
+corridor, which writes the slice's eight-entry launch FIFO. Each FIFO pop
+returns a credit to the slice. Each FIFO entry carries, beside the record and
+its last flag, a flag saying that the entry behind it starts a new wave. The
+emitter knows this from its look-ahead.
+
+The launch arbiter joins the eight FIFOs to the four launch ports. It grants
+a free port to a slice whose FIFO head starts a wave and holds the grant for
+the whole wave. The decision for a port is made in the cycle that pops its
+wave's last record, so a port can carry wave after wave with no idle cycle.
+The next wave may be the same slice's, already in the FIFO behind, but another
+waiting slice is preferred. Free ports are allocated together, the lowest free
+port first and slices in rotating order, so two ports never take one slice.
+Each launch port ends in a two-entry skid, so lch_valid, lch_data and lch_last
+come from flops and lch_ready only steers the skid. The top rebuilds
+slot = {bucket, slice number} on the way out.
+
+The AHB-Lite slave, its registers, the status counters and the clock-domain
+crossings sit near mid-north. Flush insertion and sb_idle are described under
+Flush and idle.
+
+Pipeline and latency
+====================
+
+The export fabric's credit pool assumes that a descriptor reaches its arrival
+bank within 7 cycles of acceptance when nothing contends. We use 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - where the record is
+   * - 0
+     - accepted at ``rec_`` (valid and ready sampled high)
+   * - 1
+     - port skid register
+   * - 2
+     - slice ingress queue (north corridor, mid-strip)
+   * - 3
+     - queue output register, driving the corridor
+   * - 4
+     - slice input register
+   * - 5
+     - intake registers drive the arrival SRAM pins
+   * - 6
+     - written into the arrival bank
+
+The spare edge is kept for a corridor register on the far slices, should
+placed timing need one. Every slice would then get the same stage, so that
+the latency stays equal for all.
+
+Buffer depths
+=============
+
+Each buffer that sits in a credit loop must hold at least the loop's round
+trip, or the loop throttles below one record per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - buffer
+     - round trip
+     - minimum
+     - chosen
+   * - slice input buffer (SLICE_IN_DEPTH)
+     - in_credit flop, top credit register, queue pop into the output
+       register, slice input register, buffer write (5 cycles)
+     - 5
+     - 8
+   * - launch FIFO (LAUNCH_DEPTH)
+     - out_credit flop, slice input register, emitter output two cycles
+       behind its SRAM read, slice output register, tap register, FIFO write
+       (7 cycles), plus one entry so that the next wave's first record is
+       already behind the last one when the arbiter decides
+     - 8
+     - 8
+   * - ingress queue (QUEUE_DEPTH)
+     - not a credit bound. It absorbs bursts when several ports hit one
+       slice in a cycle
+     - see below
+     - 8
+   * - port skid, launch skid
+     - registered ready with one transfer per cycle
+     - 2
+     - 2
+
+The slice input buffer's three spare entries cover the cycle in which the
+intake closes a batch. The ingress queue depth comes from spread traffic.
+Each cycle a given slice receives k of the four descriptors with a binomial
+distribution (n = 4, p = 1/8) and its queue sends one. In a Markov model of
+that queue the chance of holding 8 or more entries is about 2.3e-6 per cycle,
+against 1.3e-3 for 4 and 5.5e-5 for 6. Over a 4,096-cycle window and eight
+queues that is about 0.08 full events, and each can cost one accepted record.
+The figure test therefore has a small chance of reading 3,999 on some seeds.
+If it does, the queue grows to 10 entries (about 1e-7 per cycle), which costs
+about 500 flops.
+
+Scatter bound
+=============
+
+A single slice takes one record per cycle, so each of intake, scan plus
+scatter, and emission must finish a batch in 512 cycles. The arrival buffer of
+batch n is refilled by batch n + 2, which at that rate starts 512 cycles after
+batch n closed. Here we prove how long the scatter can take.
+
+Let D = 8 be the skid depth and B = BUCKETS. A full batch writes 512 sorted
+addresses once each, so each sorted bank takes exactly 256 writes. Call a row
+*double-X* when both of its records go to bank X.
+
+**Lemma.** Over any window of rows, the double-X rows outnumber the
+double-Y rows by at most B/2. Bucket b writes base[b], base[b] + 1, and so on,
+so its records alternate between the banks in the order they arrive. Let E be
+the number of buckets whose next record goes to bank X. A record to X
+lowers E by one and a record to Y raises it by one, and 0 <= E <= B. Records
+to X can therefore exceed records to Y by at most B in any window, which is
+B/2 rows.
+
+**Stalls.** Each row step changes bank X's skid level by +1 for a double-X
+row, 0 for a split row, and -1 for a double-Y row or a stall cycle while the
+skid is not empty. A stall for X happens only at level D. Take an interval
+from an empty X skid to the last X stall before it empties again. The level
+rises from 0 to D and every X stall costs one -1, so the double-X rows in the
+interval exceed the double-Y rows by at least D plus the X stalls. By the
+lemma, such an interval holds at most B/2 - D stalls for X, and it uses at
+least D plus that many double-X rows. Each bank has at most 128 double rows,
+because both take 256 writes. With k intervals the X stalls are at most
+min(128 - kD, k(B/2 - D)), which is largest at k = 256/B and gives
+128 (1 - 2D/B). The same holds for Y, so the row phase takes at most
+
+    256 + 256 (1 - 2D/B) = 512 - 256 D / R cycles, with R = B/2.
+
+**Worst case.** Nodes in round-robin order (record i to bucket i mod B) reach
+this bound. Every bucket then holds 512/B records, an even number, so record
+i lands in bank (i div B) mod 2. The batch splits into 512/B runs of R = B/2
+double rows that alternate between the banks. In each run the first D rows
+fill the skid at one row per cycle and the remaining R - D rows take two
+cycles each, while the other bank's skid drains in parallel. That gives 448
+cycles at 64 buckets and 480 at 128. After the last row, one skid still holds
+up to 8 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - step after the close (cycles)
+     - B = 32
+     - B = 64
+     - B = 128
+   * - copy counts, two scan stages, reload
+     - 4
+     - 4
+     - 4
+   * - arrival read and register ahead of the match
+     - 2
+     - 2
+     - 2
+   * - rows, with stalls, worst case
+     - 384
+     - 448
+     - 480
+   * - last arrival read done (must be under 512)
+     - 390
+     - 454
+     - 486
+   * - write stage and last skid drain
+     - 9
+     - 9
+     - 9
+   * - batch sorted
+     - 399
+     - 463
+     - 495
+
+Both the last arrival read and the sorted point stay inside 512. The emitter
+then has the same 512 cycles per batch, so it ends batch n at most 463 + 512
+cycles after batch n closed (495 + 512 at 128 buckets), before the scatter of
+batch n + 2 needs the same sorted buffer at about 1,030 cycles. The margin is
+about 50 cycles at 64 buckets and 20 at 128. With a one-entry skid the same
+order costs 504 to 510 cycles and the budget breaks, which is why the skid
+holds eight.
+
+Batch hand-over
+===============
+
+These rules keep a batch whole while three batches are in flight:
+
+* The intake copies every count in the closing cycle, so the scan never
+  counts the next batch's first record.
+* A record written in the closing cycle belongs to the closing batch.
+* Scan results load into the write pointers only after the previous batch's
+  last match, so no pointer is overwritten while it is still in use.
+* The empty lane 1 of an odd partial batch is masked from the match, the
+  b0 == b1 term and the write.
+* A batch counts as sorted only when the write stage and both skids are empty,
+  so the emitter never reads a row that is still in a skid.
+* The stall that a full skid causes comes from registered state.
+
+Orders
+======
+
+Records keep their order wherever a FIFO carries them, so the order that
+matters is the order of arrival at the slice. The records of one record port
+arrive in acceptance order. Records of different ports can overtake each
+other at the ingress queue, for example when port 1 accepts X for node 8 in
+cycle 10 and port 0 accepts Z for node 8 in cycle 11 while the queue is full.
+Waves can overtake each other on the launch ports while one port's lch_ready
+is low. The rules that a checker may rely on are in the Riez-RCO interface
+document, section Orders kept and free.
+
+Flush and idle
+==============
+
+A flush must close the batch that holds every record accepted before it,
+including a record accepted in the same cycle, which is still five edges from
+the intake. The flush therefore travels in-band. At a flush request the top
+holds rec_ready low, waits until every port skid has drained into its queue,
+and then writes a marker into all eight queues, each of which needs a free
+entry. Records accepted later queue behind the markers. A marker is a queue
+entry with in_flush set, so it follows the records ahead of it through the
+corridor and the input buffer. rec_ready takes the flush request into its
+next value in the same cycle, so no record is accepted at the edge after the
+flush.
+
+sb_idle comes from the port skids, the queues, the queue output and tap
+registers, the outstanding input buffer credits, the slices' sts_empty, the
+launch FIFOs, the launch skids and the flush state. sts_empty reaches the top
+two or three cycles late, but a record on its way to a slice is then still in
+a corridor register or counted as an outstanding credit, so sb_idle never
+rises while a record is in flight. Its next value also takes in a transfer at
+the record ports and a flush request, so it falls at the edge after either.
+
+Clocks and crossings
+====================
+
+core_clk is the only clock in the slices, and hclk clocks only the AHB slave
+and its registers at the top. Two kinds of data cross between them:
+
+* Configuration (hclk to core). The word {enable, timeout[15:0], flush} goes
+  to the core through a four-phase request and acknowledge.
+* Counter snapshot (core to hclk). A counter read raises a request, the core
+  loads all five counters into snapshot registers and acknowledges, and the
+  hclk side returns the addressed one.
+
+Both follow the same rules. The holding register on the sending side has no
+reset. It is loaded only at the edge that raises a new request, never while
+its own domain is in reset, and a new request is raised only while the
+synchronized acknowledge is low. The receiving side captures the data at the
+edge at which it first sees the synchronized request (or acknowledge). Data is
+therefore stable from the request until the capture, whatever reset happens
+on either side in between.
+
+This matters because a reset of one domain can arrive at any cycle of a
+handshake. Suppose the core has loaded the snapshot and raised the
+acknowledge, and core_rst_n now falls. If the snapshot registers had a reset,
+the hclk side would capture them roughly 5 ns later, during the reset, and
+return a mixture of old and cleared bits, or metastable ones. The core's reset
+level reaches the hclk side through two flops, too late to cancel the capture.
+Without a reset, the snapshot stays as it was, and the read returns either the
+whole snapshot or, when the hclk side sees the core reset first, 0. In the
+other direction ahb_hresetn could otherwise clear the configuration word about
+2.5 ns after its request, while the core captures it 1.8 to 2.7 ns after. RTL
+simulation shows only clean values in both cases, and a structural crossing
+check sees a qualified crossing, so neither would be caught without this rule.
+
+Each domain's reset state also crosses to the other as a synchronized level
+(``rco_sync``). A sender that sees the other side in reset abandons its
+handshake, and a counter read then returns 0. When either reset ends, the hclk
+side sends the configuration word again, so the core always runs with the
+values that the registers read back. The core's ``configured`` flag, cleared
+by core reset, is set by the first capture, and rec_ready stays low until then.
+The core's configuration registers have no reset either, so nothing may use
+them before ``configured`` is set.
+
+Every crossing is constrained with set_max_delay of one core_clk period with
+-ignore_clock_latency and has no hold check.
+
+Resets
+======
+
+All functional flops use synchronous reset, because ASAP7's scan flops have
+no asynchronous reset. core_rst_n is asynchronous at the pin, goes through a
+two-flop synchronizer in core_clk, and is then staged through at most three
+registers to the slices, the same number for every slice. ahb_hresetn is
+already released synchronously to hclk, as AHB-Lite defines HRESETn, so the
+AHB slave and its registers use it directly and only its copy into the core
+domain is synchronized. A transfer in the first hclk cycle after it rises is
+therefore served. What each reset does alone and together is given in the
+Riez-RCO interface document, section Resets.
+
+The minimum lengths follow from what each reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - requirement
+     - core_rst_n
+     - ahb_hresetn
+   * - synchronizer uncertainty at assertion and release
+     - 1 core_clk
+     - none
+   * - top and slices in reset together, across the staging difference
+       (3) and one corridor crossing each way (2)
+     - 5 core_clk
+     - none
+   * - one edge under reset at every flop
+     - 1 core_clk
+     - 1 hclk
+   * - sum
+     - 7 core_clk
+     - 1 hclk
+   * - the other domain sees the level through two flops
+     - 2 hclk and setup
+     - 3 core_clk (about 1.1 hclk)
+   * - specified minimum
+     - 16 core_clk and 4 hclk
+     - 4 hclk
+
+The minimums are about twice what the table needs. Both clocks must run
+during every reset.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The sizes below use 0.12 um2 per cell, an ASAP7 mix with 15% scan flops.
+The first synthesis replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - estimate
+   * - slice logic
+     - 25,000 cells, about 3,000 um2
+   * - slice SRAMs
+     - 8 x 16.72 x 42.0 um = 5,618 um2
+   * - slice outline at 52%
+     - (3,000 + 5,618) / 0.52 = 16,600 um2, planned 160 x 104 um
+   * - top flops
+     - queues 8 x 8 x 62, launch FIFOs 8 x 8 x 63, port and launch skids,
+       corridor registers, AHB, counters and snapshots, about 10,000
+   * - top logic
+     - about 19,000 cells, about 3,800 um2 (flops at about 0.29 um2)
+   * - die
+     - 8 x 160 + 7 x 12 = 1,364 um by 104 + 2 x 18 = 140 um (9.7 to 1)
+
+Our flop count for the top is higher than the 17,000 cells that the
+statement of work estimates, mostly because of the queues and FIFOs. The first
+synthesis decides, and nothing is added or removed to reach either figure.
+
+Die and corridors
+-----------------
+
+Slices 0 to 7 stand west to east in one row, with 12 um between neighbours,
+the most that the statement of work allows. A north corridor of about 18 um
+runs the length of the die above the slices and a south corridor of the same
+height below them. Both are top-level rows and hold all of the top's logic.
+The port skids, ingress queues and AHB slave sit in the north corridor within
+about 90 um each side of mid-strip, under the record and AHB pins. The launch
+FIFOs, arbiter and launch skids sit in the south corridor in the same span,
+over the launch pins. These two segments hold about 2 x 180 x 18 = 6,480 um2,
+so the top's 3,800 um2 fill them to about 60%. The first placement decides
+whether the corridors must grow.
+
+Partitions route to M6 and the top to M7. M7 runs north-south, so the top
+cannot route east-west over a slice, and every long bus runs in a corridor on
+M4 and M6. Near mid-strip each corridor carries about 4 x 64 wires each way
+(61 data bits, valid, flush and credit per slice). An 18 um corridor offers
+about 375 M4 tracks and 280 M6 tracks, so the buses take about 40% of them.
+The farthest tap is about 600 um from mid-strip, a single buffered cycle.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - group
+     - pins
+     - place
+   * - ``rec_``, ``ahb_``, ``sb_``, ``scan_``, clocks, core_rst_n
+     - 416
+     - north edge, within 90 um of mid-strip
+   * - ``lch_``
+     - 268
+     - south edge, within 90 um of mid-strip
+   * - east and west edges
+     - 0
+     -
+
+Each slice has its ``in_``, ``cfg_``, ``sts_``, ``scan_``, clock and reset pins at the middle
+of its north edge and its ``out_`` pins at the middle of its south edge.
+
+Inside a slice
+--------------
+
+The arrival SRAMs sit on the west side and the sorted SRAMs on the east, each
+side as two columns of two. On each side the two columns face pin to pin
+across a channel of about 12 um (the west column mirrored), which holds the
+SRAM interface flops and hold buffers of about 50 ps at every corner. Each
+side is 2 x 16.72 + 12 = 45.4 um wide and 2 x 42 = 84 um tall plus spacing.
+The bucket counters, scan and the two pointer muxes fill the band of about
+69 um between the sides. The intake sits at mid-north under the ``in_`` pins and
+the emitter at mid-south over the ``out_`` pins. The cells take about 3,000 of
+the 11,000 um2 left beside the macros, so the muxes have room to route.
+Placed timing and congestion decide the final plan.
+
+Clock tree
+==========
+
+The top's tree is a balanced one-dimensional H-tree on M6 in the north
+corridor, from the mid-north pin to the north-edge clock pin of each slice.
+The slice centres are 86, 258, 430 and 602 um from mid-strip, and every tap is
+balanced to about 625 um, which costs close to 300 ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - budget
+     - limit
+     - plan
+     - share
+   * - insertion, slice
+     - 350 ps
+     - 265 ps
+     - 595 - 300 - 30
+   * - skew, slice
+     - 80 ps
+     - 65 ps
+     - 100 - 30 - 5 in hand
+   * - insertion, trunk
+     -
+     - 300 ps
+     -
+   * - tap spread, trunk
+     -
+     - 30 ps
+     -
+   * - insertion, through the hierarchy
+     - 595 ps
+     - 595 ps
+     - 300 + 30 + 265
+   * - skew, through the hierarchy
+     - 100 ps
+     - 95 ps
+     - 30 + 65
+
+Insertion and skew are read as propagated clock arrival without the OCV
+derate, at every corner, and the slow corner binds. The SRAMs' clock pins sit
+on the slice's register tree. The top's own flops are delayed to meet the
+slice registers' arrival, which the slice's timing views give, so the top's
+port registers are clocked about 500 to 565 ps after the core_clk pin. Port
+budgets are therefore counted from the mean clock arrival at the port
+registers, and the neighbouring blocks must clock their registers with that
+arrival. The Riez-RCO integration notes, section Port timing, give the rule
+and the table of measured arrivals.
+
+Power grid
+==========
+
+The slice grid ends on M6, with its supply pins on M6. The top's grid uses M7
+to M9 and is fed on M9 at bumps on the strip's centre line (y = 70 um),
+VDD at x = 32 + 100k um (k = 0 to 13) and VSS at x = 82 + 100k um (k = 0 to
+12), so bumps of one rail are 100 um apart. The IR drop limit of 3% per rail
+is shared, because the drops of the levels add: 1.0% in a slice and 2.0% at
+the top. Each SRAM counts 1.5 mW, which is 12 mW per slice and 96 mW in all.
+The logic's share comes from the activity of the test=workload run.
+
+Timing
+======
+
+Setup uncertainty is 3% of the period (27.3 ps), hold uncertainty 8 ps, and
+derates are 5% early and late. The SRAM model has a typical view only, so it
+takes 10% instead. A register-to-register path at the slow corner has about
+830 ps after uncertainty and derate. An SRAM read takes about 240 ps (218 ps
+plus 10%) before its data reaches a register, so it is registered before the
+bucket match. This read time rests on the typical-only SRAM model and is an
+estimate, as are all SRAM setup and hold figures.
+
+We expect these paths to bind:
+
+* the pointer loop: bucket decode for both lanes, two-lane count, 10-bit add
+  and reload, in one cycle across the slice's middle band,
+* the two BUCKETS:1 pointer muxes and the lane 1 increment, from the middle
+  band to the sorted SRAM flops,
+* the four-write ingress queues,
+* the launch arbiter, which decides in the cycle that pops a wave's last
+  record,
+* the corridor buses to the far slices (about 600 um).
+
+Placed timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty, must come within 5% of the period (about -45 ps) before the first
+full pass. Long paths are fixed in the RTL while that is still cheap.
+
+SLVT cells may take at most 35% of the cells on each level. We plan about 15%
+at 1.10 GHz. The 1.15 GHz revision (870 ps) needs 39 ps more and may only
+resize, swap Vt and add or move buffers, in at most three rounds of 3% of
+instances per level. The base must therefore close with few paths within
+40 ps of the worst, so that up to 9% of instances moved to SLVT can absorb the
+change while staying under 35%.
+
+Scan and clock gating
+=====================
+
+Scan covers every flop. Each slice has four chains and the top has sixteen,
+which stitch the top's own flops and the slice chains (top chain c runs
+through chains 2(c mod 2) and 2(c mod 2) + 1 of slice c div 2). Chains never
+mix clock domains, and a synchronizer's stages follow each other in the chain,
+never with a chain ending on a first stage. Functional mode holds scan_en at
+0 by case analysis. Shift mode leaves it live and times it as a port at 50% of
+the 10 ns shift clock, and both clock ports carry the shift clock. Clock gates
+are ``rco_clock_gate`` (ICGx1 with SE tied to scan_en), instantiated in the
+RTL or inferred by synthesis on register banks with a common enable.
+
+Verification plan
+=================
+
+A reference model, written from this document and the interface document,
+predicts every launched wave from the records that reach each slice. The
+self-checking top-level testbench (``rco_tb``) is written from the interface
+document by someone other than the RTL's author. Each run selects a test with
+``+test=NAME``, ends with ``BENCH PASS`` or ``BENCH FAIL``, and checks on every
+run that every accepted record that is not dropped is launched exactly once,
+in a legal wave, keeping the orders that the interface document promises.
+The runs together stay under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - test=workload
+     - All four ports at every edge, slots uniform over the valid nodes.
+       Prints FIGURE spread_rate_x1000 (goal 4,000) and gives the activity
+       for power.
+   * - test=single
+     - All ports to one slice with waves of 8 records or fewer. Prints
+       FIGURE single_rate_x1000 (goal 1,000), and checks each port's share
+       and the longest wait for ready.
+   * - test=roundrobin
+     - Nodes in round-robin order into one slice at the chosen BUCKETS,
+       which must still run at one record per cycle.
+   * - test=backpressure
+     - Random and long lch_ready gaps, lch_valid and data held until the
+       transfer, waves whole on each port.
+   * - test=flush
+     - Flush in the cycle after an acceptance and in the cycle of the 512th
+       record, merged flushes, timeout boundaries, enable off and on, sb_idle
+       never 1 while a record is unlaunched.
+   * - test=handover
+     - Odd partial batches, a record in the closing cycle, batches closed
+       back to back by flush, round-robin partial batches whose skids are
+       still full at the end of the rows.
+   * - test=drop
+     - Slots with a bucket of BUCKETS or more among valid ones, never
+       launched, counted in DROPPED and ACCEPTED.
+   * - test=ahb
+     - Register map, reset values, byte lanes, unmapped addresses,
+       read after write, wait-state bounds, counters against the scoreboard.
+   * - test=reset_traffic
+     - Each reset alone and both together in mid-traffic, at their minimum
+       lengths, from a random start state, with a record offered and AHB
+       accesses in the first cycle after each reset ends.
+   * - test=reset_config
+     - A core reset, an AHB reset and both in each cycle of a configuration
+       handshake, after odd and even write counts. The core's behaviour must
+       match the values that read back.
+   * - test=reset_counter
+     - The same resets in each cycle of a counter read. A read returns the
+       whole count or 0, never a mixture.
+
+The scatter bound is also checked at BUCKETS = 32 and 128 by a unit run of
+the scatter alone, which takes BUCKETS as a module parameter that defaults to
+the package value. The slice itself never overrides it.
+Beyond the bench, sign-off checks timing, crossings and the port budgets, and
+the project's own scripts run a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and
+flat timing across the hierarchy.

@@ -1,0 +1,39 @@
+# Riez-RCO top level: sign-off configuration
+include = "signoff/riez_rco.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/riez_rco/synth/riez_rco.v"
+def = "build/riez_rco/final/riez_rco.def"
+gds = "build/riez_rco/final/riez_rco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/riez_rco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/riez_rco.shift.sdc"]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rco_slice"
+lef = "build/rco_slice/views/rco_slice.lef"
+gds = "build/rco_slice/final/rco_slice.gds"
+lib = { slow = "build/rco_slice/views/rco_slice_slow.lib", fast = "build/rco_slice/views/rco_slice_fast.lib", typical = "build/rco_slice/views/rco_slice_typical.lib" }
+
+# Raw reset pin
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous at the pin and only feeds the core reset synchronizer"
