@@ -1,0 +1,24 @@
+// Core reset synchronizer and the register stages behind it
+module rco_reset
+  import rco_pkg::*;
+(
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+  output logic              port_reset_n,
+  output logic              reset_n,
+  output logic [SLICES-1:0] slice_reset_n
+);
+
+  rco_sync u_core_reset_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (port_reset_n)
+  );
+
+  // One stage for the top logic, one per slice at its corridor tap
+  always_ff @(posedge core_clk) begin
+    reset_n <= port_reset_n;
+    slice_reset_n <= {SLICES{port_reset_n}};
+  end
+
+endmodule
