@@ -1,0 +1,60 @@
+# Tool commands for the Makefile: synthesis, the router and equivalence
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# synth_run: synthesis of $(LEVEL) by tools/synth.tcl, log in $1
+synth_run = $(SYNTH_TOOL) tools/synth.tcl >$1 2>&1
+
+# pnr_run: one flow script $1 in the router, log in $2
+pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $1 >$2 2>&1
+
+# The router writes a database that OpenROAD can't open, so its stages hand DEF to the open tools.
+
+# Equivalence of the placed, scan-stitched netlist with the RTL. The reference comes from the RTL with the
+# scan outputs removed, since the RTL ties them low and layout stitches them. Both designs start from their
+# resets, and an x that the RTL writes may take any value. The checker refuses inputs in
+# its working folder and paths through links, so it runs in the real folder with the inputs one below.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST ?= $(BUILD)/8_detail_place.v
+EQUIV_WALL := 3600
+
+EQUIV_STRIP = perl -0pe 'for my $$p (qw($(SCAN_OUTPUTS))) { s/,\s*$$p\s*\)/)/; s/\(\s*$$p\s*,/(/; s/\boutput (\[\d+:0\] )?$$p;/wire $$1$$p;/ }'
+
+define equiv_run
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --threads $(THREADS) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) >$(EQUIV_DIR)/ref.log 2>&1
+	$(EQUIV_STRIP) $(EQUIV_NETLIST) >$(EQUIV_DIR)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "reset: {$(subst @, ,$(subst $(space),$(comma)@,$(foreach reset,$(RESETS),$(reset):@0)))}" \
+	  "reset_cycles: 4" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(CLOCKS))]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL)" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" >$(EQUIV_DIR)/job.yaml
+	cp -r $(BUILD)/1_synth.stages $(EQUIV_DIR)/in/stages
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+endef
+
+# The equivalence target under the checker's own name
+.PHONY: eqcheck
+eqcheck: equiv
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
