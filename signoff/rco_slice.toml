@@ -19,12 +19,19 @@ sdc = ["constraints/rco_slice.shift.sdc"]
 # register and 50% from a slice output register, so the slice keeps the rest.
 [[timing.port]]
 name = ["in_*", "cfg_*", "out_credit"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 60]
 
 [[timing.port]]
 name = ["out_valid", "out_data*", "out_last", "in_credit", "sts_*"]
-modes = ["func"]
+modes = ["func", "shift"]
+output_pct = [0, 50]
+
+# The staged reset and the scan chains meet the top's registers at half a period
+[[timing.port]]
+name = ["core_rst_n", "scan_*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]

@@ -15,11 +15,18 @@ sdc = ["constraints/riez_rco.func.sdc"]
 name = "shift"
 sdc = ["constraints/riez_rco.shift.sdc"]
 
+# Scan ports in functional mode, where scan_en is held at 0
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # Drivers and loads of every port
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
+load_ff = 10
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,21 @@
+# Hand-off views of the placed level for the level above: LEF, and Liberty of one corner per session.
+# With several corners loaded the fast view would take the slow clock-to-output, so each corner runs alone.
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set corner $::env(ABSTRACT_CORNER)
+set views $build/views
+file mkdir $views
+read_lef $::env(FLOW_TECH_LEF)
+foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+foreach lib $::env(ABSTRACT_LIBS) { read_liberty $lib }
+read_db $build/$::env(ABSTRACT_STAGE).odb
+
+# The constraints without their driving cells, which the model would count into every arc
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
