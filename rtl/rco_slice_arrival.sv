@@ -71,6 +71,6 @@ module rco_slice_arrival
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable & read_enable & (write_buffer == read_buffer)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable & read_enable & (write_buffer == read_buffer)));
 
 endmodule

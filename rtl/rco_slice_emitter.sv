@@ -184,6 +184,6 @@ module rco_slice_emitter
 
   assign idle = ~stage1_valid & ~stage2_valid & (entry_valid == '0) & ~out_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(credit_return & (credits == LAUNCH_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_return & (credits == LAUNCH_DEPTH)));
 
 endmodule

@@ -84,6 +84,6 @@ module rco_slice_input_buffer
   assign idle = ~head_valid;
 
   // the top never sends more entries than it holds credits for
-  assert property (@(posedge clk) disable iff (!rst_n) !(store & ~take & (count == SLICE_IN_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store & ~take & (count == SLICE_IN_DEPTH)));
 
 endmodule

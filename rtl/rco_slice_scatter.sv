@@ -408,7 +408,7 @@ module rco_slice_scatter
 
   assign idle = ~stage1_valid & ~stage2_valid & ~row_valid[0] & (busy == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(stage2_valid & (held_after == ROWS_HELD)));
-  assert property (@(posedge clk) disable iff (!rst_n) hold == (write0_valid & write1_valid & (write0_address[0] == write1_address[0]) & skid_full[write0_address[0]]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage2_valid & (held_after == ROWS_HELD)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold == (write0_valid & write1_valid & (write0_address[0] == write1_address[0]) & skid_full[write0_address[0]]));
 
 endmodule

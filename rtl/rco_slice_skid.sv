@@ -75,7 +75,7 @@ module rco_slice_skid
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push & full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop & ~head_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop & ~head_valid));
 
 endmodule

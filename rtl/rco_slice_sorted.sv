@@ -67,7 +67,7 @@ module rco_slice_sorted
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_enable & (read_buffer == k) & ((write_enable[0] & (write_buffer[0] == k)) | (write_enable[1] & (write_buffer[1] == k)))));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable & (read_buffer == k) & ((write_enable[0] & (write_buffer[0] == k)) | (write_enable[1] & (write_buffer[1] == k)))));
   end
 
 endmodule
