@@ -1,6 +1,7 @@
-// Status counters and their snapshot for the AHB side. Events are registered
-// before they are counted. A snapshot of all counters is taken when the hclk
-// side's request is seen and is held, without reset, until the next request.
+// Status counters and their snapshot for the AHB side. The events of each
+// cycle are counted into small registers near their sources and added in the
+// next cycle. A snapshot of all counters is taken when the hclk side's
+// request is seen and is held, without reset, until the next request.
 module rco_counters
   import rco_pkg::*;
 (
@@ -17,56 +18,60 @@ module rco_counters
   output logic [4:0][31:0]   snapshot
 );
 
-  logic [PORTS-1:0]    accept_event;
-  logic [PORTS-1:0]    drop_event;
   logic [SLICES-1:0]   batch_event;
-  logic [PORTS-1:0]    launch_event;
-  logic [PORTS-1:0]    wave_event;
   logic [4:0][3:0]     increment;
   logic [4:0][8:0]     low_sum;
-  logic [4:0][31:0]    counter;
+  logic [4:0][7:0]     counter_low;
+  logic [4:0][23:0]    counter_high;
+  logic [4:0]          carry;
+  logic [4:0][31:0]    value;
   logic                request_sync;
   logic                load;
   logic                snapshot_clk;
 
-  // Event registers
+  // Batch events at the slices' corridor taps
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      accept_event <= '0;
-      drop_event <= '0;
       batch_event <= '0;
-      launch_event <= '0;
-      wave_event <= '0;
     end else begin
-      accept_event <= accept;
-      drop_event <= drop;
       batch_event <= sts_batch_closed;
-      launch_event <= launch;
-      wave_event <= launch_last;
     end
   end
 
-  // Counters in register order: accepted, dropped, batches, waves, launched.
-  // The low byte adds the events and its carry increments the upper bits,
-  // whose all-ones terms come from flops and are ready before the carry.
+  // Events per cycle, in register order: accepted, dropped, batches, waves,
+  // launched
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      increment <= '0;
+    end else begin
+      increment[0] <= 4'($countones(accept));
+      increment[1] <= 4'($countones(drop));
+      increment[2] <= 4'($countones(batch_event));
+      increment[3] <= 4'($countones(launch_last));
+      increment[4] <= 4'($countones(launch));
+    end
+  end
+
+  // The low byte adds the events, and its carry is registered before it
+  // increments the upper bits. The true count is therefore the upper bits
+  // plus that carry, which is what the snapshot takes.
   always_comb begin
-    increment[0] = 4'($countones(accept_event));
-    increment[1] = 4'($countones(drop_event));
-    increment[2] = 4'($countones(batch_event));
-    increment[3] = 4'($countones(wave_event));
-    increment[4] = 4'($countones(launch_event));
     for (int i = 0; i < 5; i++) begin
-      low_sum[i] = {1'b0, counter[i][7:0]} + 9'(increment[i]);
+      low_sum[i] = {1'b0, counter_low[i]} + 9'(increment[i]);
+      value[i] = {counter_high[i] + 24'(carry[i]), counter_low[i]};
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 5; i++) begin
       if (!reset_n) begin
-        counter[i] <= '0;
+        counter_low[i] <= '0;
+        counter_high[i] <= '0;
+        carry[i] <= 1'b0;
       end else begin
-        counter[i][7:0] <= low_sum[i][7:0];
-        counter[i][31:8] <= counter[i][31:8] + 24'(low_sum[i][8]);
+        counter_low[i] <= low_sum[i][7:0];
+        carry[i] <= low_sum[i][8];
+        counter_high[i] <= counter_high[i] + 24'(carry[i]);
       end
     end
   end
@@ -98,7 +103,7 @@ module rco_counters
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot <= counter;
+    snapshot <= value;
   end
 
 endmodule

@@ -10,7 +10,7 @@ package rco_pkg;
   localparam int WAVE_MAX = 32;
   localparam int SLICE_IN_DEPTH = 8;
   localparam int LAUNCH_DEPTH = 8;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 10;
   localparam int SKID_DEPTH = 8;
   localparam int TIMEOUT_W = 16;
 

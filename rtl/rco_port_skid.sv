@@ -1,8 +1,9 @@
 // Record port skid buffer. Two entries are held as a small ring so that
 // rec_ready can come from a flop and still let one record through every
 // cycle. The target slice of the oldest entry is kept in its own register,
-// so the ingress queues see a flop and not a read mux. Records whose bucket
-// is out of range are accepted but never stored.
+// so the grant logic sees a flop and not a read mux. A granted head moves
+// into the transfer register, from which its queue writes it in the next
+// cycle. Records whose bucket is out of range are accepted but never stored.
 module rco_port_skid
   import rco_pkg::*;
 (
@@ -14,8 +15,11 @@ module rco_port_skid
   input  logic [63:0]       rec_data,
   output logic              rec_ready,
   input  logic              consume,
+  input  logic [PORTS-1:0]  consume_rank,
   output logic [SLICES-1:0] head_target,
-  output logic [REC_W-1:0]  head_record,
+  output logic [SLICES-1:0] transfer_target,
+  output logic [PORTS-1:0]  transfer_rank,
+  output logic [REC_W-1:0]  transfer_record,
   output logic              empty,
   output logic              accept,
   output logic              drop
@@ -31,6 +35,7 @@ module rco_port_skid
   logic                    store;
   logic                    full_next;
   logic [SLICES-1:0]       head_target_next;
+  logic [REC_W-1:0]        head_record;
 
   // Input decode
   assign accept = rec_valid & rec_ready;
@@ -66,7 +71,7 @@ module rco_port_skid
   end
 
   assign head_record = entry_record[read_pointer];
-  assign empty = ~holds_one;
+  assign empty = ~holds_one & ~(|transfer_target);
 
   // Head target for the next cycle
   always_comb begin
@@ -88,6 +93,22 @@ module rco_port_skid
     end else begin
       head_target <= head_target_next;
     end
+  end
+
+  // Transfer register. Record and rank load every cycle, which keeps the
+  // late grant off their enables; the target alone says whether they hold a
+  // record.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      transfer_target <= '0;
+    end else begin
+      transfer_target <= head_target & {SLICES{consume}};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    transfer_rank <= consume_rank;
+    transfer_record <= head_record;
   end
 
   // Ready from a flop

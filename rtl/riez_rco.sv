@@ -41,6 +41,7 @@ module riez_rco
   // Resets
   logic                             port_reset_n;
   logic                             reset_n;
+  logic [SLICES-1:0]                segment_reset_n;
   logic [SLICES-1:0]                slice_reset_n;
 
   // Record ports and ingress
@@ -49,11 +50,16 @@ module riez_rco
   logic [PORTS-1:0]                 drop;
   logic [PORTS-1:0]                 consume;
   logic [PORTS-1:0]                 skid_empty;
+  logic [PORTS-1:0][PORTS-1:0]      consume_rank;
   logic [PORTS-1:0][SLICES-1:0]     head_target;
-  logic [PORTS-1:0][REC_W-1:0]      head_record;
-  logic [PORTS-1:0][PORTS-1:0]      ahead;
+  logic [PORTS-1:0][SLICES-1:0]     transfer_target;
+  logic [PORTS-1:0][PORTS-1:0]      transfer_rank;
+  logic [PORTS-1:0][REC_W-1:0]      transfer_record;
   logic [SLICES-1:0][PORTS-1:0]     request;
   logic [SLICES-1:0][PORTS-1:0]     grant;
+  logic [SLICES-1:0][PORTS-1:0][PORTS-1:0] rank;
+  logic [SLICES-1:0][PORTS-1:0]     queue_incoming;
+  logic [SLICES-1:0]                queue_pop;
   logic [SLICES-1:0]                queue_space;
   logic [SLICES-1:0]                queue_drained;
   logic                             insert_marker;
@@ -104,49 +110,52 @@ module riez_rco
   logic [4:0][31:0]                 snapshot;
 
   rco_reset u_reset (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .port_reset_n  (port_reset_n),
-    .reset_n       (reset_n),
-    .slice_reset_n (slice_reset_n)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .port_reset_n    (port_reset_n),
+    .reset_n         (reset_n),
+    .segment_reset_n (segment_reset_n),
+    .slice_reset_n   (slice_reset_n)
   );
 
   // Record ports
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     rco_port_skid u_skid (
-      .core_clk     (core_clk),
-      .reset_n      (reset_n),
-      .port_reset_n (port_reset_n),
-      .admit        (admit),
-      .rec_valid    (rec_valid[p]),
-      .rec_data     (rec_data[64*p +: 64]),
-      .rec_ready    (rec_ready[p]),
-      .consume      (consume[p]),
-      .head_target  (head_target[p]),
-      .head_record  (head_record[p]),
-      .empty        (skid_empty[p]),
-      .accept       (accept[p]),
-      .drop         (drop[p])
+      .core_clk        (core_clk),
+      .reset_n         (reset_n),
+      .port_reset_n    (port_reset_n),
+      .admit           (admit),
+      .rec_valid       (rec_valid[p]),
+      .rec_data        (rec_data[64*p +: 64]),
+      .rec_ready       (rec_ready[p]),
+      .consume         (consume[p]),
+      .consume_rank    (consume_rank[p]),
+      .head_target     (head_target[p]),
+      .transfer_target (transfer_target[p]),
+      .transfer_rank   (transfer_rank[p]),
+      .transfer_record (transfer_record[p]),
+      .empty           (skid_empty[p]),
+      .accept          (accept[p]),
+      .drop            (drop[p])
     );
   end
 
+  // Requests from the skid heads, and the grants of all queues back to them.
+  // A port requests one queue at a time, so its rank comes from that queue.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       for (int p = 0; p < PORTS; p++) begin
         request[s][p] = head_target[p][s];
+        queue_incoming[s][p] = transfer_target[p][s];
       end
     end
     consume = '0;
+    consume_rank = '0;
     for (int s = 0; s < SLICES; s++) begin
       consume = consume | grant[s];
+      consume_rank = consume_rank | rank[s];
     end
   end
-
-  rco_ingress_order u_ingress_order (
-    .core_clk (core_clk),
-    .reset_n  (reset_n),
-    .ahead    (ahead)
-  );
 
   rco_flush_control u_flush_control (
     .core_clk      (core_clk),
@@ -165,25 +174,35 @@ module riez_rco
 
   // Slices with their ingress queues, launch FIFOs and timeout taps
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    rco_ingress_queue u_queue (
+    rco_ingress_order u_order (
       .core_clk      (core_clk),
       .reset_n       (reset_n),
       .request       (request[s]),
-      .port_record   (head_record),
-      .ahead         (ahead),
       .insert_marker (insert_marker),
+      .pop           (queue_pop[s]),
       .grant         (grant[s]),
-      .has_space     (queue_space[s]),
-      .drained       (queue_drained[s]),
-      .in_valid      (in_valid[s]),
-      .in_flush      (in_flush[s]),
-      .in_data       (in_data[s]),
-      .in_credit     (in_credit[s])
+      .rank          (rank[s]),
+      .has_space     (queue_space[s])
+    );
+
+    rco_ingress_queue u_queue (
+      .core_clk        (core_clk),
+      .reset_n         (segment_reset_n[s]),
+      .incoming        (queue_incoming[s]),
+      .incoming_rank   (transfer_rank),
+      .incoming_record (transfer_record),
+      .insert_marker   (insert_marker),
+      .pop             (queue_pop[s]),
+      .drained         (queue_drained[s]),
+      .in_valid        (in_valid[s]),
+      .in_flush        (in_flush[s]),
+      .in_data         (in_data[s]),
+      .in_credit       (in_credit[s])
     );
 
     rco_timeout_tap u_timeout_tap (
       .core_clk    (core_clk),
-      .reset_n     (reset_n),
+      .reset_n     (segment_reset_n[s]),
       .scan_en     (scan_en),
       .load        (timeout_load),
       .timeout     (timeout),
@@ -206,8 +225,13 @@ module riez_rco
       .drained     (launch_drained[s])
     );
 
-    // Top chain 2s enters chain 0 and leaves from chain 1, top chain 2s+1
-    // uses chains 2 and 3
+  end
+
+  // Scan chains. Top chain 2s runs through chains 0 and 1 of slice s, and
+  // chain 2s+1 through its chains 2 and 3, for slices 0 to 6. Chain 14 runs
+  // through all four chains of slice 7. Chain 15 holds the hclk flops alone,
+  // which layout stitches, because a chain never mixes clock domains.
+  for (genvar s = 0; s < SLICES - 1; s++) begin : g_scan
     assign slice_scan_in[s][0] = scan_in[2*s];
     assign slice_scan_in[s][1] = slice_scan_out[s][0];
     assign slice_scan_in[s][2] = scan_in[2*s+1];
@@ -215,6 +239,13 @@ module riez_rco
     assign scan_out[2*s] = slice_scan_out[s][1];
     assign scan_out[2*s+1] = slice_scan_out[s][3];
   end
+
+  assign slice_scan_in[SLICES-1][0] = scan_in[14];
+  assign slice_scan_in[SLICES-1][1] = slice_scan_out[SLICES-1][0];
+  assign slice_scan_in[SLICES-1][2] = slice_scan_out[SLICES-1][1];
+  assign slice_scan_in[SLICES-1][3] = slice_scan_out[SLICES-1][2];
+  assign scan_out[14] = slice_scan_out[SLICES-1][3];
+  assign scan_out[15] = 1'b0;
 
   rco_slice u_slice0 (
     .core_clk         (core_clk),
