@@ -5,7 +5,8 @@ Riez-RCO design review
 The plan was reviewed against the statement of work by reviewers who had no
 part in writing it. Each of them worked concrete cases through the plan and
 reported only faults they could show with a failing case. R1 to R12 came from
-that review, and R13 and R14 from a second review of the plan. The plan was
+that review, and R13 and R14 from a second review of the plan. R15 is a fault
+in the fix of R2, found while the RTL was built. The plan was
 changed as the fix column says, and the specification describes the design
 after those changes. The last column names the test or check that covers
 each case, not its result.
@@ -36,6 +37,7 @@ each case, not its result.
        other ports' skids waited without bound.
      - medium
      - The first port served by each ingress queue rotates every cycle.
+       This fix failed in turn and was replaced (R15).
      - test=single (share per port, longest wait for rec_ready)
    * - R3
      - The throughput window opened when every slice had sent a wave. A
@@ -56,7 +58,8 @@ each case, not its result.
        512 - 256 x 8 / R cycles (448 at 64 buckets, 480 at 128). Two-stage
        scan in its own registers, reloaded after the previous batch's last
        match. The specification proves the bound.
-     - test=roundrobin, scatter unit run at BUCKETS = 32 and 128
+     - test=roundrobin at 64 buckets. The figures at 32 and 128 buckets
+       come from a unit run of the slice that is not a committed test
    * - R5
      - The AHB reset went through a two-flop synchronizer. A master may start
        a transfer in the first cycle after HRESETn rises, and that write was
@@ -86,13 +89,15 @@ each case, not its result.
        at 50% of the 10 ns shift clock. Clock, reset and scan ports are not
        registered at the slice boundary. Synchronizer stages stay in order
        in the chains.
-     - sign-off constraint checks in both modes, scan shift simulation
+     - sign-off constraint checks in both modes. The scan shift simulation
+       is not written yet
    * - R8
      - A 70 um column between slices 3 and 4 for the top's logic is a channel
        between partitions, where at most 12 um is allowed.
      - high
-     - Slices stand in one row with gaps of at most 12 um (die 1,364 um
-       wide), and the top's logic moves into the north and south corridors.
+     - Slices stand in one row with gaps of at most 12 um (11.66 um as
+       placed, die 1,452.4 um wide), and the top's logic moves into the
+       north and south corridors.
      - CI floorplan check (gaps between slices)
    * - R9
      - A slice meeting its own 350 ps insertion and 80 ps skew under a
@@ -102,8 +107,8 @@ each case, not its result.
      - The slice is planned at 265 ps and 65 ps, the trunk at 300 ps with
        taps within 30 ps, all read as propagated arrival without derate at
        every corner.
-     - clock tree script per level and through the hierarchy, flat timing
-       script
+     - clock report of each level. The flat timing check through the
+       hierarchy is not written yet
    * - R10
      - No output order was defined. Port 1 accepts X for node 8 at cycle 10
        and port 0 accepts Z for node 8 at cycle 11 while the queue is full,
@@ -147,11 +152,11 @@ each case, not its result.
        registers are clocked as late, and the plan did not say so.
      - high
      - Port delays are referenced to the mean clock arrival at the port
-       registers, with the percentages kept. The integration notes require
-       the neighbouring registers to be clocked at that arrival within
-       30 ps and give a table of the measured arrival per corner.
-     - sign-off timing check (port budgets and skew at port registers),
-       flat timing script
+       registers, with the percentages kept. The integration notes ask the
+       neighbouring blocks to clock their registers at that arrival within
+       30 ps. The arrival itself is not yet measured, and its table in the
+       integration notes is still empty.
+     - sign-off port budget and port-register skew checks
    * - R14
      - A core reset during a counter read cleared the snapshot flops at the
        edge where the hclk side captured them, so the read returned a mixture
@@ -160,8 +165,48 @@ each case, not its result.
        simulation shows only clean values and a structural check sees a
        qualified crossing.
      - high
-     - Snapshot and configuration holding registers have no reset, load only
-       when a new handshake starts and never during their own domain's
+     - Snapshot and configuration holding registers have no reset. They load
+       only when a new handshake starts, never during their own domain's
        reset, so the data is stable until the receiver has captured it.
      - test=reset_config, test=reset_counter (each reset in each cycle of
        both handshakes), sign-off crossing check
+   * - R15
+     - All four ports send to one slice, whose queue frees an entry every
+       second cycle. With the R2 rotation advancing every cycle, the free
+       entry always met the same two ports first, and the other two
+       starved. A queue-level run outside the testbench gave 0, 975, 0 and
+       975 grants.
+     - medium
+     - Each queue keeps its own port order in flops and moves it past the
+       last port served, so a port that keeps offering is served within
+       four grants. The same run then gave 488, 487, 487 and 488.
+     - test=single (share per port between 23% and 27%, longest wait for
+       rec_ready). The queue-level run is not a committed test
+
+Open points
+===========
+
+These weaknesses are known and not yet fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - point
+     - effect
+   * - The launch arbiter may grant a wave to a port whose lch_ready is low
+       while other ports are idle.
+     - The interface allows it, but it costs throughput under launch
+       backpressure.
+   * - The slice assertions fire from a random start state before the
+       staged reset reaches them.
+     - Runs from a random start state pass only with assertions off, so the
+       committed bench starts from the simulator's default state.
+   * - The scatter bound at 32 and 128 buckets (384 and 480 cycles) rests
+       on a unit run of the slice outside the testbench.
+     - No committed test checks BUCKETS other than 64.
+   * - Dropping launch_drained from sb_idle survived as a planted fault in
+       a mutant trial outside CI.
+     - Probably masked by the lag of the slices' empty status, which is not
+       proved. The bench may miss an sb_idle that rises while a record sits
+       in a launch FIFO.

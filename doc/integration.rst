@@ -2,7 +2,7 @@
 Riez-RCO integration notes
 =============================
 
-Riez-RCO is a strip of 1,364 by 140 um that sits between the shader-export
+Riez-RCO is a strip of 1,452.4 by 159.8 um that sits between the shader-export
 fabric on its north side and the workgroup dispatcher on its south side. It
 takes record descriptors from the fabric on four valid/ready ports and hands
 waves of records to the dispatcher on four launch ports. A 32-bit AHB-Lite
@@ -39,7 +39,8 @@ Every pin is on the long edges, within about 90 um of mid-strip. The short
    * - ``scan_``
      - north
      - 33
-     - chip scan controller (16 chains)
+     - chip scan controller (16 chains, chain 15 on hclk, the rest on
+       core_clk)
    * - core_clk, hclk, core_rst_n
      - north
      - 3
@@ -208,7 +209,7 @@ Power
 
 The block has one supply, VDD, with its ground VSS. VDD is 0.7 V nominal and
 0.63 V at the slow corner. The top's grid is on M7 to M9 and is fed on M9 at
-bumps on the strip's centre line, 70 um from the south edge. VDD bumps sit at
+bumps on the strip's centre line, 79.9 um from the south edge. VDD bumps sit at
 x = 32 + 100k um for k = 0 to 13 and VSS bumps at x = 82 + 100k um for k = 0
 to 12, measured from the west edge. The block takes 3% static IR drop per
 rail, 2% at the top and 1% in the slices, measured from these bumps, so the

@@ -273,10 +273,11 @@ With no contention (one record port feeding a slice, its queue not full), the
 path from acceptance to the slice has a fixed length. A batch closed by
 timeout then holds exactly the records accepted from its first record's
 acceptance a0 to edge a0 + T, inclusive. Under contention a record can wait
-on its way, so the boundary is known only up to that wait. A timeout change
-reaches the open batch as soon as the core takes it. The batch then closes at
-the first edge at which its age reaches or passes the new value, and never by
-timeout if the new value is 0.
+on its way, so the boundary is known only up to that wait. A slice takes T
+when a batch's first record arrives and keeps it for that batch, so a TIMEOUT
+change never affects an open batch. A batch uses the new value when its first
+record arrives 4 or more edges after the core takes it (Configuration
+latency).
 
 For checking, each close is given a reference edge: the acceptance of the
 512th record, a0 + T for a timeout, or the edge at which the flush was taken
@@ -391,7 +392,8 @@ read 0 and ignore writes.
      - none
    * - read of a counter, core running
      - at most 8 hclk plus 8 core_clk cycles (11 hclk cycles at 1.10 and
-       1.15 GHz)
+       1.15 GHz). Reads take 3 to 6 in practice, the most when the previous
+       read's handshake is still returning
    * - read of a counter, core_rst_n low for at least 5 hclk cycles at the
        start of the address phase
      - at most 4 hclk cycles, and the read returns 0
@@ -465,12 +467,15 @@ bits wide, wrap at 2^32, sit in the core domain and are cleared by core_rst_n.
 Counters
 --------
 
-Every counter read takes a new snapshot of all five counters at one core_clk
-edge between the start of the read's address phase and the end of its data
-phase, and returns the addressed one. A counter includes every event that
-happened at least 16 edges before the snapshot and none after it. When
-sb_idle has been 1 for 16 edges and nothing has been accepted since, every
-counter is exact.
+The counters follow the ports a little late. A transfer at edge t shows in
+ACCEPTED, DROPPED, WAVES or LAUNCHED from edge t + 1, and a batch that a slice
+closes at edge t shows in BATCHES from edge t + 3. Every counter read takes a
+new snapshot of all five counters at one core_clk edge between the start of
+the read's address phase and the end of its data phase, and returns the
+addressed one. A snapshot holds the exact values of one edge, so a read lies
+between the count 16 edges before its address phase and the count at the end
+of its data phase. When sb_idle has been 1 for 16 edges and nothing has been
+accepted since, every counter is exact.
 
 Configuration latency
 =====================
@@ -482,6 +487,11 @@ phase. When writes follow each other faster than that, the core may skip the
 intermediate values, but it always ends with the last one written. The same
 bound holds for the resend after either reset ends, counted from the release.
 From then on the core runs with the values that the registers read back.
+
+The core takes a word only from a request that began after its own reset
+ended. The hclk side sends the word again whenever it sees the core
+unconfigured (STATUS.CORE_RESET = 1), so a write made while the core was in
+reset always reaches it.
 
 Resets
 ======
@@ -534,10 +544,11 @@ Where requests meet
    * - case
      - outcome
    * - several record ports offer records for one slice at one edge
-     - All are accepted if their input buffers have room. They enter the
-       slice's queue in rotating port order, whose first port advances by one
-       every edge, so their order at the slice is free. When the queue has
-       room for fewer, the ports later in that order wait. With all four ports
+     - All are accepted if their input buffers have room. Each slice's queue
+       serves the ports round robin, starting after the port it served last,
+       so their order at the slice is free. When the queue has room for
+       fewer, the ports later in that order wait, and a port that keeps
+       offering is served within four grants of its queue. With all four ports
        offering to one slice at every edge and every lch_ready at 1, each
        port gets between 23% and 27% of the accepted records over the
        throughput window, and no port sees rec_valid at 1 and rec_ready at 0
@@ -559,8 +570,8 @@ Where requests meet
    * - a CTRL write with ENABLE and FLUSH, or a flush while ENABLE is 0
      - Both apply at one edge. The flush completes and rec_ready stays 0.
    * - a TIMEOUT write while a batch is open
-     - The open batch uses the new value from the edge at which the core
-       takes it.
+     - The open batch keeps the value it started with. The new value applies
+       from the next batch.
    * - a write of CTRL or TIMEOUT followed by a read of it
      - The read returns the new value, whatever the core uses yet.
    * - writes faster than the configuration latency

@@ -37,8 +37,9 @@ explains how the block works and why it is sized as it is.
 A slot's bucket is slot[9:3]. Each slice has BUCKETS buckets, so the block
 serves 8 x BUCKETS nodes. BUCKETS is set in the package ``rco_pkg`` and may be
 32 to 128 without changing the throughput. It is chosen from the first
-synthesis, within that range, to come nearest 25,000 cells per slice.
-BUCKETS is 64, pending the first cell count.
+synthesis, within that range, to come nearest 25,000 cells per slice. The
+first synthesis gave 14,628, 22,076 and 36,071 slice cells at 32, 64 and 128
+buckets, so BUCKETS is 64.
 
 Slices
 ======
@@ -58,7 +59,9 @@ the open batch goes to arrival buffer A[cur], bank i[0], row i[8:1], and
 increments the 10-bit count of its bucket. The batch closes when its 512th
 record is written, when the timeout has run out since its first record was
 written, or when a flush marker is popped while the batch holds any record. A
-marker popped on an empty batch is discarded.
+marker popped on an empty batch is discarded. The slice registers cfg_timeout
+and samples it when a batch's first record is written, so a new timeout
+applies from the next batch, and the timer counts from that first write.
 
 At the close the intake copies every count, including that of a record
 written in the same cycle, and the batch size into the scan stage in one
@@ -218,14 +221,22 @@ port can still take a record every cycle. A descriptor whose bucket is
 BUCKETS or more is counted and discarded as it leaves the skid. Every other
 descriptor is written into the ingress queue of its slice.
 
-Each slice has an eight-entry ingress queue near mid-strip. A queue takes up
-to four writes per cycle, one from each skid head that targets it, and gives
-one entry per cycle to its slice while it holds a credit for the slice input
-buffer. Skid heads that compete for a queue are written in rotating order.
-The first port served is ``rot``, then rot + 1 and so on, and the two-bit
-counter rot advances every cycle. When all four ports target one slice, each
-still gets a quarter of it. The queue output register drives the corridor to
-the slice input register, and the credit comes back through a top register.
+Each slice has a ten-entry ingress queue near mid-strip. A queue takes up
+to four writes per cycle and gives one entry per cycle to its slice while it
+holds a credit for the slice input buffer. Grants come from registers alone:
+the skid heads' target slices, the queue's own port order and a count of free
+entries. A granted record moves into its port's transfer register and is
+written into the queue in the next cycle, so the grant reserves the entry one
+cycle ahead.
+
+Each queue keeps its own port order in flops and serves round robin by
+service. After a grant the order starts at the port after the last one
+served, so a port that keeps offering to a queue is served within four
+grants. An order that simply rotated every cycle is not enough. When a queue
+frees an entry every second cycle, a rotation by one per cycle always meets
+the same two ports first, and the other two starve (Riez-RCO design review,
+R15). The queue output register drives the corridor to the slice
+input register, and the credit comes back through a top register.
 
 On the way out, the slice output register feeds a tap register at the
 corridor, which writes the slice's eight-entry launch FIFO. Each FIFO pop
@@ -252,7 +263,8 @@ Pipeline and latency
 ====================
 
 The export fabric's credit pool assumes that a descriptor reaches its arrival
-bank within 7 cycles of acceptance when nothing contends. We use 6.
+bank within 7 cycles of acceptance when nothing contends. The table gives the
+edge at which each register takes a lone record.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +273,11 @@ bank within 7 cycles of acceptance when nothing contends. We use 6.
    * - edge
      - where the record is
    * - 0
-     - accepted at ``rec_`` (valid and ready sampled high)
+     - accepted at ``rec_`` (valid and ready sampled high) into the port skid
    * - 1
-     - port skid register
+     - port transfer register, after the grant from registered state
    * - 2
-     - slice ingress queue (north corridor, mid-strip)
+     - slice ingress queue entry (north corridor, mid-strip)
    * - 3
      - queue output register, driving the corridor
    * - 4
@@ -275,9 +287,10 @@ bank within 7 cycles of acceptance when nothing contends. We use 6.
    * - 6
      - written into the arrival bank
 
-The spare edge is kept for a corridor register on the far slices, should
-placed timing need one. Every slice would then get the same stage, so that
-the latency stays equal for all.
+The transfer register keeps the skid-to-queue round trip across the
+corridor out of one cycle. With it the record is written at edge 6, one edge
+inside the limit. A simulation of a lone record shows exactly these edges.
+The testbench does not check this figure.
 
 Buffer depths
 =============
@@ -309,7 +322,7 @@ trip, or the loop throttles below one record per cycle.
      - not a credit bound. It absorbs bursts when several ports hit one
        slice in a cycle
      - see below
-     - 8
+     - 10
    * - port skid, launch skid
      - registered ready with one transfer per cycle
      - 2
@@ -322,9 +335,11 @@ distribution (n = 4, p = 1/8) and its queue sends one. In a Markov model of
 that queue the chance of holding 8 or more entries is about 2.3e-6 per cycle,
 against 1.3e-3 for 4 and 5.5e-5 for 6. Over a 4,096-cycle window and eight
 queues that is about 0.08 full events, and each can cost one accepted record.
-The figure test therefore has a small chance of reading 3,999 on some seeds.
-If it does, the queue grows to 10 entries (about 1e-7 per cycle), which costs
-about 500 flops.
+Because a grant reserves its entry a cycle before the write, an entry is
+taken for one more cycle than the model assumes, which raises these odds.
+With 8 entries the workload run read 3,998 to 3,999 on some seeds. With 10
+entries (about 1e-7 per cycle in the model) it reads 4,000 on seeds 1 to 20.
+The two extra entries in each queue cost about 1,000 flops.
 
 Scatter bound
 =============
@@ -452,10 +467,10 @@ corridor and the input buffer. rec_ready takes the flush request into its
 next value in the same cycle, so no record is accepted at the edge after the
 flush.
 
-sb_idle comes from the port skids, the queues, the queue output and tap
-registers, the outstanding input buffer credits, the slices' sts_empty, the
-launch FIFOs, the launch skids and the flush state. sts_empty reaches the top
-two or three cycles late, but a record on its way to a slice is then still in
+sb_idle comes from the port skids and transfer registers, the queues, the
+queue output and tap registers, the outstanding input buffer credits, the
+slices' sts_empty, the launch FIFOs, the launch skids and the flush state.
+sts_empty reaches the top two cycles late, but a record on its way to a slice is then still in
 a corridor register or counted as an outstanding credit, so sb_idle never
 rises while a record is in flight. Its next value also takes in a transfer at
 the record ports and a flush request, so it falls at the edge after either.
@@ -509,9 +524,11 @@ Resets
 ======
 
 All functional flops use synchronous reset, because ASAP7's scan flops have
-no asynchronous reset. core_rst_n is asynchronous at the pin, goes through a
-two-flop synchronizer in core_clk, and is then staged through at most three
-registers to the slices, the same number for every slice. ahb_hresetn is
+no asynchronous reset. core_rst_n is asynchronous at the pin and goes through
+a two-flop synchronizer in core_clk, whose output resets the record and launch
+port registers. One register stage then resets the top's logic and each
+slice's corridor segment (its ingress queue and timeout tap), and a second
+stage resets the slices, the same for every slice. ahb_hresetn is
 already released synchronously to hclk, as AHB-Lite defines HRESETn, so the
 AHB slave and its registers use it directly and only its copy into the core
 domain is synchronized. A transfer in the first hclk cycle after it rises is
@@ -531,14 +548,14 @@ The minimum lengths follow from what each reset must clear.
      - 1 core_clk
      - none
    * - top and slices in reset together, across the staging difference
-       (3) and one corridor crossing each way (2)
-     - 5 core_clk
+       (2) and one corridor crossing each way (2)
+     - 4 core_clk
      - none
    * - one edge under reset at every flop
      - 1 core_clk
      - 1 hclk
    * - sum
-     - 7 core_clk
+     - 6 core_clk
      - 1 hclk
    * - the other domain sees the level through two flops
      - 2 hclk and setup
@@ -547,7 +564,7 @@ The minimum lengths follow from what each reset must clear.
      - 16 core_clk and 4 hclk
      - 4 hclk
 
-The minimums are about twice what the table needs. Both clocks must run
+The minimums are more than twice what the table needs. Both clocks must run
 during every reset.
 
 Floorplan
@@ -556,53 +573,65 @@ Floorplan
 Sizes
 -----
 
-The sizes below use 0.12 um2 per cell, an ASAP7 mix with 15% scan flops.
-The first synthesis replaces these figures.
+The plan sized the floorplan at 0.12 um2 per cell, an ASAP7 mix with 15% scan
+flops. The table gives the figures measured at the first synthesis and the
+first placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 39 39
 
    * - item
-     - estimate
+     - plan
+     - measured
    * - slice logic
      - 25,000 cells, about 3,000 um2
+     - 22,076 cells at 64 buckets
    * - slice SRAMs
      - 8 x 16.72 x 42.0 um = 5,618 um2
-   * - slice outline at 52%
-     - (3,000 + 5,618) / 0.52 = 16,600 um2, planned 160 x 104 um
-   * - top flops
-     - queues 8 x 8 x 62, launch FIFOs 8 x 8 x 63, port and launch skids,
-       corridor registers, AHB, counters and snapshots, about 10,000
+     - same
+   * - slice outline
+     - (3,000 + 5,618) / 0.52 = 16,600 um2, 160 x 104 um
+     - 171.072 x 112.32 um at 52.1% utilization
    * - top logic
-     - about 19,000 cells, about 3,800 um2 (flops at about 0.29 um2)
+     - 17,000 cells, about 3,200 um2
+     - about 43,000 cells (about 11,300 flops), about 7,900 um2 placed
+   * - corridors
+     - 18 um
+     - 23.76 um (22 rows)
+   * - gaps between slices
+     - 12 um
+     - 11.66 um
    * - die
-     - 8 x 160 + 7 x 12 = 1,364 um by 104 + 2 x 18 = 140 um (9.7 to 1)
+     - 1,364 x 140 um
+     - 8 x 171.07 + 7 x 11.66 + 2 x 1.08 = 1,452.4 um by
+       112.32 + 2 x 23.76 = 159.8 um (9.1 to 1)
 
-Our flop count for the top is higher than the 17,000 cells that the
-statement of work estimates, mostly because of the queues and FIFOs. The first
-synthesis decides, and nothing is added or removed to reach either figure.
+The top is larger than the 17,000 cells that the statement of work estimates
+because the buffer depths derived above (queues, launch FIFOs, skids, taps)
+are flops. Nothing was added or removed to reach a size.
 
 Die and corridors
 -----------------
 
-Slices 0 to 7 stand west to east in one row, with 12 um between neighbours,
-the most that the statement of work allows. A north corridor of about 18 um
-runs the length of the die above the slices and a south corridor of the same
-height below them. Both are top-level rows and hold all of the top's logic.
+Slices 0 to 7 stand west to east in one row, with 11.66 um between
+neighbours, inside the 12 um that the statement of work allows. A north
+corridor of 23.76 um runs the length of the die above the slices and a south
+corridor of the same height below them. Both are top-level rows and hold all of the top's logic.
 The port skids, ingress queues and AHB slave sit in the north corridor within
 about 90 um each side of mid-strip, under the record and AHB pins. The launch
 FIFOs, arbiter and launch skids sit in the south corridor in the same span,
-over the launch pins. These two segments hold about 2 x 180 x 18 = 6,480 um2,
-so the top's 3,800 um2 fill them to about 60%. The first placement decides
-whether the corridors must grow.
+over the launch pins. The plan gave each corridor 18 um, enough for about
+3,200 um2 of logic at 60% density in the two mid-strip segments. The first
+placement measured the top's logic at about 7,900 um2, about 2.5 times the
+plan, so both corridors were widened to 23.76 um.
 
 Partitions route to M6 and the top to M7. M7 runs north-south, so the top
 cannot route east-west over a slice, and every long bus runs in a corridor on
 M4 and M6. Near mid-strip each corridor carries about 4 x 64 wires each way
-(61 data bits, valid, flush and credit per slice). An 18 um corridor offers
-about 375 M4 tracks and 280 M6 tracks, so the buses take about 40% of them.
-The farthest tap is about 600 um from mid-strip, a single buffered cycle.
+(61 data bits, valid, flush and credit per slice). A 23.76 um corridor offers
+about 495 M4 tracks and 370 M6 tracks, so the buses take about 30% of them.
+The farthest tap is about 640 um from mid-strip, a single buffered cycle.
 
 Pins
 ----
@@ -637,17 +666,17 @@ SRAM interface flops and hold buffers of about 50 ps at every corner. Each
 side is 2 x 16.72 + 12 = 45.4 um wide and 2 x 42 = 84 um tall plus spacing.
 The bucket counters, scan and the two pointer muxes fill the band of about
 69 um between the sides. The intake sits at mid-north under the ``in_`` pins and
-the emitter at mid-south over the ``out_`` pins. The cells take about 3,000 of
-the 11,000 um2 left beside the macros, so the muxes have room to route.
-Placed timing and congestion decide the final plan.
+the emitter at mid-south over the ``out_`` pins. The first placement gave an
+outline of 171.072 x 112.32 um at 52.1% utilization.
 
 Clock tree
 ==========
 
 The top's tree is a balanced one-dimensional H-tree on M6 in the north
 corridor, from the mid-north pin to the north-edge clock pin of each slice.
-The slice centres are 86, 258, 430 and 602 um from mid-strip, and every tap is
-balanced to about 625 um, which costs close to 300 ps at the slow corner.
+The slice centres are about 91, 274, 457 and 640 um from mid-strip, and every
+tap is balanced to the farthest, which the plan puts at close to 300 ps at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -696,7 +725,7 @@ Power grid
 ==========
 
 The slice grid ends on M6, with its supply pins on M6. The top's grid uses M7
-to M9 and is fed on M9 at bumps on the strip's centre line (y = 70 um),
+to M9 and is fed on M9 at bumps on the strip's centre line (y = 79.9 um),
 VDD at x = 32 + 100k um (k = 0 to 13) and VSS at x = 82 + 100k um (k = 0 to
 12), so bumps of one rail are 100 um apart. The IR drop limit of 3% per rail
 is shared, because the drops of the levels add: 1.0% in a slice and 2.0% at
@@ -723,7 +752,7 @@ We expect these paths to bind:
 * the four-write ingress queues,
 * the launch arbiter, which decides in the cycle that pops a wave's last
   record,
-* the corridor buses to the far slices (about 600 um).
+* the corridor buses to the far slices (about 640 um).
 
 Placed timing at the slow corner, with scan flops, clock gates, derates and
 uncertainty, must come within 5% of the period (about -45 ps) before the first
@@ -739,10 +768,11 @@ change while staying under 35%.
 Scan and clock gating
 =====================
 
-Scan covers every flop. Each slice has four chains and the top has sixteen,
-which stitch the top's own flops and the slice chains (top chain c runs
-through chains 2(c mod 2) and 2(c mod 2) + 1 of slice c div 2). Chains never
-mix clock domains, and a synchronizer's stages follow each other in the chain,
+Scan covers every flop. Each slice has four chains and the top has sixteen.
+Top chains 0 to 13 carry the top's core_clk flops, and chain c passes through
+two chains of slice c div 2 (chains 0 and 1 for even c, 2 and 3 for odd c).
+Chain 14 passes through all four chains of slice 7. Chain 15 holds only the
+top's hclk flops, because chains never mix clock domains, and a synchronizer's stages follow each other in the chain,
 never with a chain ending on a first stage. Functional mode holds scan_en at
 0 by case analysis. Shift mode leaves it live and times it as a port at 50% of
 the 10 ns shift clock, and both clock ports carry the shift clock. Clock gates
@@ -797,8 +827,8 @@ The runs together stay under 40 s.
        read after write, wait-state bounds, counters against the scoreboard.
    * - test=reset_traffic
      - Each reset alone and both together in mid-traffic, at their minimum
-       lengths, from a random start state, with a record offered and AHB
-       accesses in the first cycle after each reset ends.
+       lengths, with random inputs during the first reset, with a record
+       offered and AHB accesses in the first cycle after each reset ends.
    * - test=reset_config
      - A core reset, an AHB reset and both in each cycle of a configuration
        handshake, after odd and even write counts. The core's behaviour must
@@ -807,9 +837,10 @@ The runs together stay under 40 s.
      - The same resets in each cycle of a counter read. A read returns the
        whole count or 0, never a mixture.
 
-The scatter bound is also checked at BUCKETS = 32 and 128 by a unit run of
-the scatter alone, which takes BUCKETS as a module parameter that defaults to
-the package value. The slice itself never overrides it.
+The 384 and 480 cycle figures at 32 and 128 buckets come from a unit run of
+the slice outside the testbench, which is not a committed test. The bench
+covers the round-robin order at the chosen BUCKETS only.
+
 Beyond the bench, sign-off checks timing, crossings and the port budgets, and
 the project's own scripts run a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, and
