@@ -14,6 +14,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 include tools/tools.mk
 
 .PHONY: all synth floorplan tapcell pdn scan-swap global-place scan-stitch place-global place picture \
+        cts route-global route eco finish slice-final \
         check-floorplan check-floorplan-bad check-constraints equiv ci-flow abstract run-script
 
 all: place
@@ -42,7 +43,7 @@ SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LEF_DIR)/fakeram_256x64.lef
 
-# The slice is a hardened block at the top, seen through the abstract of its placed layout.
+# The slice is a hardened block at the top, seen through the views of its routed layout.
 SLICE_VIEWS := $(BUILD_ROOT)/rco_slice/views
 BLOCK_LEFS_riez_rco = $(SLICE_VIEWS)/rco_slice.lef
 BLOCK_LIBS_riez_rco = $(SLICE_VIEWS)/rco_slice_slow.lib
@@ -98,6 +99,8 @@ export FLOW_BUILD = $(BUILD)
 export FLOW_TECH_LEF = $(TECH_LEF)
 export FLOW_LEFS = $(CELL_LEFS) $(BLOCK_LEFS_$(LEVEL))
 export FLOW_LIBS = $(SLOW_LIBS) $(BLOCK_LIBS_$(LEVEL)) $(SRAM_LIB)
+export FLOW_SLOW_LIBS = $(FLOW_LIBS)
+export FLOW_FAST_LIBS = $(FAST_LIBS) $(subst _slow.lib,_fast.lib,$(BLOCK_LIBS_$(LEVEL))) $(SRAM_LIB)
 export FLOW_SDC = $(SDC_FUNC)
 
 # Repairs in layout keep to the cells of synthesis, make no new flops or clock gates, and leave the scan
@@ -142,11 +145,44 @@ $(BUILD)/5_scan_swap.odb: $(BUILD)/4_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(BUILD)/6_global_place.odb: $(BUILD)/5_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(call guarded,$(call pnr_run,flow/global_place.tcl,$(BUILD)/6_global_place.log),$(STAGE_SETTINGS))
 
-$(BUILD)/7_scan_stitch.odb: $(BUILD)/6_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
-	$(call guarded,$(call pnr_run,flow/scan_stitch.tcl,$(BUILD)/7_scan_stitch.log),$(STAGE_SETTINGS))
+# The top stitches its chains through the slice chains, with its hclk flops on a chain of their own,
+# and repairs timing before detailed placement.
+SCAN_STITCH_rco_slice := flow/scan_stitch.tcl
+SCAN_STITCH_riez_rco := flow/scan_stitch_top.tcl
+$(BUILD)/7_scan_stitch.odb: $(BUILD)/6_global_place.odb $(SCAN_STITCH_$(LEVEL)) $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,$(SCAN_STITCH_$(LEVEL)),$(BUILD)/7_scan_stitch.log),$(STAGE_SETTINGS))
 
-$(BUILD)/8_detail_place.odb: $(BUILD)/7_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
-	$(call guarded,$(call pnr_run,flow/detail_place.tcl,$(BUILD)/8_detail_place.log),$(STAGE_SETTINGS))
+DETAIL_PLACE_rco_slice := flow/detail_place.tcl
+DETAIL_PLACE_riez_rco := flow/detail_place_top.tcl
+$(BUILD)/8_detail_place.odb: $(BUILD)/7_scan_stitch.odb $(DETAIL_PLACE_$(LEVEL)) $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,$(DETAIL_PLACE_$(LEVEL)),$(BUILD)/8_detail_place.log),$(STAGE_SETTINGS))
+
+# Clock tree, routing, ECO and finish run at the slow and fast corners together.
+$(BUILD)/9_cts.odb: $(BUILD)/8_detail_place.odb flow/cts.tcl flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,flow/cts.tcl,$(BUILD)/9_cts.log),$(STAGE_SETTINGS))
+
+$(BUILD)/10_global_route.odb: $(BUILD)/9_cts.odb flow/global_route.tcl flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,flow/global_route.tcl,$(BUILD)/10_global_route.log),$(STAGE_SETTINGS))
+
+$(BUILD)/11_detail_route.odb: $(BUILD)/10_global_route.odb flow/detail_route.tcl flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,flow/detail_route.tcl,$(BUILD)/11_detail_route.log),$(STAGE_SETTINGS))
+
+$(BUILD)/12_eco.odb: $(BUILD)/11_detail_route.odb flow/eco.tcl flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,flow/eco.tcl,$(BUILD)/12_eco.log),$(STAGE_SETTINGS))
+
+$(BUILD)/13_finish.odb: $(BUILD)/12_eco.odb flow/finish.tcl flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,flow/finish.tcl,$(BUILD)/13_finish.log),$(STAGE_SETTINGS))
+
+# GDS: the final DEF streamed by KLayout with the cells' layouts. The kit has no layout of the SRAM, whose
+# cell stays empty and is judged by its LEF pins.
+FINAL = $(BUILD)/final
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeram.*
+$(FINAL)/$(LEVEL).gds: $(BUILD)/13_finish.odb flow/gds_merge.py
+	$(call guarded,$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL)/$(LEVEL).def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(BLOCK_LEFS_$(LEVEL)) \
+	  --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY)' --out $@ >$(FINAL)/$(LEVEL).log 2>&1,$(GDS_EMPTY))
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -156,15 +192,29 @@ scan-swap: $(BUILD)/5_scan_swap.odb
 global-place: $(BUILD)/6_global_place.odb
 scan-stitch: $(BUILD)/7_scan_stitch.odb
 place: $(BUILD)/8_detail_place.odb
+cts: $(BUILD)/9_cts.odb
+route-global: $(BUILD)/10_global_route.odb
+route: $(BUILD)/11_detail_route.odb
+eco: $(BUILD)/12_eco.odb
+finish: $(BUILD)/13_finish.odb $(FINAL)/$(LEVEL).gds abstract
 
-# Layout picture, drawn by OpenROAD from the DEF of the placed level. At the top a second one shows the
-# middle of the strip, where the top's own logic sits.
+# The slice from synthesis to its GDS and views
+slice-final:
+	$(MAKE) LEVEL=rco_slice finish
+
+# Layout picture, drawn by OpenROAD from the DEF of the routed slice, or of the placed top. At the top a
+# second one shows the middle of the strip, where the top's own logic sits.
 PICTURES_rco_slice = $(BUILD)/rco_slice.png
 PICTURES_riez_rco = $(BUILD)/riez_rco.png $(BUILD)/riez_rco_middle.png
+PICTURE_DEF_rco_slice = $(BUILD)/final/rco_slice.def
+PICTURE_DEF_riez_rco = $(BUILD)/8_detail_place.def
+PICTURE_DB_rco_slice = $(BUILD)/13_finish.odb
+PICTURE_DB_riez_rco = $(BUILD)/8_detail_place.odb
 MIDDLE_AREA := 606 0 846 160
+PICTURE_WIDTH ?=
 picture: $(PICTURES_$(LEVEL))
-$(BUILD)/%.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_detail_place.def PICTURE_FILE=$@ \
+$(BUILD)/%.png: $(PICTURE_DB_$(LEVEL)) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF_$(LEVEL)) PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_AREA="$(if $(findstring middle,$*),$(MIDDLE_AREA))" \
 	  openroad -no_splash -exit flow/picture.tcl >$(BUILD)/$*.picture.log 2>&1 || { tail $(BUILD)/$*.picture.log; exit 1; }
 
@@ -200,14 +250,14 @@ run-script:
 	$(call pnr_run,$(SCRIPT),$(BUILD)/$(notdir $(basename $(SCRIPT))).log); status=$$?; \
 	  cat $(BUILD)/$(notdir $(basename $(SCRIPT))).log; exit $$status
 
-# Views of the placed slice for the top: LEF, and Liberty of each corner written in a session of its own
-# from constraints without driving cells. They serve until the slice is routed.
-ABSTRACT_STAGE ?= 8_detail_place
+# Views of the routed slice for the top: LEF, and Liberty of each corner written in a session of its own,
+# on that corner's parasitics, from constraints without driving cells
+ABSTRACT_STAGE ?= 13_finish
 abstract_run = grep -v set_driving_cell $(SDC_FUNC) >$(BUILD)/views/$(LEVEL).views.sdc && \
   for corner in fast typical slow; do \
     libs="$(FAST_LIBS)"; [ $$corner = typical ] && libs="$(TYPICAL_LIBS)"; [ $$corner = slow ] && libs="$(SLOW_LIBS)"; \
     ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs $(SRAM_LIB)" ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
-    ABSTRACT_SDC=$(BUILD)/views/$(LEVEL).views.sdc \
+    ABSTRACT_SDC=$(BUILD)/views/$(LEVEL).views.sdc ABSTRACT_SPEF=$(FINAL)/$(LEVEL)_$$corner.spef \
       $(call pnr_run,flow/abstract.tcl,$(BUILD)/views/$$corner.log) || exit 1; \
   done
 abstract: $(BUILD)/views/$(LEVEL).lef
@@ -225,3 +275,6 @@ check-constraints: $(BUILD)/7_scan_stitch.odb
 
 # Landing checks
 include ci.mk
+
+# Own sign-off scripts and the whole sign-off
+-include signoff.mk

@@ -67,7 +67,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=single",
@@ -80,7 +80,8 @@
       "+test=reset_traffic",
       "+test=reset_config",
       "+test=reset_counter"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/rco_model.sv",

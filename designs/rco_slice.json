@@ -55,7 +55,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=single",
@@ -69,7 +69,8 @@
       "+test=reset_config",
       "+test=reset_counter"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/rco_model.sv",

@@ -77,8 +77,10 @@ if {$level eq "rco_slice"} {
   set west_inner [snap [expr {$west_outer + $sram_width + $sram_channel}] 0.432]
   set east_outer [snap [expr {$die_width - $sram_edge_gap - $sram_width}] 0.432]
   set east_inner [snap [expr {$east_outer - $sram_channel - $sram_width}] 0.432]
-  set low_row [snap [expr {$die_height / 2 - $sram_height}] 2.16]
-  set high_row [expr {$low_row + $sram_height}]
+  # The two SRAMs of a column stand a few M4 tracks apart. Their lowest pin lies 48 nm above the edge, and
+  # with the SRAMs abutted the router can reach it only past the lower SRAM's obstruction.
+  set low_row [snap [expr {($die_height - $sram_stack_gap) / 2 - $sram_height}] 2.16]
+  set high_row [expr {$low_row + $sram_height + $sram_stack_gap}]
 
   set columns [list \
     $west_outer MY [lrange $arrival 0 1] \

@@ -7,7 +7,17 @@ set_thread_count $::env(THREADS)
 
 read_lef $::env(FLOW_TECH_LEF)
 foreach lef $::env(FLOW_LEFS) { read_lef $lef }
-foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+
+# Stages behind the clock tree time the slow and fast corners together, so that hold is repaired at both.
+# The others read the slow corner alone.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(FLOW_[string toupper $corner]_LIBS) { read_liberty -corner $corner $lib }
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+}
 
 if {[info exists checkpoint]} {
   read_db $build/$checkpoint.odb
@@ -24,4 +34,13 @@ source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 if {[info exists checkpoint]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+}
+
+# The functional constraints hold scan_en at 0, which leaves its paths out of hold repair. Stages that
+# repair behind the tree free it with a minimum input delay alone, as in shift mode, so that those paths
+# get hold repair too and no setup is asked of them at the functional period.
+proc free_scan_enable {} {
+  global scan_enable scan_clock
+  unset_case_analysis [get_ports $scan_enable]
+  set_input_delay -min 0 {*}[at_mean_arrival $scan_clock] [get_ports $scan_enable]
 }

@@ -4,7 +4,9 @@ read_def $::env(PICTURE_DEF)
 
 set area {}
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} { set area [list -area $::env(PICTURE_AREA)] }
-save_image -width 1600 {*}$area \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)] && $::env(PICTURE_WIDTH) ne ""} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width {*}$area \
   -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   -display_option {{Instances/Physical/*} false} \
   $::env(PICTURE_FILE)

@@ -3,7 +3,7 @@ include = "signoff/rco_slice.limits.toml"
 design = "designs/rco_slice.json"
 
 [files]
-synth = "build/rco_slice/synth/rco_slice.v"
+synth = "build/rco_slice/1_synth.v"
 def = "build/rco_slice/final/rco_slice.def"
 gds = "build/rco_slice/final/rco_slice.gds"
 
@@ -42,3 +42,10 @@ load_ff = 4
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
+
+# Scan is added at layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"

@@ -3,7 +3,7 @@ include = "signoff/riez_rco.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/riez_rco/synth/riez_rco.v"
+synth = "build/riez_rco/1_synth.v"
 def = "build/riez_rco/final/riez_rco.def"
 gds = "build/riez_rco/final/riez_rco.gds"
 
@@ -44,3 +44,10 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "core_rst_n is asynchronous at the pin and only feeds the core reset synchronizer"
+
+# Scan is added at layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run that decided something, with its record beside this file. Slack and hold are the
+worst over the slow and fast corners: sign-off's where it was run (marked s), otherwise the flow's own
+figures on extracted parasitics. Hold is the worst hold slack in any mode. Area is the standard-cell area
+without fill and taps, and the overflow is that of global routing.
+
+========================== ========= ============== ========== ======= =========== ========== ========= ==========
+Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)   Overflow   DRC       Area (um2)
+========================== ========= ============== ========== ======= =========== ========== ========= ==========
+`slice_clock_tree`_        rco_slice clock tree     +29.6      0       +12.0       n/a        n/a       4,282
+`slice_route_abutted`_     rco_slice detailed route +37.9      0       +11.0       0          8         4,358
+`slice_scan_enable`_ (1)   rco_slice finish         +37.2 s    0       -33.6 s     0          0         4,354
+`slice_scan_enable`_ (2)   rco_slice finish         +50.3 s    0       +10.7 s     0          0         4,357
+`slice_signoff`_           rco_slice sign-off       +50.3 s    0       +10.7 s     0          0 s       4,357
+`top_scan_chains`_ (1)     riez_rco  detailed place -519.9     -814.4  +10.0       n/a        n/a       8,947
+`top_scan_chains`_ (2)     riez_rco  detailed place -189.8     -204.9  +4.8        n/a        n/a       8,845
+`top_placed_timing`_       riez_rco  detailed place +84.6      0       +15.6       n/a        n/a       9,025
+========================== ========= ============== ========== ======= =========== ========== ========= ==========
+
+.. _slice_clock_tree: slice_clock_tree.rst
+.. _slice_route_abutted: slice_route_abutted.rst
+.. _slice_scan_enable: slice_scan_enable.rst
+.. _slice_signoff: slice_signoff.rst
+.. _top_scan_chains: top_scan_chains.rst
+.. _top_placed_timing: top_placed_timing.rst

@@ -1,0 +1,19 @@
+name,figure,value
+rco_slice,bench_roundrobin_launched_x1000,1000
+rco_slice,bench_roundrobin_rate_x1000,1000
+rco_slice,bench_single_launched_x1000,998
+rco_slice,bench_single_rate_x1000,1000
+rco_slice,bench_spread_launched_x1000,4000
+rco_slice,bench_spread_rate_x1000,4000
+rco_slice,cell_area_um2,4356.74
+rco_slice,core_area_um2,18607.3
+rco_slice,die_area_um2,19214.8
+rco_slice,excepted_endpoints,0
+rco_slice,exceptions,1
+rco_slice,hold_slack_ns,0.010742
+rco_slice,period_ns,0.909
+rco_slice,power_mw,41.0994
+rco_slice,setup_slack_ns,0.050307
+rco_slice,synth_cells,22014
+rco_slice,timed_endpoints,32466
+rco_slice,wire_length_um,163335
