@@ -75,13 +75,15 @@ set_input_delay {*}$ahb_ref -min 0 $ahb_in
 set_output_delay {*}$ahb_ref -max [expr {0.50 * $ahb_period}] $ahb_out
 set_output_delay {*}$ahb_ref -min 0 $ahb_out
 
-# Scan chains. In this mode scan_en is 0 and nothing outside reads scan_out, so the paths from the
-# last flop of each chain, across the die to the pin, are false here. Shift mode times them.
-set_input_delay {*}$core_ref -max [expr {0.50 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core_ref -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_ref -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_ref -min 0 [get_ports {scan_out[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
-
-# For the same reason the links of the chains into the slices' scan inputs capture nothing here.
-set_false_path -setup -to [get_pins {u_slice*/scan_in[*]}]
+# Scan chains. Chains 0 to 14 start and end on core_clk flops next to their pins, and chain 15 on hclk
+# flops, so each pin keeps the budget of its chain's clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_ref -max [expr {0.50 * $core_period}] $core_scan_in
+set_input_delay {*}$core_ref -min 0 $core_scan_in
+set_output_delay {*}$core_ref -max [expr {0.50 * $core_period}] $core_scan_out
+set_output_delay {*}$core_ref -min 0 $core_scan_out
+set_input_delay {*}$ahb_ref -max [expr {0.50 * $ahb_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$ahb_ref -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ahb_ref -max [expr {0.50 * $ahb_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$ahb_ref -min 0 [get_ports {scan_out[15]}]

@@ -39,11 +39,17 @@ set core_ref [at_mean_arrival core_clk]
 set ahb_ref [at_mean_arrival hclk]
 
 # Scan enable and chains
-set scan_in_ports [get_ports {scan_en scan_in[*]}]
+# Chain 15 holds the hclk flops, so its pins count from hclk.
+set scan_in_ports [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_out_ports [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_ref -max [expr {0.50 * $shift_period}] $scan_in_ports
 set_input_delay {*}$core_ref -min 0 $scan_in_ports
-set_output_delay {*}$core_ref -max [expr {0.50 * $shift_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_ref -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_ref -max [expr {0.50 * $shift_period}] $scan_out_ports
+set_output_delay {*}$core_ref -min 0 $scan_out_ports
+set_input_delay {*}$ahb_ref -max [expr {0.50 * $shift_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$ahb_ref -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ahb_ref -max [expr {0.50 * $shift_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$ahb_ref -min 0 [get_ports {scan_out[15]}]
 
 # Record export ports
 set record_in [get_ports {rec_valid[*] rec_data[*]}]

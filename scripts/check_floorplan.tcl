@@ -209,12 +209,29 @@ proc chain_loads {net} {
   return $found
 }
 
+# The clock port that a flop's clock pin traces back to, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver NULL
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops [$inst getName] }
 }
 set stitched {}
 set lengths {}
+set domains {}
 set chain_faults {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -225,6 +242,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$port getNet]
   set length 0
   set last ""
+  set chain_clocks {}
   while 1 {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
@@ -246,6 +264,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     lappend stitched $name
+    lappend chain_clocks [clock_port [$item findITerm CLK]]
     incr length
     set last $name
     set net [[$item findITerm QN] getNet]
@@ -254,12 +273,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
   }
+  set chain_clocks [lsort -unique $chain_clocks]
+  if {[llength $chain_clocks] > 1} { lappend chain_faults "chain $chain mixes the clocks $chain_clocks" }
   lappend lengths $length
+  lappend domains [lindex $chain_clocks 0]
 }
 set missing [expr {[llength $scan_flops] - [llength $stitched]}]
-set balanced [expr {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths 0] - [tcl::mathfunc::min {*}$lengths] <= 2}]
+
+# At the top, the flops of the other clock fill a chain of their own, whatever its length, and the
+# other chains must be balanced.
+set balanced_lengths $lengths
+if {[info exists scan_apart_clock]} {
+  set apart [lsearch -all -exact $domains $scan_apart_clock]
+  if {[llength $apart] != 1} {
+    lappend chain_faults "the $scan_apart_clock flops fill [llength $apart] chains, not one"
+  } else {
+    set balanced_lengths [lreplace $lengths $apart $apart]
+  }
+}
+set balanced [expr {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$balanced_lengths 0] - [tcl::mathfunc::min {*}$balanced_lengths] <= 2}]
 result scan_chains [expr {[llength $chain_faults] == 0 && $missing == 0 && [llength $scan_flops] > 0 && $balanced}] \
-  "lengths $lengths, [llength $scan_flops] scan flops, $missing not stitched, faults: [lrange $chain_faults 0 3]"
+  "lengths $lengths, clocks [lsort -unique $domains], [llength $scan_flops] scan flops, $missing not stitched, faults: [lrange $chain_faults 0 3]"
 
 # Every flop is a scan flop
 set plain {}

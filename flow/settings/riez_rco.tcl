@@ -32,10 +32,12 @@ set mesh_pitch 27.0
 set min_routing_layer M2
 set max_routing_layer M7
 
-# Scan: sixteen chains, each through two slice chains
+# Scan: sixteen chains. Chains 0 to 14 hold the core_clk flops and run through the slice chains,
+# and chain 15 holds the hclk flops alone.
 set scan_chains 16
 set scan_band 10.8
 set scan_clock core_clk
+set scan_apart_clock hclk
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_tie_low TIELOx1_ASAP7_75t_R
 set sync_first_stage {\.meta\$}
@@ -44,3 +46,5 @@ set sync_second_stage {.q$}
 # Placement
 set place_density 0.60
 set place_seed 1
+set place_setup_margin 20
+set place_max_utilization 80
