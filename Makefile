@@ -158,8 +158,11 @@ $(BUILD)/8_detail_place.odb: $(BUILD)/7_scan_stitch.odb $(DETAIL_PLACE_$(LEVEL))
 	$(call guarded,$(call pnr_run,$(DETAIL_PLACE_$(LEVEL)),$(BUILD)/8_detail_place.log),$(STAGE_SETTINGS))
 
 # Clock tree, routing, ECO and finish run at the slow and fast corners together.
-$(BUILD)/9_cts.odb: $(BUILD)/8_detail_place.odb flow/cts.tcl flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
-	$(call guarded,$(call pnr_run,flow/cts.tcl,$(BUILD)/9_cts.log),$(STAGE_SETTINGS))
+# The top builds its own trunk to the slices and hangs its registers on it.
+CTS_rco_slice := flow/cts.tcl
+CTS_riez_rco := flow/cts_top.tcl flow/clock_report_top.tcl $(FLOW_TOOL_SETTINGS)
+$(BUILD)/9_cts.odb: $(BUILD)/8_detail_place.odb $(CTS_$(LEVEL)) flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
+	$(call guarded,$(call pnr_run,$(firstword $(CTS_$(LEVEL))),$(BUILD)/9_cts.log),$(STAGE_SETTINGS))
 
 $(BUILD)/10_global_route.odb: $(BUILD)/9_cts.odb flow/global_route.tcl flow/clock_report.tcl flow/report.tcl $(FLOW_COMMON)
 	$(call guarded,$(call pnr_run,flow/global_route.tcl,$(BUILD)/10_global_route.log),$(STAGE_SETTINGS))
@@ -179,10 +182,14 @@ FINAL = $(BUILD)/final
 PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY := fakeram.*
-$(FINAL)/$(LEVEL).gds: $(BUILD)/13_finish.odb flow/gds_merge.py
-	$(call guarded,$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL)/$(LEVEL).def --top $(TOP) \
+# At the top the slice's own GDS fills its eight instances.
+GDS_MERGE_rco_slice := flow/gds_merge.py
+GDS_MERGE_riez_rco := flow/gds_merge_top.py
+BLOCK_GDS_riez_rco = $(BUILD_ROOT)/rco_slice/final/rco_slice.gds
+$(FINAL)/$(LEVEL).gds: $(BUILD)/13_finish.odb $(GDS_MERGE_$(LEVEL)) $(BLOCK_GDS_$(LEVEL))
+	$(call guarded,$(PYTHON_EXE) $(GDS_MERGE_$(LEVEL)) --def $(FINAL)/$(LEVEL).def --top $(TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(BLOCK_LEFS_$(LEVEL)) \
-	  --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY)' --out $@ >$(FINAL)/$(LEVEL).log 2>&1,$(GDS_EMPTY))
+	  $(if $(BLOCK_GDS_$(LEVEL)),--blocks $(BLOCK_GDS_$(LEVEL))) --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY)' --out $@ >$(FINAL)/$(LEVEL).log 2>&1,$(GDS_EMPTY))
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -202,14 +209,14 @@ finish: $(BUILD)/13_finish.odb $(FINAL)/$(LEVEL).gds abstract
 slice-final:
 	$(MAKE) LEVEL=rco_slice finish
 
-# Layout picture, drawn by OpenROAD from the DEF of the routed slice, or of the placed top. At the top a
-# second one shows the middle of the strip, where the top's own logic sits.
+# Layout picture, drawn by OpenROAD from the DEF of the routed level. At the top a second one shows the
+# middle of the strip, where the top's own logic sits.
 PICTURES_rco_slice = $(BUILD)/rco_slice.png
 PICTURES_riez_rco = $(BUILD)/riez_rco.png $(BUILD)/riez_rco_middle.png
 PICTURE_DEF_rco_slice = $(BUILD)/final/rco_slice.def
-PICTURE_DEF_riez_rco = $(BUILD)/8_detail_place.def
+PICTURE_DEF_riez_rco = $(BUILD)/final/riez_rco.def
 PICTURE_DB_rco_slice = $(BUILD)/13_finish.odb
-PICTURE_DB_riez_rco = $(BUILD)/8_detail_place.odb
+PICTURE_DB_riez_rco = $(BUILD)/13_finish.odb
 MIDDLE_AREA := 606 0 846 160
 PICTURE_WIDTH ?=
 picture: $(PICTURES_$(LEVEL))
@@ -277,4 +284,4 @@ check-constraints: $(BUILD)/7_scan_stitch.odb
 include ci.mk
 
 # Own sign-off scripts and the whole sign-off
--include signoff.mk
+include signoff.mk

@@ -1,0 +1,20 @@
+# Setup and hold of the whole hierarchy, flat, in one mode at one corner
+set check "flat_timing $::env(FLAT_MODE) $::env(FLAT_CORNER)"
+source [file dirname [info script]]/read_level.tcl
+
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+puts [string trim $annotation]
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+  puts "FAIL $check: no slack found"
+  exit 1
+}
+set ok [expr {$setup >= 0 && $hold >= 0}]
+puts [format "%s %s: setup %.1f ps, hold %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] $check [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+if {!$ok} {
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+}
+exit [expr {!$ok}]

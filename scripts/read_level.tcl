@@ -1,0 +1,26 @@
+# Routed netlists, corner views and parasitics of a level, timed with its constraints and a built tree.
+# LEVEL_SPEFS holds a SPEF file, or an instance path and the SPEF of the block under it, per entry.
+foreach entry [concat $::env(LEVEL_NETLISTS) $::env(LEVEL_SPEFS)] {
+  if {![file readable [lindex $entry end]]} {
+    puts "FAIL $check: cannot read [lindex $entry end]"
+    exit 1
+  }
+}
+
+foreach lef $::env(LEVEL_LEFS) { read_lef $lef }
+foreach lib $::env(LEVEL_LIBS) { read_liberty $lib }
+foreach netlist $::env(LEVEL_NETLISTS) { read_verilog $netlist }
+link_design -hier $::env(LEVEL_TOP)
+
+foreach entry $::env(LEVEL_SPEFS) {
+  if {[llength $entry] == 2} {
+    read_spef -path [lindex $entry 0] [lindex $entry 1]
+  } else {
+    read_spef $entry
+  }
+}
+
+# Port budgets in the constraints follow the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]

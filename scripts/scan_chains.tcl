@@ -1,0 +1,106 @@
+# Scan chains of a netlist, traced from each scan_in port, written as a header for the shift testbench
+set top $::env(SCAN_TOP)
+foreach lef $::env(SCAN_LEFS) { read_lef $lef }
+foreach lib $::env(SCAN_LIBS) { read_liberty $lib }
+foreach netlist $::env(SCAN_NETLISTS) {
+  if {![file readable $netlist]} {
+    puts "FAIL scan_chains: cannot read $netlist"
+    exit 1
+  }
+  read_verilog $netlist
+}
+link_design $top
+set block [ord::get_db_block]
+
+# Loads of a chain net: the next scan flop, or a scan_out port, through buffers and inverters.
+# Each entry is {kind item inversions}.
+proc chain_loads {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  set seen {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net inversions
+    set pending [lrange $pending 1 end]
+    if {[$net getName] in $seen} continue
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $cell] && $pin eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[regexp {^(BUF|HB|INV)} $cell kind]} {
+        set step [expr {$kind eq "INV"}]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [list [$out getNet] [expr {$inversions + $step}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
+if {$chains == 0} {
+  puts "FAIL scan_chains: $top has no scan_in port"
+  exit 1
+}
+
+# Walk each chain to its scan_out port, counting flops and inverting stages
+set lengths {}
+set inverts {}
+set faults 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set inversions 0
+  while 1 {
+    if {$net eq "NULL"} {
+      puts "FAIL chain $chain: open after $length flops"
+      incr faults
+      break
+    }
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      puts "FAIL chain $chain: [llength $loads] links after $length flops"
+      incr faults
+      break
+    }
+    lassign [lindex $loads 0] kind item step
+    incr inversions $step
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$chain\]"} {
+        puts "FAIL chain $chain: ends at $item"
+        incr faults
+      }
+      break
+    }
+    incr length
+    if {$length > 100000} {
+      puts "FAIL chain $chain: loops"
+      incr faults
+      break
+    }
+    # The scan flops have QN only, so each one inverts.
+    incr inversions
+    set net [[$item findITerm QN] getNet]
+  }
+  puts "chain $chain: $length flops, [expr {$inversions % 2 ? "inverting" : "in phase"}]"
+  lappend lengths $length
+  lappend inverts [expr {$inversions % 2}]
+}
+if {$faults > 0} { exit 1 }
+
+set header [open $::env(SCAN_HEADER) w]
+puts $header "localparam int CHAINS = $chains;"
+puts $header "localparam int LENGTHS \[CHAINS\] = '{[join $lengths {, }]};"
+puts $header "localparam bit INVERTS \[CHAINS\] = '{[join $inverts {, }]};"
+close $header
+exit 0

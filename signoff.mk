@@ -1,0 +1,236 @@
+# Own sign-off checks, and the whole sign-off of every level (make signoff)
+include tools/own_checks.mk
+
+OWN_DIR := $(BUILD_ROOT)/own
+SIGNOFF_LEVELS := rco_slice riez_rco
+SIGNOFF_JOBS := 8
+OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree check-ir check-flat-timing check-partition
+OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
+
+.PHONY: signoff own-checks own-checks-bad check-clock-slew-limit $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
+        check-reset-known-rtl check-reset-known-netlist check-clock-tree-slice check-clock-tree-hierarchy
+
+SLICE_FINAL := $(BUILD_ROOT)/rco_slice/final
+TOP_FINAL := $(BUILD_ROOT)/riez_rco/final
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+OWN_LEFS := $(TECH_LEF) $(CELL_LEFS)
+
+# Final netlist of a level, else that of its latest placed or stitched stage. The top's is linked with
+# the slice's.
+level_netlist = $(firstword $(wildcard $(BUILD_ROOT)/$1/final/$1.v $(BUILD_ROOT)/$1/8_detail_place.v \
+  $(BUILD_ROOT)/$1/7_scan_stitch.v))
+SCAN_NETLISTS_rco_slice = $(call level_netlist,rco_slice)
+SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco_slice)
+
+# Whole sign-off: both levels to GDS, the sign-off command on each, then every own check. Everything
+# runs, and the target fails at the end if any step failed.
+signoff:
+	@mkdir -p $(OWN_DIR)
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level finish || failed="$$failed build-$$level"; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in $(OWN_CHECKS) check-clock-slew-limit; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Each own check must fail on its bad case in tests/cases.
+own-checks-bad:
+	@failed=""; \
+	for check in $(OWN_BAD_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks that passed a bad case:$$failed"; exit 1; fi
+
+# expect_failure: run make target $1 with settings $2, and pass only if it fails
+define expect_failure
+	@if $(MAKE) --no-print-directory $1 $2; then \
+	  echo "$1 passed a bad case"; exit 1; \
+	else \
+	  echo "$1 failed on the bad case, as it must"; \
+	fi
+endef
+
+# Scan shift: chains traced in the netlist, then a pattern shifted through each in Verilator with the
+# kit's cell models, in run-time copies renamed from the RVT models for L and SL, with the primitives
+# kept once ahead of every use. The kit's scan flops are table primitives, which race in Verilator (a
+# flop can take its neighbour's new value), so they are replaced by their function on the clock edge.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES := SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
+OWN_CELLS := $(OWN_DIR)/cells
+CELL_MODELS := $(foreach vt,R L SL,$(foreach file,$(CELL_MODEL_FILES),$(OWN_CELLS)/$(vt)_$(file).v)) $(OWN_CELLS)/scan_flops.v
+
+$(OWN_CELLS)/scan_flops.v:
+	@mkdir -p $(@D)
+	for vt in R L SL; do for size in 1 2 3 4; do \
+	  printf 'module SDFHx%s_ASAP7_75t_%s (QN, D, SE, SI, CLK);\n  output reg QN;\n  input D, SE, SI, CLK;\n  always @(posedge CLK) QN <= ~(SE ? SI : D);\nendmodule\n' $$size $$vt; \
+	done; done >$@
+
+$(OWN_CELLS)/%.v:
+	@mkdir -p $(@D)
+	vt=$(firstword $(subst _, ,$*)); source=$(CELL_MODEL_DIR)/asap7sc7p5t_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).v; \
+	if [ "$*" = R_SEQ_RVT_TT_220101 ]; then awk '/^module SDFH/{skip=1} !skip{print} /^endmodule/{skip=0}' $$source >$@; \
+	else awk '/^primitive|^module SDFH/{skip=1} !skip{print} /^endprimitive|^endmodule/{skip=0}' $$source | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" >$@; fi
+
+SCAN_DEFINES_riez_rco := +define+TOP_LEVEL
+check-scan-shift: check-scan-shift-rco_slice check-scan-shift-riez_rco
+check-scan-shift-%: $(CELL_MODELS)
+	@dir=$(OWN_DIR)/scan_$*$(SCAN_TAG); rm -rf $$dir; mkdir -p $$dir; \
+	netlists="$(or $(SCAN_NETLISTS),$(SCAN_NETLISTS_$*))"; \
+	if [ -z "$(call level_netlist,$*)" ] && [ -z "$(SCAN_NETLISTS)" ]; then echo "FAIL scan shift $*: netlist not built"; exit 1; fi; \
+	echo "scan shift $*: $$netlists"; \
+	SCAN_TOP=$* SCAN_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" SCAN_LEFS="$(OWN_LEFS)" SCAN_NETLISTS="$$netlists" \
+	  SCAN_HEADER=$$dir/scan_chains.svh openroad -threads $(THREADS) -no_splash -exit scripts/scan_chains.tcl >$$dir/chains.log 2>&1; \
+	grep -E "^(chain|FAIL)" $$dir/chains.log | sed -n '1,20p'; \
+	test -s $$dir/scan_chains.svh || { echo "FAIL scan shift $*: chains not traced, see $$dir/chains.log"; exit 1; }; \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) -Mdir $$dir/obj -I$$dir \
+	  $(SCAN_DEFINES_$*) scripts/scan_shift_tb.sv tb/fakeram_256x64.sv $(CELL_MODELS) $$netlists >$$dir/build.log 2>&1 \
+	  || { tail -20 $$dir/build.log; echo "FAIL scan shift $*: build failed"; exit 1; }; \
+	$$dir/obj/Vscan_shift_tb +verilator+rand+reset+2 >$$dir/sim.log 2>&1; \
+	grep -E "^(chain [0-9]+: bit|SCAN SHIFT)" $$dir/sim.log; \
+	grep -q "^SCAN SHIFT PASS" $$dir/sim.log
+
+check-scan-shift-bad:
+	$(call expect_failure,check-scan-shift-rco_slice,SCAN_NETLISTS=tests/cases/rco_slice_bad_scan.v SCAN_TAG=_bad)
+
+# Control outputs known after reset, in four states: on the RTL, and on the top's netlist with the
+# slice's and the kit's cell models
+RESET_RTL_FILES = $(TOP_RTL) tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv
+RESET_NETLIST_FILES = $(OWN_CELLS)/R_SEQ_RVT_TT_220101.v $(filter-out %/R_SEQ_RVT_TT_220101.v,$(CELL_MODELS)) \
+  tb/fakeram_256x64.sv $(SCAN_NETLISTS_riez_rco)
+check-reset-known: check-reset-known-rtl check-reset-known-netlist
+
+check-reset-known-rtl:
+	@mkdir -p $(OWN_DIR)/reset_rtl$(RESET_TAG)
+	@$(call sim_four_state,$(or $(RESET_FILES),$(RESET_RTL_FILES)) scripts/reset_known_tb.sv,reset_known_tb,$(OWN_DIR)/reset_rtl$(RESET_TAG)/sim.log); \
+	status=$$?; grep -E "unknown control|RESET KNOWN" $(OWN_DIR)/reset_rtl$(RESET_TAG)/sim.log | sed -n '1,12p'; \
+	test $$status -eq 0 && grep -q "RESET KNOWN PASS" $(OWN_DIR)/reset_rtl$(RESET_TAG)/sim.log
+
+check-reset-known-netlist: $(CELL_MODELS)
+	@test -n "$(call level_netlist,riez_rco)" || { echo "FAIL reset known: top netlist not built"; exit 1; }
+	@mkdir -p $(OWN_DIR)/reset_netlist
+	@echo "reset known on $(SCAN_NETLISTS_riez_rco)"
+	@$(call sim_four_state,$(RESET_NETLIST_FILES) scripts/reset_known_tb.sv,reset_known_tb,$(OWN_DIR)/reset_netlist/sim.log); \
+	status=$$?; grep -E "unknown control|RESET KNOWN|rror" $(OWN_DIR)/reset_netlist/sim.log | sed -n '1,12p'; \
+	test $$status -eq 0 && grep -q "RESET KNOWN PASS" $(OWN_DIR)/reset_netlist/sim.log
+
+check-reset-known-bad:
+	$(call expect_failure,check-reset-known-rtl,RESET_FILES=tests/cases/riez_rco_bad_reset.sv RESET_TAG=_bad)
+
+# SLVT share of the cells of each level's final layout
+SLVT_LIMIT := 35
+check-slvt: check-slvt-rco_slice check-slvt-riez_rco
+check-slvt-%:
+	@tclsh scripts/slvt_share.tcl $(or $(SLVT_DEF),$(BUILD_ROOT)/$*/final/$*.def) $(SLVT_LIMIT)
+
+check-slvt-bad:
+	$(call expect_failure,check-slvt-rco_slice,SLVT_DEF=tests/cases/rco_slice_bad_slvt.def)
+
+# core_clk insertion delay and skew at every corner: the slice on its own routed layout, and the
+# hierarchy flat on the top's, each corner in a session of its own
+CLOCK_CORNERS := slow typical fast
+SLICE_INSERTION_PS := 350
+SLICE_SKEW_PS := 80
+HIERARCHY_INSERTION_PS := 595
+HIERARCHY_SKEW_PS := 100
+slice_spefs = $(foreach slice,$(SLICE_INSTANCES),{$(slice) $(SLICE_FINAL)/rco_slice_$1.spef})
+check-clock-tree: check-clock-tree-slice check-clock-tree-hierarchy
+
+# run_clock_tree: top $1, netlists $2, SPEFs of corner $$corner $3, SDC $4, limits $5 and $6
+define run_clock_tree
+	@mkdir -p $(OWN_DIR)/clock
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  LEVEL_TOP=$1 LEVEL_NETLISTS="$2" LEVEL_SPEFS="$3" LEVEL_SDC=$4 LEVEL_LEFS="$(OWN_LEFS)" \
+	  LEVEL_LIBS="$$(case $$corner in slow) echo $(SLOW_LIBS);; fast) echo $(FAST_LIBS);; *) echo $(TYPICAL_LIBS);; esac) $(SRAM_LIB)" \
+	  CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$5 CLOCK_SKEW_PS=$6 \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/clock_tree.tcl >$(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^(PASS|FAIL) clock_tree" $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log \
+	    || { echo "FAIL clock_tree $1 $$corner: no result, see $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log"; failed=1; }; \
+	done; test $$failed -eq 0
+endef
+
+check-clock-tree-slice:
+	$(call run_clock_tree,rco_slice,$(SLICE_FINAL)/rco_slice.v,$(SLICE_FINAL)/rco_slice_$$corner.spef,constraints/rco_slice.func.sdc,$(SLICE_INSERTION_PS),$(SLICE_SKEW_PS))
+
+check-clock-tree-hierarchy:
+	@test -f $(TOP_FINAL)/riez_rco.v || { echo "FAIL clock_tree riez_rco: top layout not built ($(TOP_FINAL)/riez_rco.v missing)"; exit 1; }
+	$(call run_clock_tree,riez_rco,$(TOP_FINAL)/riez_rco.v $(SLICE_FINAL)/rco_slice.v,$(TOP_FINAL)/riez_rco_$$corner.spef $(call slice_spefs,$$corner),constraints/riez_rco.func.sdc,$(HIERARCHY_INSERTION_PS),$(HIERARCHY_SKEW_PS))
+
+# The bad case has no parasitics: its skew comes from a chain of clock buffers in the slice.
+check-clock-tree-bad:
+	$(call expect_failure,check-clock-tree-bad-case)
+.PHONY: check-clock-tree-bad-case
+check-clock-tree-bad-case:
+	$(call run_clock_tree,riez_rco,tests/cases/riez_rco_bad_clock.v,,tests/cases/riez_rco_bad_clock.sdc,$(HIERARCHY_INSERTION_PS),$(HIERARCHY_SKEW_PS))
+
+# IR drop of both levels summed on each rail, from the sign-off reports
+IR_LIMIT_PCT := 3.0
+IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD_ROOT)/signoff/$(level)/report.json)
+check-ir:
+	@tclsh scripts/ir_sum.tcl $(IR_LIMIT_PCT) $(IR_REPORTS)
+
+check-ir-bad:
+	$(call expect_failure,check-ir,IR_REPORTS="$(BUILD_ROOT)/signoff/rco_slice/report.json tests/cases/riez_rco_bad_ir.json")
+
+# Flat setup and hold of the top with every slice's netlist and parasitics, in both modes at the slow
+# and fast corners, each in a session of its own
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_NETLISTS ?= $(TOP_FINAL)/riez_rco.v $(SLICE_FINAL)/rco_slice.v
+FLAT_SPEFS ?= $(TOP_FINAL)/riez_rco_$$corner.spef $(call slice_spefs,$$corner)
+FLAT_SDC ?= constraints/riez_rco.$$mode.sdc
+check-flat-timing:
+	@for file in $(filter %.v,$(FLAT_NETLISTS)); do \
+	  test -f $$file || { echo "FAIL flat_timing: top layout not built ($$file missing)"; exit 1; }; \
+	done
+	@mkdir -p $(OWN_DIR)/flat
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  LEVEL_TOP=riez_rco LEVEL_NETLISTS="$(FLAT_NETLISTS)" LEVEL_SPEFS="$(FLAT_SPEFS)" LEVEL_SDC=$(FLAT_SDC) \
+	  LEVEL_LEFS="$(OWN_LEFS)" LEVEL_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi) $(SRAM_LIB)" \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl >$(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^(PASS|FAIL) flat_timing" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log \
+	    || { echo "FAIL flat_timing $$mode $$corner: no result, see $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log"; failed=1; }; \
+	done; done; test $$failed -eq 0
+
+check-flat-timing-bad:
+	$(call expect_failure,check-flat-timing,FLAT_NETLISTS=tests/cases/riez_rco_bad_clock.v FLAT_SPEFS= \
+	  FLAT_SDC=tests/cases/riez_rco_bad_clock.sdc FLAT_MODES=func FLAT_TAG=_bad)
+
+# Partition utilization (52% within 3 points) and the gaps between slices (12 um) are held by the
+# floorplan check. It reads placed layouts only (OpenROAD lacks the routed wire iterator that it uses),
+# so it runs on each level's detailed placement.
+check-partition:
+	@failed=0; for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level CHECK_DEF=$(BUILD_ROOT)/$$level/8_detail_place.def \
+	    >$(OWN_DIR)/partition_$$level.log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL) (utilization|slice_gaps|slice_row)|^check_floorplan" $(OWN_DIR)/partition_$$level.log \
+	    || { echo "FAIL partition $$level: no result, see $(OWN_DIR)/partition_$$level.log"; failed=1; }; \
+	done; test $$failed -eq 0
+
+check-partition-bad: check-floorplan-bad
+	@if $(MAKE) --no-print-directory check-floorplan LEVEL=riez_rco CHECK_DEF=tests/cases/riez_rco_bad_gaps.def \
+	    >$(OWN_DIR)/partition_bad.log 2>&1; then \
+	  echo "check-floorplan passed slices too far apart"; exit 1; \
+	fi
+	@grep -E "slice_gaps" $(OWN_DIR)/partition_bad.log; echo "check-floorplan failed on the wide gaps, as it must"
+
+# No constraint limits the slew on clock paths, so no slew measurement stands among the own checks.
+# This fails as soon as one does, until such a check is written.
+check-clock-slew-limit:
+	@if grep -n -- "set_max_transition.*-clock_path" constraints/*.sdc; then \
+	  echo "FAIL clock slew: the constraints limit clock-path slew and no own check measures it"; exit 1; \
+	else \
+	  echo "PASS clock slew: no constraint limits clock-path slew"; \
+	fi
