@@ -38,9 +38,10 @@ ci-early-top:
 	$(MAKE) synth LEVEL=riez_rco
 	signoff run signoff/riez_rco.toml -j $(CI_JOBS) --early build/riez_rco/1_synth.v --out $(CI_DIR)/early-top
 
-# Floorplan and scan targets on the placed slice; the bad case must fail
+# Floorplan and scan targets on the legalized slice placement (keep-outs hold only after
+# legalization); the bad case must fail
 ci-floorplan:
-	$(MAKE) check-floorplan LEVEL=rco_slice CHECK_DEF=build/rco_slice/7_scan_stitch.def
+	$(MAKE) check-floorplan LEVEL=rco_slice
 
 ci-floorplan-bad:
 	$(MAKE) check-floorplan-bad
