@@ -67,7 +67,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=single",
@@ -79,7 +79,8 @@
       "+test=ahb",
       "+test=reset_traffic",
       "+test=reset_config",
-      "+test=reset_counter"
+      "+test=reset_counter",
+      "+test=slices"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,7 +55,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=single",
@@ -67,7 +67,8 @@
       "+test=ahb",
       "+test=reset_traffic",
       "+test=reset_config",
-      "+test=reset_counter"
+      "+test=reset_counter",
+      "+test=slices"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -149,5 +149,6 @@ module rco_tb;
   `include "rco_tb_ahb.svh"
   `include "rco_tb_resets.svh"
   `include "rco_tb_tests.svh"
+  `include "rco_tb_slices.svh"
 
 endmodule

@@ -802,6 +802,7 @@
       "reset_traffic": test_reset_traffic();
       "reset_config":  test_reset_config();
       "reset_counter": test_reset_counter();
+      "slices":        test_slices();
       default:         check.fail($sformatf("no run named %s", test_name));
     endcase
     ticks(4);
