@@ -14,14 +14,23 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `slice_scan_enable`_ (1)   rco_slice finish         +37.2 s    0       -33.6 s     0          0         4,354
 `slice_scan_enable`_ (2)   rco_slice finish         +50.3 s    0       +10.7 s     0          0         4,357
 `slice_signoff`_           rco_slice sign-off       +50.3 s    0       +10.7 s     0          0 s       4,357
+`slice_signoff_pass`_      rco_slice sign-off       +50.3 s    0       +10.7 s     0          0 s       4,357
 `top_scan_chains`_ (1)     riez_rco  detailed place -519.9     -814.4  +10.0       n/a        n/a       8,947
 `top_scan_chains`_ (2)     riez_rco  detailed place -189.8     -204.9  +4.8        n/a        n/a       8,845
 `top_placed_timing`_       riez_rco  detailed place +84.6      0       +15.6       n/a        n/a       9,025
+`top_clock_tree`_          riez_rco  clock tree     +8.4       0       +12.0       n/a        n/a       9,554
+`top_route`_ (1)           riez_rco  global route   -306.3     n/a     +10.9       0          n/a       n/a
+`top_route`_ (2)           riez_rco  finish         +53.8      0       +10.0       0          0         9,768
+`top_equivalence`_         riez_rco  equivalence    n/a        n/a     n/a         n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
 .. _slice_route_abutted: slice_route_abutted.rst
 .. _slice_scan_enable: slice_scan_enable.rst
 .. _slice_signoff: slice_signoff.rst
+.. _slice_signoff_pass: slice_signoff_pass.rst
 .. _top_scan_chains: top_scan_chains.rst
 .. _top_placed_timing: top_placed_timing.rst
+.. _top_clock_tree: top_clock_tree.rst
+.. _top_route: top_route.rst
+.. _top_equivalence: top_equivalence.rst
