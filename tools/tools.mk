@@ -12,15 +12,30 @@ pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $1 >$2 2>&1
 
 # The router writes a database that OpenROAD can't open, so its stages hand DEF to the open tools.
 
+# Settings of the router's own that a stage sources once and the database keeps
+export FLOW_TOOL_SETTINGS := tools/router_settings.tcl
+
 # Equivalence of the placed, scan-stitched netlist with the RTL. The reference comes from the RTL with the
 # scan outputs removed, since the RTL ties them low and layout stitches them. Both designs start from their
 # resets, and an x that the RTL writes may take any value. The checker refuses inputs in
-# its working folder and paths through links, so it runs in the real folder with the inputs one below.
+# its working folder and paths through links, so it runs in the real folder with the inputs one below,
+# and reads the libraries by their full paths.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST ?= $(BUILD)/8_detail_place.v
 EQUIV_WALL := 3600
 
 EQUIV_STRIP = perl -0pe 'for my $$p (qw($(SCAN_OUTPUTS))) { s/,\s*$$p\s*\)/)/; s/\(\s*$$p\s*,/(/; s/\boutput (\[\d+:0\] )?$$p;/wire $$1$$p;/ }'
+
+# The hardened blocks are boxes, compared at their pins. Layout stitches the top's flops into the chains
+# ahead of the slices' scan inputs, where the RTL wires them to the ports, so those pins are taken off
+# the boxes in both designs and in the synthesis stages. With scan_en held at 0 no block reads them, as
+# the block's own equivalence shows.
+EQUIV_BOX_SCAN_INPUTS_riez_rco := scan_in
+EQUIV_BOX_STRIP = perl -0pi -e 'for my $$p (qw($(EQUIV_BOX_SCAN_INPUTS_$(LEVEL)))) { s/,\s*\.$$p\s*\([^()]*\)(?=\s*[,)])//g }'
+
+# With two clocks the checker refuses a golden that has several unless its rule on pulses is off.
+# Glitches on clocks and resets are then not looked for, which the timing sign-off covers.
+EQUIV_CONTROL_RULE = $(if $(word 2,$(CLOCKS)),"control_rule: off")
 
 define equiv_run
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -28,26 +43,28 @@ define equiv_run
 	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --threads $(THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) >$(EQUIV_DIR)/ref.log 2>&1
 	$(EQUIV_STRIP) $(EQUIV_NETLIST) >$(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/1_synth.stages $(EQUIV_DIR)/in/stages
+	$(if $(EQUIV_BOX_SCAN_INPUTS_$(LEVEL)),$(EQUIV_BOX_STRIP) $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/stages/*.v)
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(TOP)'" \
 	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(or $(realpath $(lib)),$(abspath $(lib)))'))]" \
 	  "mode: replace" \
 	  "reset: {$(subst @, ,$(subst $(space),$(comma)@,$(foreach reset,$(RESETS),$(reset):@0)))}" \
 	  "reset_cycles: 4" \
 	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(CLOCKS))]" \
+	  $(EQUIV_CONTROL_RULE) \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL)" \
 	  "report_json: report.json" \
 	  "log_file: equiv.log" >$(EQUIV_DIR)/job.yaml
-	cp -r $(BUILD)/1_synth.stages $(EQUIV_DIR)/in/stages
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 endef
 
