@@ -22,11 +22,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_halo {6.0 1.08}
 
-# Power grid: corridor rails and straps up to M6, M7 to M9 over the whole die, pins on M9
+# Power grid: corridor rails and straps up to M6, M7 to M9 over the whole die, pins on M9. The M8 and M9
+# pitch divides the bump pitch (100 um), so that a strap of each rail lies under every bump. At 25 um the
+# static drop from the bumps was 3.0%, against the top's 2.0%.
 set grid_pin_layer M9
 set strap_pitch 5.4
 set mesh_pitch_m7 10.8
-set mesh_pitch 27.0
+set mesh_pitch 10.0
 
 # Routing
 set min_routing_layer M2
@@ -37,6 +39,8 @@ set max_routing_layer M7
 set scan_chains 16
 set scan_band 10.8
 set scan_clock core_clk
+set scan_enable scan_en
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_apart_clock hclk
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_tie_low TIELOx1_ASAP7_75t_R
@@ -48,3 +52,47 @@ set place_density 0.60
 set place_seed 1
 set place_setup_margin 20
 set place_max_utilization 80
+
+# Clock tree: an H-tree of core_clk on M6 along the north corridor, from the pin to a tap above each
+# slice's clock pin, with repeaters at most trunk_step um apart. Each tap also drives the top's own
+# registers nearest it, through a local tree that is delayed to the slice registers' arrival.
+set slice_clock_pin core_clk
+# SLVT repeaters keep the trunk within its 300 ps, where LVT ones took 335 ps after routing.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_layer M6
+set trunk_step 100.0
+set trunk_offset 4.32
+set clock_wire_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_max_skew 45
+set trunk_skew_target 30
+set trunk_insertion_target 300
+set clock_insertion_target 595
+set clock_skew_target 100
+
+# The shared clock report lists the slices' clock pins where a slice lists its SRAMs.
+set sram_master rco_slice
+
+# Repair behind the tree, at the slow and fast corners
+set hold_margin 12
+set setup_margin 10
+
+# Global route to M7, and the slack below which detailed routing waits
+set route_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_floor -45
+set route_hold_floor 0
+
+# Detailed route
+set route_iterations 64
+
+# Routed ECO
+set eco_setup_margin 5
+set eco_hold_margin 8
+
+# Fill of each threshold, widest first
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
