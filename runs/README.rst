@@ -20,8 +20,10 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `top_placed_timing`_       riez_rco  detailed place +84.6      0       +15.6       n/a        n/a       9,025
 `top_clock_tree`_          riez_rco  clock tree     +8.4       0       +12.0       n/a        n/a       9,554
 `top_route`_ (1)           riez_rco  global route   -306.3     n/a     +10.9       0          n/a       n/a
-`top_route`_ (2)           riez_rco  finish         +53.8      0       +10.0       0          0         9,768
+`top_route`_ (2)           riez_rco  finish         +53.9      0       +10.3       0          0         9,770
 `top_equivalence`_         riez_rco  equivalence    n/a        n/a     n/a         n/a        n/a       n/a
+`top_signoff`_ (1)         riez_rco  sign-off       +42.7 s    0       +11.5 s     0          0 s       9,768
+`top_signoff`_ (2)         riez_rco  sign-off       +41.8 s    0       +11.6 s     0          0 s       9,770
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -34,3 +36,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _top_clock_tree: top_clock_tree.rst
 .. _top_route: top_route.rst
 .. _top_equivalence: top_equivalence.rst
+.. _top_signoff: top_signoff.rst

@@ -156,6 +156,6 @@ reason = "the slave never answers with ERROR, so ahb_hresp is always OKAY"
 # Scan is added at layout
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement, and the top's flops are stitched ahead of each slice chain"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"

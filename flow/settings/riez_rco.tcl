@@ -24,7 +24,7 @@ set row_halo {6.0 1.08}
 
 # Power grid: corridor rails and straps up to M6, M7 to M9 over the whole die, pins on M9. The M8 and M9
 # pitch divides the bump pitch (100 um), so that a strap of each rail lies under every bump. At 25 um the
-# static drop from the bumps was 3.0%, against the top's 2.0%.
+# top's own cells dropped 3.0% from the bumps, against the top's 2.0%.
 set grid_pin_layer M9
 set strap_pitch 5.4
 set mesh_pitch_m7 10.8
