@@ -12,6 +12,24 @@ foreach netlist $::env(SCAN_NETLISTS) {
 link_design $top
 set block [ord::get_db_block]
 
+# Buffers and inverters are told by their Liberty function, not their names, because timing repair
+# also puts clock inverters (CKINVDC) on scan links.
+proc repeater_kind {cell} {
+  global repeater_kinds
+  if {![info exists repeater_kinds($cell)]} {
+    set repeater_kinds($cell) none
+    set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+    if {$lib_cell ne ""} {
+      if {[$lib_cell is_buffer]} {
+        set repeater_kinds($cell) buffer
+      } elseif {[$lib_cell is_inverter]} {
+        set repeater_kinds($cell) inverter
+      }
+    }
+  }
+  return $repeater_kinds($cell)
+}
+
 # Loads of a chain net: the next scan flop, or a scan_out port, through buffers and inverters.
 # Each entry is {kind item inversions}.
 proc chain_loads {net} {
@@ -33,8 +51,8 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $cell] && $pin eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $cell kind]} {
-        set step [expr {$kind eq "INV"}]
+      } elseif {[set kind [repeater_kind $cell]] ne "none"} {
+        set step [expr {$kind eq "inverter"}]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [list [$out getNet] [expr {$inversions + $step}]]
