@@ -144,8 +144,10 @@ its port registers within 30 ps of their mean arrival at every corner, and
 sign-off checks that.
 
 The arrivals below are read from the routed layout of each revision as
-propagated clock latency at the port registers, without derate. They are not
-yet measured, and the table is filled in from the first routed layout.
+propagated clock latency without derate, as the mean over the core_clk
+registers that sign-off's port budgets count from. The slow corner of the base
+revision comes from the top's first whole sign-off (see the run records); the
+other entries are not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +159,9 @@ yet measured, and the table is filled in from the first routed layout.
      - core_clk spread at port registers
      - hclk mean arrival
    * - slow (SS, 0.63 V, 100 C)
-     - not yet measured (plan 500 to 565 ps)
-     - not yet measured
-     - not yet measured
+     - 526 ps (plan 500 to 565 ps)
+     - not yet built
+     - port registers within 23.1 ps of the mean
      - not yet measured
    * - typical
      - not yet measured
