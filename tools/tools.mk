@@ -26,13 +26,6 @@ EQUIV_WALL := 3600
 
 EQUIV_STRIP = perl -0pe 'for my $$p (qw($(SCAN_OUTPUTS))) { s/,\s*$$p\s*\)/)/; s/\(\s*$$p\s*,/(/; s/\boutput (\[\d+:0\] )?$$p;/wire $$1$$p;/ }'
 
-# The hardened blocks are boxes, compared at their pins. Layout stitches the top's flops into the chains
-# ahead of the slices' scan inputs, where the RTL wires them to the ports, so those pins are taken off
-# the boxes in both designs and in the synthesis stages. With scan_en held at 0 no block reads them, as
-# the block's own equivalence shows.
-EQUIV_BOX_SCAN_INPUTS_riez_rco := scan_in
-EQUIV_BOX_STRIP = perl -0pi -e 'for my $$p (qw($(EQUIV_BOX_SCAN_INPUTS_$(LEVEL)))) { s/,\s*\.$$p\s*\([^()]*\)(?=\s*[,)])//g }'
-
 # With two clocks the checker refuses a golden that has several unless its rule on pulses is off.
 # Glitches on clocks and resets are then not looked for, which the timing sign-off covers.
 EQUIV_CONTROL_RULE = $(if $(word 2,$(CLOCKS)),"control_rule: off")
@@ -44,7 +37,6 @@ define equiv_run
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) >$(EQUIV_DIR)/ref.log 2>&1
 	$(EQUIV_STRIP) $(EQUIV_NETLIST) >$(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/1_synth.stages $(EQUIV_DIR)/in/stages
-	$(if $(EQUIV_BOX_SCAN_INPUTS_$(LEVEL)),$(EQUIV_BOX_STRIP) $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/stages/*.v)
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
