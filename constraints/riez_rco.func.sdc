@@ -75,14 +75,20 @@ set_input_delay {*}$ahb_ref -min 0 $ahb_in
 set_output_delay {*}$ahb_ref -max [expr {0.50 * $ahb_period}] $ahb_out
 set_output_delay {*}$ahb_ref -min 0 $ahb_out
 
-# Scan chains. Chains 0 to 14 start and end on core_clk flops next to their pins, and chain 15 on hclk
-# flops, so each pin keeps the budget of its chain's clock.
+# Scan chains. Chains 0 to 14 enter a slice chain and end on a core_clk flop next to their pins, and
+# chain 15 starts and ends on hclk flops, so each pin keeps the budget of its chain's clock.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_ref -max [expr {0.50 * $core_period}] $core_scan_in
 set_input_delay {*}$core_ref -min 0 $core_scan_in
 set_output_delay {*}$core_ref -max [expr {0.50 * $core_period}] $core_scan_out
 set_output_delay {*}$core_ref -min 0 $core_scan_out
+
+# scan_in[0] to scan_in[14] run straight to the slices' scan inputs, as the RTL wires them. With scan_en
+# at 0 no register reads them: the RTL leaves the slices' scan inputs unread, and the final netlist is
+# proved equal to the RTL with scan_en at 0. Their setup check is therefore false in this mode, where the
+# wire from the middle of the north edge to the end slices takes most of a cycle. The hold check stays.
+set_false_path -setup -from $core_scan_in
 set_input_delay {*}$ahb_ref -max [expr {0.50 * $ahb_period}] [get_ports {scan_in[15]}]
 set_input_delay {*}$ahb_ref -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ahb_ref -max [expr {0.50 * $ahb_period}] [get_ports {scan_out[15]}]

@@ -771,7 +771,10 @@ Scan and clock gating
 Scan covers every flop. Each slice has four chains and the top has sixteen.
 Top chains 0 to 13 carry the top's core_clk flops, and chain c passes through
 two chains of slice c div 2 (chains 0 and 1 for even c, 2 and 3 for odd c).
-Chain 14 passes through all four chains of slice 7. Chain 15 holds only the
+Chain 14 passes through all four chains of slice 7. Each top chain enters its
+slice straight from its scan_in pin, as the RTL wires it, and the top's flops
+follow the slice chains, starting next to the slice's scan output and ending
+next to the chain's scan_out pin. Chain 15 holds only the
 top's hclk flops, because chains never mix clock domains, and a synchronizer's stages follow each other in the chain,
 never with a chain ending on a first stage. Functional mode holds scan_en at
 0 by case analysis. Shift mode leaves it live and times it as a port at 50% of

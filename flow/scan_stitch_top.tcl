@@ -40,19 +40,6 @@ proc slice_scan_input {net} {
   return NULL
 }
 
-# Buffers left without a load once a slice input has moved, back towards the port
-proc remove_unloaded_buffers {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    set driver [lindex [$net getITerms] 0]
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 # Buffers that placement put between a slice output and its pin, removed. Returns the pin's net.
 proc remove_buffers_to_port {net} {
   while {[llength [$net getBTerms]] == 0} {
@@ -191,16 +178,15 @@ for {set chain 0} {$chain < $slice_chains} {incr chain} {
   lappend links [list $slice_input $slice_output $first $last]
 }
 
-# Each link that crosses the corridor starts on a flop, so that it has a whole cycle. A chain therefore
-# begins on a flop next to its scan_in pin, leaves the slice into a flop next to the slice's scan
-# output, and reaches scan_out from a flop next to that pin.
+# Each slice chain keeps the scan_in pin that the RTL gives it, so the slices' inputs are the same in
+# the RTL and the layout. The top's flops follow the slice: the link that leaves the slice starts on a
+# flop next to its scan output, and the chain reaches scan_out from a flop next to that pin.
 set ends {}
 for {set chain 0} {$chain < $slice_chains} {incr chain} {
   lassign [lindex $links $chain] slice_input slice_output
-  set entry [take_nearest [center [$block findBTerm "scan_in\[$chain\]"]]]
   set exit_slice [take_nearest [center $slice_output]]
   set exit_port [take_nearest [center [$block findBTerm "scan_out\[$chain\]"]]]
-  lappend ends [list $entry $exit_slice $exit_port]
+  lappend ends [list $exit_slice $exit_port]
 }
 
 # The other core flops, sorted west to east and cut into chains of equal length, so that the chains of
@@ -220,28 +206,14 @@ foreach unit [lsort -real -index 0 $core_units] {
 }
 lappend strips $strip
 
-# Chains 0 to 14: scan_in[c], the entry flop, the strip's flops ending next to the slice's scan
-# input, the slice chains, the two exit flops, and scan_out[c]
+# Chains 0 to 14: scan_in[c], the slice chains, the exit flop, the strip's flops ending next to the
+# scan_out pin, the port's flop, and scan_out[c]
 set chain 0
 foreach strip $strips link $links end $ends {
   lassign $link slice_input slice_output first last
-  lassign $end entry exit_slice exit_port
+  lassign $end exit_slice exit_port
   set slice [$slice_input getInst]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-
-  set ordered [concat [list [list 0 0 [list $entry]]] [order_towards $strip [center $slice_input]]]
-  set length 0
-  foreach unit $ordered {
-    foreach flop [lindex $unit 2] {
-      [$flop findITerm SI] connect $previous
-      set previous [output_net $flop]
-      incr length
-    }
-  }
-  set fed [$slice_input getNet]
-  $slice_input disconnect
-  $slice_input connect $previous
-  remove_unloaded_buffers $fed
+  set port_center [center [$block findBTerm "scan_out\[$chain\]"]]
 
   set slice_net [$slice_output getNet]
   set port_net [remove_buffers_to_port $slice_net]
@@ -250,9 +222,18 @@ foreach strip $strips link $links end $ends {
   if {$slice_net ne $port_net} { odb::dbNet_destroy $slice_net }
   $slice_output connect $link_net
   [$exit_slice findITerm SI] connect $link_net
-  [$exit_port findITerm SI] connect [output_net $exit_slice]
-  drive_scan_out $chain [output_net $exit_port] $port_net
-  incr length 2
+  set previous [output_net $exit_slice]
+  set length 1
+
+  set ordered [concat [order_towards $strip $port_center] [list [list 0 0 [list $exit_port]]]]
+  foreach unit $ordered {
+    foreach flop [lindex $unit 2] {
+      [$flop findITerm SI] connect $previous
+      set previous [output_net $flop]
+      incr length
+    }
+  }
+  drive_scan_out $chain $previous $port_net
   puts "scan chain $chain: $length flops, through [$slice getName] chains $first to $last"
   incr chain
 }
