@@ -211,9 +211,12 @@ Power
 
 The block has one supply, VDD, with its ground VSS. VDD is 0.7 V nominal and
 0.63 V at the slow corner. The top's grid is on M7 to M9 and is fed on M9 at
-bumps on the strip's centre line, 79.9 um from the south edge. VDD bumps sit at
-x = 32 + 100k um for k = 0 to 13 and VSS bumps at x = 82 + 100k um for k = 0
-to 12, measured from the west edge. The block takes 3% static IR drop per
+bumps with 16 um pads in three rows, at y = 29.92, 79.92 and 129.92 um from
+the south edge. In the outer rows VDD bumps sit at x = 23.08 + 50k um (k = 0
+to 28) and VSS bumps at x = 48.08 + 50k um (k = 0 to 27), measured from the
+west edge. The middle row swaps the rails, with VSS at 23.08 + 50k um and VDD
+at 48.08 + 50k um. The sign-off configuration of the top lists the M9 straps
+under each pad as its feed points. The block takes 3% static IR drop per
 rail, 2% at the top and 1% in the slices, measured from these bumps, so the
 chip grid must keep its own drop to the bumps outside that figure. Each of the 64 SRAMs draws 1.5 mW, 96 mW in all.
 The logic's power comes from the activity of the sustained workload run and

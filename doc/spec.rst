@@ -725,11 +725,21 @@ Power grid
 ==========
 
 The slice grid ends on M6, with its supply pins on M6. The top's grid uses M7
-to M9 and is fed on M9 at bumps on the strip's centre line (y = 79.9 um),
-VDD at x = 32 + 100k um (k = 0 to 13) and VSS at x = 82 + 100k um (k = 0 to
-12), so bumps of one rail are 100 um apart. The IR drop limit of 3% per rail
-is shared, because the drops of the levels add: 1.0% in a slice and 2.0% at
-the top. Each SRAM counts 1.5 mW, which is 12 mW per slice and 96 mW in all.
+to M9 and is fed on M9 at bumps in three rows, 50 um apart about the strip's
+centre line (y = 29.92, 79.92 and 129.92 um). Along a row the bumps of one rail
+are 50 um apart and the rails alternate every 25 um, and the middle row is
+shifted by 25 um, so no bump has another of its rail closer than 50 um. That
+gives 86 VDD and 85 VSS bumps, each with a 16 um pad. The IR drop limit of 3%
+per rail is shared, because the drops of the levels add: 1.0% in a slice and
+2.0% at the top. Each SRAM counts 1.5 mW, which is 12 mW per slice and 96 mW
+in all.
+
+The slices draw about 41 mW each, nine tenths of the block's power, and take
+it in through their M6 straps. The top's M7 straps therefore run at the
+slices' own strap pitch of 5.4 um, one pair over each of their M6 pairs, M8 is
+at its widest (2 um at a 6 um pitch) and M9 is 4 um wide at a 10 um pitch. A
+first plan, with one row of bumps 100 um apart per rail and 1.6 um straps on
+M8 and M9 at 10 um, dropped 11.6% on VSS over the east end of the last slice.
 The logic's share comes from the activity of the test=workload run.
 
 Timing

@@ -26,8 +26,8 @@ if {$level eq "rco_slice"} {
 # keep the V6 and V8 arrays at the spacing that the rule deck wants, where pdngen's default is too tight.
 if {$level eq "riez_rco"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $mesh_pitch_m7 -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width_m8 -spacing 1.0 -pitch $mesh_pitch_m8 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width_m9 -spacing 1.0 -pitch $mesh_pitch_m9 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

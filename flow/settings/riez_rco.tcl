@@ -22,13 +22,17 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_halo {6.0 1.08}
 
-# Power grid: corridor rails and straps up to M6, M7 to M9 over the whole die, pins on M9. The M8 and M9
-# pitch divides the bump pitch (100 um), so that a strap of each rail lies under every bump. At 25 um the
-# top's own cells dropped 3.0% from the bumps, against the top's 2.0%.
+# Power grid: corridor rails and straps up to M6, M7 to M9 over the whole die, pins on M9. The slices'
+# current enters their M6 pins from M7, so M7 runs at the slices' own strap pitch, one strap pair over
+# each of their M6 pairs. M8 is at its widest (2 um), and M9, which has no width limit, at 4 um. The
+# M9 pitch divides the 50 um bump pitch, so each bump has the same straps under it.
 set grid_pin_layer M9
 set strap_pitch 5.4
-set mesh_pitch_m7 10.8
-set mesh_pitch 10.0
+set mesh_pitch_m7 5.4
+set mesh_width_m8 2.0
+set mesh_pitch_m8 6.0
+set mesh_width_m9 4.0
+set mesh_pitch_m9 10.0
 
 # Routing
 set min_routing_layer M2
