@@ -32,7 +32,10 @@ if {$level eq "riez_rco"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
+  # The corridors' M6 straps end on an M7 strap, which at the 5.4 um M7 pitch came within the M6 spacing
+  # of a slice's own M6 pins (0.056 um at the west edge of slice 4). A 1 um halo east and west of each
+  # slice moves those ends; in this floorplan the nearest is then 0.70 um from a slice.
+  define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE -halo {1.0 0.0}
   add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 }
 
