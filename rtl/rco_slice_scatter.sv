@@ -408,7 +408,19 @@ module rco_slice_scatter
 
   assign idle = ~stage1_valid & ~stage2_valid & ~row_valid[0] & (busy == '0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage2_valid & (held_after == ROWS_HELD)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold == (write0_valid & write1_valid & (write0_address[0] == write1_address[0]) & skid_full[write0_address[0]]));
+  // The checks start once the reset has been held for its specified minimum of 16 cycles,
+  // because the top's reset stages start at random and can first give a shorter low level.
+  logic [15:0] reset_history = '0;
+  logic        reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(stage2_valid & (held_after == ROWS_HELD)));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) hold == (write0_valid & write1_valid & (write0_address[0] == write1_address[0]) & skid_full[write0_address[0]]));
 
 endmodule

@@ -75,7 +75,19 @@ module rco_slice_skid
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & full));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop & ~head_valid));
+  // The checks start once the reset has been held for its specified minimum of 16 cycles,
+  // because the top's reset stages start at random and can first give a shorter low level.
+  logic [15:0] reset_history = '0;
+  logic        reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(push & full));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(pop & ~head_valid));
 
 endmodule

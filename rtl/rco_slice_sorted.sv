@@ -66,8 +66,20 @@ module rco_slice_sorted
     end
   end
 
+  // The checks start once the reset has been held for its specified minimum of 16 cycles,
+  // because the top's reset stages start at random and can first give a shorter low level.
+  logic [15:0] reset_history = '0;
+  logic        reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 2; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable & (read_buffer == k) & ((write_enable[0] & (write_buffer[0] == k)) | (write_enable[1] & (write_buffer[1] == k)))));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(read_enable & (read_buffer == k) & ((write_enable[0] & (write_buffer[0] == k)) | (write_enable[1] & (write_buffer[1] == k)))));
   end
 
 endmodule
