@@ -155,13 +155,18 @@ foreach net $root_nets { lappend root_names [$net getName] }
 puts "clock tree: [llength $gated_nets] gated nets"
 
 # Local trees. The trees behind the gates come first, so that the trees from the taps and from hclk see
-# their delay and balance the gated registers against the free ones.
+# their delay and balance the gated registers against the free ones. No tree may wait for a later one to
+# spare hold buffers: the delay below sets each local tree's arrival, and hold is repaired on the data
+# paths. Left to wait, the builder made the trees of taps 4 and 5 up to 55 ps later than they could be,
+# for scan hops between them, and the top's registers came 40 ps after the slice registers. The option
+# that says so is the tool's own, in its settings file.
+if {![info exists local_tree_options]} { set local_tree_options {} }
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -clk_nets [get_nets $gated_nets]
+  {*}$local_tree_options -clk_nets [get_nets $gated_nets]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -clk_nets [get_nets $root_names]
+  {*}$local_tree_options -clk_nets [get_nets $root_names]
 global_connect
 detailed_placement
 
