@@ -130,7 +130,8 @@ The port delays are referenced to the clock arrival at the block's own port
 registers, not to the clock pin. The core_clk tree through the hierarchy is
 balanced to the slice registers, which sit about 500 to 565 ps after the
 core_clk pin at the slow corner (a 300 ps trunk and up to 265 ps in a slice).
-The top's port registers are clocked with that same arrival. A 40% budget
+The top's port registers are delayed to the slice registers' latest arrival
+as the slice's timing view gives it. A 40% budget
 counted from the pin edge would leave the launch outputs and rec_ready about
 520 ps, which the clock arrival alone would use up.
 
@@ -145,9 +146,9 @@ sign-off checks that.
 
 The arrivals below are read from the routed layout of each revision as
 propagated clock latency without derate, as the mean over the core_clk
-registers that sign-off's port budgets count from. The slow corner of the base
-revision comes from the top's first whole sign-off (see the run records); the
-other entries are not yet measured.
+registers that sign-off's port budgets count from. The base revision's figures
+come from the top's whole sign-off that passed (see the run records, "Top,
+second pass").
 
 .. list-table::
    :header-rows: 1
@@ -161,18 +162,23 @@ other entries are not yet measured.
    * - slow (SS, 0.63 V, 100 C)
      - 526 ps (plan 500 to 565 ps)
      - not yet built
-     - port registers within 23.1 ps of the mean
-     - not yet measured
+     - port registers within 17.4 ps of the mean
+     - 130 ps
    * - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 413 ps
+     - not yet built
+     - port registers within 13.9 ps of the mean
+     - 94 ps
    * - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 351 ps
+     - not yet built
+     - port registers within 12.4 ps of the mean
+     - 75 ps
+
+The slice registers themselves arrive earlier than these figures: in flat
+timing of the same layout the top's launch-port registers arrive 72 ps after the
+register nearest the mean of all registers at the fast corner. A neighbour that
+clocks its registers at the figures above meets the port budgets as signed off.
 
 Resets
 ======

@@ -858,3 +858,13 @@ Beyond the bench, sign-off checks timing, crossings and the port budgets, and
 the project's own scripts run a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, and
 flat timing across the hierarchy.
+
+RTL freeze
+==========
+
+The RTL of both levels (``rtl/``) is frozen as of commit dfbe583, its last
+change, which guards the slices' assertions against a start with no reset.
+The whole sign-off of each level passed on that RTL (SIGNOFF PASS), with
+coverage and mutants among its checks. From here on a change to ``rtl/``
+needs a reason from a sign-off report, a review or a failing test, and its
+commit names that reason.

@@ -24,6 +24,9 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `top_equivalence`_         riez_rco  equivalence    n/a        n/a     n/a         n/a        n/a       n/a
 `top_signoff`_ (1)         riez_rco  sign-off       +42.7 s    0       +11.5 s     0          0 s       9,768
 `top_signoff`_ (2)         riez_rco  sign-off       +41.8 s    0       +11.6 s     0          0 s       9,770
+`slice_signoff_freeze`_    rco_slice sign-off       +50.3 s    0       +10.7 s     0          0 s       4,357
+`top_signoff_pass`_ (1)    riez_rco  finish         +69.4      0       +11.8       0          0         9,640
+`top_signoff_pass`_ (2)    riez_rco  sign-off       +103.6 s   0       +4.6 s      0          0 s       9,518
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -37,3 +40,5 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _top_route: top_route.rst
 .. _top_equivalence: top_equivalence.rst
 .. _top_signoff: top_signoff.rst
+.. _slice_signoff_freeze: slice_signoff_freeze.rst
+.. _top_signoff_pass: top_signoff_pass.rst

@@ -23,16 +23,16 @@ riez_rco,bench_single_launched_x1000,998
 riez_rco,bench_single_rate_x1000,1000
 riez_rco,bench_spread_launched_x1000,4000
 riez_rco,bench_spread_rate_x1000,4000
-riez_rco,cell_area_um2,9770.04
+riez_rco,cell_area_um2,9517.94
 riez_rco,core_area_um2,228671
 riez_rco,die_area_um2,232149
-riez_rco,excepted_endpoints,424
-riez_rco,exceptions,15
-riez_rco,hold_slack_ns,0.011585
+riez_rco,excepted_endpoints,439
+riez_rco,exceptions,16
+riez_rco,hold_slack_ns,0.004583
 riez_rco,max_delays_ns,28.068
 riez_rco,period_ns,0.909
-riez_rco,power_mw,354.706
-riez_rco,setup_slack_ns,0.041832
+riez_rco,power_mw,354.402
+riez_rco,setup_slack_ns,0.103576
 riez_rco,synth_cells,38986
-riez_rco,timed_endpoints,70956
-riez_rco,wire_length_um,731247
+riez_rco,timed_endpoints,70941
+riez_rco,wire_length_um,734089
