@@ -94,7 +94,9 @@ It rewrote the top's rows of ``runs/signoff.csv``. The project's own scripts, th
     FAIL flat_timing shift slow: setup 2587.0 ps, hold -2.5 ps
     FAIL flat_timing shift fast: setup 3604.7 ps, hold -11.9 ps
 
-Flat timing misses hold on lch_ready[1] to [3] into their launch-port registers. In a flat session the
+Flat timing misses hold at 304 ends at the fast corner, all fed by input ports: 298 from rec_data into
+the port skids (worst -7.5 ps), 5 from lch_ready into the launch ports (worst -11.9 ps) and one from
+sb_flush, as a listing of every failing end showed. In a flat session the
 SDC's reference for the port budgets is the register nearest the mean of all 59,835 registers, most of
 them slice registers, and the launch-port registers arrive 72 ps after it at the fast corner (287.1 and
 359.0 ps). Sign-off, which sees the slices through their views, takes the top registers' mean as the
