@@ -22,7 +22,7 @@ cross most of the die, and global routing missed setup by 198 ps on them. No reg
 scan_en at 0 (the slice's RTL leaves them unread and both levels' final netlists are proved equal to the
 RTL with scan_en at 0), so the functional SDC makes their setup false with that reason; hold stays
 checked and shift mode times them in full. Sign-off's crossing search then takes these ports as
-asynchronous, and they are listed as a static crossing in functional mode (commit 43fa34b), which the
+asynchronous, and they are listed as a static crossing in functional mode (commit caea995), which the
 check prints as not verified.
 
 ir. The slices draw 41.1 mW each, 329 mW of the 354 mW, through their M6 pins, and the bumps on the
@@ -39,22 +39,22 @@ layout, row (1) of the run table, finished with no violation, +69.4 ps of setup 
 corner and +11.8 ps of hold at the fast one (the flow's own figures on extracted parasitics) and
 9,639.6 um2 of cells.
 
-Clock tree. With the new scan order the tree builder delayed the local trees of taps 4 and 5 by up to
-55 ps to spare hold buffers on scan hops between them (its CTS-0957), after the stage had set their
-arrival, and the project's clock check read 102.2 ps of skew through the hierarchy against 100 ps at
-the slow corner. The local trees are now built with -no_tree_balance (commit bab6b99), which brought
-tap 5 back to two delay buffers and the top's registers within 41.9 ps of each other after routing.
-A trial with -max_skew 25 made the trees later (tap 4 55 ps late at placement) and was dropped. A
-second trial took the slice registers' mean latency from the view (the midpoint of its earliest and
-latest clock-tree paths) as the target instead of the latest: taps 3 and 4, whose local trees cover
-both corridors, stayed 22 and 40 ps late, the others came earlier, and the routed setup slack fell to
-+27.6 ps, so it was dropped too.
+Clock tree. With the new scan order the tree builder delayed the local trees of taps 4 and 5 by up to 55
+ps to spare hold buffers on scan hops between them, after the stage had set their arrival, and the
+project's clock check read 102.2 ps of skew through the hierarchy against 100 ps at the slow corner. The
+local trees are now built with the router's option against that wait, which the tool layer sets (commits
+6cc21a0 and 4be9caf). That brought tap 5 back to two delay buffers and the top's registers within 41.9 ps
+of each other after routing. A trial with a 25 ps skew limit for the local trees made them later (tap 4
+55 ps late at placement) and was dropped. A second trial took the slice registers' mean latency from the
+view (the midpoint of its earliest and latest clock-tree paths) as the target instead of the latest: taps
+3 and 4, whose local trees cover both corridors, stayed 22 and 40 ps late, the others came earlier, and
+the routed setup slack fell to +27.6 ps, so it was dropped too.
 
 Results
 -------
 
-The last layout (commit 43fa34b) was run through the whole sign-off with ``--record``, every check in
-both modes, with eight jobs, in 46 minutes::
+The last layout (commit caea995; the tree of 4a22fb0 rebuilds the same DEF and netlist) was run through
+the whole sign-off with ``--record``, every check in both modes, with eight jobs, in 46 minutes::
 
     PASS  crossings    11 of 11 items passed, 139 s
     PASS  equiv        6 of 6 items passed, 239 s
