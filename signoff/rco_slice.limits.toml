@@ -25,3 +25,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at 52% partition utilization, held from RTL freeze: 171.072 x 112.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 19215

@@ -56,3 +56,9 @@ min = 4000
 [[goal]]
 figure = "bench_single_rate_x1000"
 min = 1000
+
+# Outline of eight slices at 52% utilization with channels of at most 12 um, held from RTL freeze:
+# 1,452.384 x 159.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 232150
