@@ -33,10 +33,12 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers.
+# Port budgets count from the mean clock arrival at the port registers, the arrival that the integration
+# notes give the neighbouring blocks. The slices' registers are left out of that mean.
 source /opt/signoff/sdc.tcl
-set core_ref [at_mean_arrival core_clk]
-set ahb_ref [at_mean_arrival hclk]
+source constraints/port_reference.tcl
+set core_ref [port_register_reference core_clk [get_ports {rec_* lch_* sb_*}]]
+set ahb_ref [port_register_reference hclk [get_ports {ahb_*}]]
 
 # Scan enable and chains
 # Chain 15 holds the hclk flops, so its pins count from hclk.
