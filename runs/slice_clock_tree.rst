@@ -35,5 +35,5 @@ On the final layout the flow reads 210.2 to 231.8 ps at the slow corner (21.6 ps
 137.3 ps at the fast one (19.3 ps), midway between early and late arrival and without derates. Sign-off
 reads a mean arrival of 219.2, 159.2 and 125.8 ps at SS, TT and FF, 20.7 ps of skew and 29.9 ps of clock
 slew. The typical corner is not timed by the flow. Clock gates see the clock up to 161 ps before the last
-register, which the tree builder reports (CTS-0927) and which is the gates' own early clock, not skew
-between registers.
+register. The tree builder warns of it, but it is the gates' own early clock, not skew between
+registers.

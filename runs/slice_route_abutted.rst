@@ -13,14 +13,13 @@ Cause
 All eight sit where the two SRAMs of a column meet (y = 57.12 um), on M4, in all four columns. The SRAM's
 lowest pin (``rd_out[0]``) lies 48 nm above its lower edge, and the SRAM below it obstructs M4 right up to
 that edge. With the two abutted, the router reaches that pin only by running past the lower SRAM's
-obstruction and the supply pin beside it::
+obstruction and the supply pin beside it.
 
-    Violations left: 4 Metal Spacing on M4, 4 Short on M4.
-      3 at ( 30.24 57.12 ) - ( 30.31 57.19 ): pins or wires hemmed in by obstructions or supply wires
-      3 at ( 152.93 57.12 ) - ( 153.00 57.19 ): pins or wires hemmed in by obstructions or supply wires
-    violation type: Short
-        srcs: net:_06251_ net:VSS
-        bbox = (30.2880, 57.1680) - (30.3130, 57.1920) on Layer M4
+The router reported four metal spacing violations and four shorts on M4. Three lay in the window from
+(30.24, 57.12) to (30.31, 57.19) um and three in the one from (152.93, 57.12) to (153.00, 57.19) um, all
+put down to pins or wires hemmed in by obstructions or supply wires. One of the shorts joins net
+``_06251_`` to VSS between (30.288, 57.168) and (30.313, 57.192) um. The router's own lines are in the
+Tool log excerpts, section "Slice, first route".
 
 Fix
 ---

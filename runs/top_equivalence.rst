@@ -3,13 +3,10 @@ Top, equivalence with the RTL
 
 The equivalence target compares a netlist of the top with a reference written from the RTL. The slices are
 boxes, compared at their pins, and scan_en is held at 0. On the placed and on the stitched netlist it found
-a difference at once, and on the synthesized netlist it gave no answer::
-
-    Found difference for PO: u_slice0.scan_in[2] (index 0)
-    diagnosis: points that differ, with registers paired by name or behaviour (12924): ...
-    Verdict: NOT-EQUIVALENT (exit 1)
-
-    Verdict: INCONCLUSIVE (exit 2): control-hazard the golden has several clocks ...
+a difference at once, and on the synthesized netlist it gave no answer. The first difference was at the
+slice pin ``u_slice0.scan_in[2]``, and with registers paired by name or behaviour 12,924 points differed.
+The synthesized netlist stopped on a control hazard, since the golden has several clocks. The checker's
+own lines are in the Tool log excerpts, section "Top, equivalence".
 
 Cause
 -----
@@ -39,9 +36,9 @@ unchanged.
 =========================== ============================== ===================
 Netlist                     Before                         After
 =========================== ============================== ===================
-Synthesized (1_synth)       INCONCLUSIVE, control hazard   EQUIVALENT, 11 s
-Stitched (7_scan_stitch)    NOT-EQUIVALENT, 12,924 points  EQUIVALENT, 10 s
-Placed (8_detail_place)     NOT-EQUIVALENT, 12,924 points  EQUIVALENT, 11 s
+Synthesized (1_synth)       no answer, control hazard      equal, 11 s
+Stitched (7_scan_stitch)    differs, 12,924 points         equal, 10 s
+Placed (8_detail_place)     differs, 12,924 points         equal, 11 s
 =========================== ============================== ===================
 
 Each pass was accepted with its certificate by the checker's proof replay. With the rule on pulses off,

@@ -3,22 +3,27 @@ Top, placement: timing repair and the timeout relay
 
 With ingress queues of 10 entries, per-queue round robin and registered grants, the top holds 12,936 scan
 flops and its queues spread from 480 to 950 um along the north corridor. After the scan chains were mended
-(see the record of the top's scan chains), placed timing at the slow corner still missed by 190 ps.
+(see "Top, placement: scan chains through the slices"), placed timing at the slow corner still missed by
+190 ps.
 
 Cause
 -----
 
 The misses were the idle flag and the queues' drained flags, which gather one flag from each of the eight
 queues, launch FIFOs and slices. Synthesis builds them as chains of wide gates at minimum size (OR5x1,
-AND5x1), sized for no wire. Placed across the corridor, each gate then drives a long net at a slow slew::
+AND5x1), sized for no wire. Placed across the corridor, each gate then drives a long net at a slow slew.
+The worst path ran from the input port ``rec_valid[2]`` to the idle flag's register ``u_idle.sb_idle``
+and missed by 189.77 ps. The last points of the router's report (its lines are in the Tool log excerpts,
+section "Top, placed timing"):
 
-    Startpoint: rec_valid[2] (input port clocked by core_clk)
-    Endpoint: u_idle.sb_idle$_SDFF_PP0_
-       578.34 v load_slew10748/Y (BUFx2_ASAP7_75t_R)
-       763.93 v _46137_/Y (OR5x1_ASAP7_75t_R)
-       886.75 ^ _46138_/Y (INVx1_ASAP7_75t_R)
-      1029.17 ^ u_idle.sb_idle$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
-      -189.77   slack (VIOLATED)
+================================ ========== ======== ============
+Point (placed, slow)             Cell       Edge     Arrival
+================================ ========== ======== ============
+``load_slew10748/Y``             BUFx2      fall     578.34 ps
+``_46137_/Y``                    OR5x1      fall     763.93 ps
+``_46138_/Y``                    INVx1      rise     886.75 ps
+``u_idle.sb_idle`` D pin         SDFHx1     rise     1029.17 ps
+================================ ========== ======== ============
 
 The timeout copy from the configuration receiver to each slice's tap, which had missed in an earlier trial
 placement with queues of 8 entries, met in this one (+116 ps on ``g_slice[1].u_timeout_tap.cfg_timeout[4]``

@@ -8,26 +8,25 @@ top's settings, and the GDS merge fills the eight slice instances from the slice
 Global route
 ------------
 
-The first global route left no overflow and missed by 17.3 ps before repair. The repair then buffered
-9,977 nets into and over the slices for crosstalk, which no limit asks for, and the long corridor nets
-came out far slower::
-
-    [INFO RSZ-9972] Found 9977 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 11185 buffers in 9928 nets.
-    [INFO LPN-0116] The worst path runs from g_slice\[7\].u_queue.in_data\[51\]$_DFFE_PP_/CLK to
-      u_slice7/in_data[51], with slack -306.326.
+The first global route left no overflow and missed by 17.3 ps before repair. The repair then took up
+the nets into and over the slices against crosstalk, which no limit asks for. It found 9,977 nets that it
+judged to need sharper edges and inserted 11,185 buffers in 9,928 of them, and the long corridor nets came
+out far slower. The worst path ran from the register ``g_slice[7].u_queue.in_data[51]`` to the
+slice pin ``u_slice7/in_data[51]`` with -306.326 ps of slack. The router's own lines are in the Tool log
+excerpts, section "Top, global route".
 
 The router's cures of such nets are now turned off in the clock tree stage, and the database keeps that
-setting for the later stages (see the tool notes). The same repair then added four buffers and met setup.
+setting for the later stages (see Tools, section Notes). The same repair then added four buffers and met
+setup.
 
 Grid and trunk
 --------------
 
 Two changes followed the first routed layout. The trunk's repeaters became SLVT, which took the routed taps
-from 319.5 to 334.9 ps down to 266.4 to 283.1 ps at the slow corner (see the record of the top's clock
-tree). The M8 and M9 straps moved from 27 um to 25 um, a quarter of the bump pitch, so that a strap of
-each rail lies under every bump of the integration notes (at 27 um a VDD bump at x = 232 um had none within
-its 16 um pad).
+from 319.5 to 334.9 ps down to 266.4 to 283.1 ps at the slow corner (see "Top, clock tree: H-tree trunk
+and local trees"). The M8 and M9 straps moved from 27 um to 25 um, a quarter of the bump pitch, so that a
+strap of each rail lies under every bump of the integration notes, section Power (at 27 um a VDD bump at
+x = 232 um had none within its 16 um pad).
 
 The whole sign-off of that layout then read a static drop of 2.97% on VDD and 2.93% on VSS, against the
 top's 2.0%, at the clock buffers of mid-strip in the north corridor::
@@ -71,5 +70,6 @@ ECO stage found fast-corner hold under its 8 ps margin, repaired it and routed a
 and fill left check_drc and check_wiring clean. The final DEF, netlist, SPEF of each corner and SDC are in
 the level's final folder, and the GDS holds the eight slice instances at their DEF places.
 
-The trunk's nets were asked to stay on M6, and 13 of them leave it in places (DRT-9860). Flat timing across
-the hierarchy was not run here. The sign-off of both layouts is in the record of the top's sign-off.
+The trunk's nets were asked to stay on M6, and the detailed router reports that 13 of them leave it in
+places. Flat timing across the hierarchy was not run here. The sign-off of both layouts is in "Top, whole
+sign-off".

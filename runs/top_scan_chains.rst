@@ -14,13 +14,10 @@ A first stitch put the top's core_clk flops of each chain ahead of its slice cha
 top flop next to its ``scan_out`` pin. Every link that crosses the corridor was then a functional path of one
 core_clk cycle, since the functional constraints no longer cut the paths to ``scan_out`` and to the slices'
 scan inputs. A slice's ``scan_out`` comes 452 ps after its clock pin in the slice's slow view, and from slice
-0 to mid-strip the link took six more buffers::
-
-    Startpoint: u_slice0 (rising edge-triggered flip-flop clocked by core_clk)
-    Endpoint: g_slice[6].u_queue.entry_record[0][58]$_DFFE_PP_
-       236.97 ^ u_slice0/scan_out[3] (rco_slice)
-       904.28 ^ load_slew11178/Y (BUFx2_ASAP7_75t_R)
-      -110.35   slack (VIOLATED)
+0 to mid-strip the link took six more buffers. The worst such path left slice 0 at ``scan_out[3]`` at
+236.97 ps, passed the buffer ``load_slew11178`` (BUFx2) at 904.28 ps and reached the queue register
+``g_slice[6].u_queue.entry_record[0][58]`` with -110.35 ps of slack (the router's report is in the Tool
+log excerpts, section "Top, scan links").
 
 The same held for ``scan_in[0]``, whose first flop stood at the far end of its strip (-27 ps). The output
 paths also inherited the buffers that global placement had put between a slice's ``scan_out`` and its pin,
@@ -59,9 +56,10 @@ Chain lengths (core, hclk)   857 or 845, 93   856 or 857, 93
 ============================ ================ =================
 
 The one scan link still short by 3.3 ps ran from the exit flop beside slice 0 to the flop beside
-``scan_out[0]``, about 650 um. Timing repair at placement closed it (see the record of the placed timing).
-The floorplan check now holds chain 15 to the hclk flops alone, with no chain mixing clocks, and the core
-chains to lengths within two flops. It fails on the earlier placement, whose hclk flops were on no chain::
+``scan_out[0]``, about 650 um. Timing repair at placement closed it (see "Top, placement: timing repair and
+the timeout relay"). The floorplan check now holds chain 15 to the hclk flops alone, with no chain mixing
+clocks, and the core chains to lengths within two flops. It fails on the earlier placement, whose hclk flops
+were on no chain::
 
     FAIL scan_chains: lengths 704 ... 692, clocks core_clk, 11345 scan flops, 93 not stitched,
          faults: {the hclk flops fill 0 chains, not one}
