@@ -5,7 +5,7 @@ The slices' assertions now start once their reset has been held for the specifie
 dfbe583), so that the top's gate-level runs from a random start no longer stop on them. The slice's
 synthesized netlist is byte for byte the one before, and the slice layout was rebuilt from a clean build
 folder on this tree. The whole sign-off of the slice was run again with ``--record`` and eight jobs. It
-took 14 minutes, and every check passed with the figures of the previous record, so
+took 14 minutes, and every check passed with the figures of "Slice, whole sign-off passes", so
 ``runs/signoff.csv`` did not change::
 
     PASS  placement    4 of 4 items passed, 19 s

@@ -35,7 +35,7 @@ it reads from the slice's slow view at the pin's slew (221.0 ps, 139.0 ps at the
 2, 5 and 6 took 11, 6, 2, 2 and 6 buffers, and taps 3 and 4 none.
 
 After routing, the LVT trunk took 319.5 to 334.9 ps at the slow corner, over the 300 ps that the budget
-gives it. With SLVT repeaters (25 cells) the routed layout of the next record reads 266.4 to 283.1 ps.
+gives it. With SLVT repeaters (25 cells) the routed layout of "Top, routing to GDS" reads 266.4 to 283.1 ps.
 
 ============================ ================== ================== ================== ==================
 Figure (slow corner)         One call           Gated trees first  Lone slice pins,   Routed, SLVT trunk

@@ -32,12 +32,12 @@ Causes and fixes
 
 structure and crossings failed on the configuration alone. The 48 unread inputs are the AHB address bits
 above 7, ahb_hburst, ahb_hprot, ahb_htrans[0] and the write data above bit 15, and ahb_hresp is always OKAY,
-all as the interface specification states. They are now listed under ``[[allow]]`` with those reasons.
-The crossings are the configuration and snapshot handshakes, the idle and configured levels and the copy
-of ahb_hresetn into the core domain. Each now has a ``[[crossing]]`` entry (synchronisers, two qualified
-groups of held words and the two raw resets, with core_rst_n listed for shift mode too).
+all as the interface states (section "AHB-Lite slave (hclk)"). They are now listed under ``[[allow]]`` with
+those reasons. The crossings are the configuration and snapshot handshakes, the idle and configured levels
+and the copy of ahb_hresetn into the core domain. Each now has a ``[[crossing]]`` entry (synchronisers, two
+qualified groups of held words and the two raw resets, with core_rst_n listed for shift mode too).
 
-equiv and rtl fail at the slices' scan inputs, for the reason the record of the top's equivalence gives:
+equiv and rtl fail at the slices' scan inputs, for the reason that "Top, equivalence with the RTL" gives:
 layout stitches the top's flops ahead of each slice chain, where the RTL wires the port. ``[[inserted]]``
 takes top-level ports only (``u_slice*/scan_in*`` there stops both checks with "matches no port of the
 final netlist"), so the configuration cannot excuse these pins. The mend is in the scan plan: either the
@@ -51,8 +51,8 @@ This is a fault of the assertion's guard against an unreset start, not of the la
 here.
 
 ir comes from the top's own cells alone in this run (25.9 mW), since no sign-off of the slice had yet
-given the slices' power. The grid was strengthened for it as the record of the top's routing describes
-(M8 and M9 at 10 um).
+given the slices' power. The grid was strengthened for it as "Top, routing to GDS" describes in its
+section "Grid and trunk" (M8 and M9 at 10 um).
 levels fails because the slice's own sign-off was being rerun and no report of it judged the slice GDS.
 record needs a run with ``--record``.
 

@@ -1,9 +1,10 @@
 Top, second pass: scan, power grid, clock tree, and a whole sign-off that passes
 ================================================================================
 
-The top's first whole sign-off (see the record of it) left gatesim, equiv, rtl and ir open. This pass
+The top's first whole sign-off (see "Top, whole sign-off") left gatesim, equiv, rtl and ir open. This pass
 mends each of them, and the layouts below were rebuilt from a clean build folder. Every layout here is
-the top at full size with the slices' views of the slice layout of the record beside this one.
+the top at full size with the slices' views of the slice layout of "Slice, whole sign-off on the frozen
+RTL".
 
 Causes and fixes
 ----------------
