@@ -6,10 +6,13 @@ The plan was reviewed against the statement of work by reviewers who had no
 part in writing it. Each of them worked concrete cases through the plan and
 reported only faults they could show with a failing case. R1 to R12 came from
 that review, and R13 and R14 from a second review of the plan. R15 is a fault
-in the fix of R2, found while the RTL was built. The plan was
+in the fix of R2, found while the RTL was built. R16, a fault of the slice
+assertions, was listed as an open point and failed the gate-level
+simulation of the top's first whole sign-off before it was fixed. The plan was
 changed as the fix column says, and the specification describes the design
 after those changes. The last column names the test or check that covers
-each case, not its result.
+each case, not its result, except for R16, where it also gives the run that
+closed it.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +185,21 @@ each case, not its result.
        four grants. The same run then gave 488, 487, 487 and 488.
      - test=single (share per port between 23% and 27%, longest wait for
        rec_ready). The queue-level run is not a committed test
+   * - R16
+     - The gate-level simulation of the top starts every flop at a random
+       value or at all ones. The top's staged reset can then reach a slice
+       high before the bench's reset does, and the slice assertions judged
+       state that no reset had set. Every one of the 24 runs failed at time
+       0 on the scatter assertion.
+     - medium
+     - Each slice unit with assertions keeps a simulation-only history of
+       its reset and starts its assertions once the reset has been held low
+       for the specified 16 cycles (commit dfbe583). Synthesis drops these
+       registers, and the slice netlist is unchanged.
+     - sign-off gate-level simulation of the top from three random starts
+       and from all ones, which passes 24 of 24 in the run record "Top,
+       second pass: scan, power grid, clock tree, and a whole sign-off that
+       passes", section Results
 
 Open points
 ===========
@@ -198,10 +216,6 @@ These weaknesses are known and not yet fixed.
        while other ports are idle.
      - The interface allows it, but it costs throughput under launch
        backpressure.
-   * - The slice assertions fire from a random start state before the
-       staged reset reaches them.
-     - Runs from a random start state pass only with assertions off, so the
-       committed bench starts from the simulator's default state.
    * - The scatter bound at 32 and 128 buckets (384 and 480 cycles) rests
        on a unit run of the slice outside the testbench.
      - No committed test checks BUCKETS other than 64.
