@@ -210,3 +210,11 @@ These weaknesses are known and not yet fixed.
      - Probably masked by the lag of the slices' empty status, which is not
        proved. The bench may miss an sb_idle that rises while a record sits
        in a launch FIFO.
+   * - Two control mutants of the slice survive: the scatter write stage
+       valids without their reset, and the chip enable of bank 1 of arrival
+       buffer 1 held high.
+     - Neither changes a slice port. The first moves only the address and
+       data pins of a disabled sorted SRAM in the second cycle of a reset,
+       the second writes a copy into a row that is overwritten before it
+       is read or never read. A check on the SRAM pins would catch both, but the bench
+       may not reach inside the design.
