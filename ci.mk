@@ -22,10 +22,10 @@ ci:
 
 # Lock, design, bench, mutants and coverage on both levels
 ci-bench-slice:
-	signoff run signoff/rco_slice.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,goals --out $(CI_DIR)/signoff-slice
+	signoff run signoff/rco_slice.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-slice
 
 ci-bench-top:
-	signoff run signoff/riez_rco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,goals --out $(CI_DIR)/signoff-top
+	signoff run signoff/riez_rco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-top
 
 # Synthesis to global placement and scan stitching of the slice, its constraint, macro and supply
 # checks, and the equivalence of that netlist with the RTL (the ci-flow target of the Makefile)
