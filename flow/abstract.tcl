@@ -3,7 +3,7 @@
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 set corner $::env(ABSTRACT_CORNER)
-set views $build/views
+set views [expr {[info exists ::env(ABSTRACT_OUT)] ? $::env(ABSTRACT_OUT) : "$build/views"}]
 file mkdir $views
 read_lef $::env(FLOW_TECH_LEF)
 foreach lef $::env(FLOW_LEFS) { read_lef $lef }
