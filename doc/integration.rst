@@ -144,36 +144,24 @@ rule against the hclk arrival at the AHB registers. The block itself holds
 its port registers within 30 ps of their mean arrival at every corner, and
 sign-off checks that.
 
-The arrivals below are read from the routed layout of each revision as
-propagated clock latency without derate, as the mean over the core_clk
-registers that sign-off's port budgets count from. The base revision's figures
-come from the top's whole sign-off that passed (see the run records, "Top,
-second pass").
+The arrivals below are read from the routed layout of each revision as the
+mean over the registers that sign-off's port budgets count from, each taken
+midway between its early and late propagated clock arrival. The base
+revision's figures come from the top's whole sign-off that passed (see the
+run records, "Top, second pass"), and the slice's from the slice's sign-off
+on the same layout. The table is the file that the hand-off constraints are
+generated from, so the two cannot differ. Times are in ps; "base" is the
+1.10 GHz revision and "eco" the 1.15 GHz one.
 
-.. list-table::
+.. csv-table:: Mean clock arrival at the port registers
+   :file: ../constraints/clock_arrival.tsv
+   :delim: tab
    :header-rows: 1
-   :widths: 22 20 20 19 19
+   :widths: 20 20 20 20 20
 
-   * - corner
-     - core_clk mean arrival, 1.10 GHz
-     - core_clk mean arrival, 1.15 GHz
-     - core_clk spread at port registers
-     - hclk mean arrival
-   * - slow (SS, 0.63 V, 100 C)
-     - 526 ps (plan 500 to 565 ps)
-     - not yet built
-     - port registers within 17.4 ps of the mean
-     - 130 ps
-   * - typical
-     - 413 ps
-     - not yet built
-     - port registers within 13.9 ps of the mean
-     - 94 ps
-   * - fast
-     - 351 ps
-     - not yet built
-     - port registers within 12.4 ps of the mean
-     - 75 ps
+At the top the core_clk port registers lie within 17.4 ps of their mean at
+the slow corner, 13.9 ps at the typical one and 12.4 ps at the fast one
+(plan: a slow-corner arrival of 500 to 565 ps).
 
 The slice registers themselves arrive earlier than these figures: in flat
 timing of the same layout the top's launch-port registers arrive 72 ps after the
@@ -232,6 +220,24 @@ Hand-off views
 ==============
 
 The block is delivered as GDS, LEF, Liberty for each corner, a netlist, SPEF
-and an SDC for each revision. The SDC has a functional and a scan shift mode,
-derives every port delay from the period, and references the port delays to
-the port registers' clock arrival as described above.
+for each corner and constraints for each revision, and ``make handoff``
+(``REVISION=base`` or ``eco``) builds them into ``build/handoff/REVISION/``
+for the top and the slice. Each corner's Liberty is written in a session of
+its own, since with several corners loaded the fast view takes the slow
+clock-to-output. The top's views see the slice through the slice's views of
+the same revision.
+
+The constraints come as one SDC for each mode and corner
+(``riez_rco.func.slow.sdc`` and so on), because the port delays depend on
+the corner's clock arrival. They are plain SDC: every figure is a number,
+the clocks are propagated, and each port delay counts from the clock's ideal
+edge at the clock pin. The mean arrival from the table above is added to an
+input delay and taken from an output delay. At the slow corner of the base
+revision a ``rec_`` input thus has a maximum delay of 0.40 x 909 + 526 =
+889.6 ps and a minimum of 526 ps, and a launch output a maximum of
+0.40 x 909 - 526 = -162.4 ps and a minimum of -526 ps.
+
+``make timing-reports`` times each level, mode and corner of a revision with
+the sign-off constraints, the slice on its own netlist and parasitics and
+the top on its netlist with the slice's Liberty, and writes the reports
+beside the views.
