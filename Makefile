@@ -285,3 +285,6 @@ include ci.mk
 
 # Own sign-off scripts and the whole sign-off
 include signoff.mk
+
+# Hand-off views, constraints and timing reports of a revision
+include handoff.mk

@@ -1,0 +1,166 @@
+# Hand-off of both levels for one revision: views, constraints and timing reports
+
+.PHONY: handoff timing-reports handoff-sdc-compare handoff-sdc-compare-bad handoff-revision clock-arrivals
+
+REVISION ?= base
+HANDOFF_LEVELS := rco_slice riez_rco
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_ROOT = $(BUILD_ROOT)/handoff/$(REVISION)
+CLOCK_ARRIVALS := constraints/clock_arrival.tsv
+
+# Each revision's layouts. The base is the normal build. An ECO round keeps the same files as a level's
+# build folder (final/ and the finished database) under build/eco/LEVEL/roundN. Each level takes its own
+# last round, since a round may leave a level alone, unless ECO_ROUND names one.
+PERIOD_base := 909
+PERIOD_eco := 869.5
+eco_round = $(or $(ECO_ROUND),$(patsubst round%,%,$(lastword $(sort $(notdir $(wildcard $(BUILD_ROOT)/eco/$1/round*))))))
+SOURCE_base = $(BUILD_ROOT)/$1
+SOURCE_eco = $(BUILD_ROOT)/eco/$1/round$(or $(call eco_round,$1),N)
+HANDOFF_STAGE ?= $(ABSTRACT_STAGE)
+handoff_source = $(SOURCE_$(REVISION))
+
+ifeq ($(filter $(REVISION),base eco),)
+$(error REVISION is base or eco, not '$(REVISION)')
+endif
+
+corner_lib_list = $(if $(filter slow,$1),$(SLOW_LIBS),$(if $(filter fast,$1),$(FAST_LIBS),$(TYPICAL_LIBS))) $(SRAM_LIB)
+
+# Files each level takes from its revision's layout
+source_files = $(call handoff_source,$1)/$(HANDOFF_STAGE).odb $(call handoff_source,$1)/final/$1.gds \
+  $(call handoff_source,$1)/final/$1.v $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_source,$1)/final/$1_$(corner).spef)
+
+# The revision must exist before anything is built from it. The base's layouts are brought up to date
+# first, as make signoff does, and an ECO round is built by its own targets.
+handoff-revision:
+	@if [ $(REVISION) = base ]; then \
+	  for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level finish || exit 1; done; \
+	fi
+	@missing=""; for file in $(foreach level,$(HANDOFF_LEVELS),$(call source_files,$(level))); do \
+	  test -f $$file || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  echo "handoff: the $(REVISION) revision is not built; missing:"; for file in $$missing; do echo "  $$file"; done; \
+	  exit 1; \
+	fi
+
+# handoff_level: the hand-off rules of level $1. The top reads the slice through the slice's own
+# hand-off views of the same revision.
+define handoff_level
+$1_OUT = $(HANDOFF_ROOT)/$1
+$1_BLOCK_LEFS = $(if $(filter riez_rco,$1),$(HANDOFF_ROOT)/rco_slice/rco_slice.lef)
+$1_BLOCK_LIBS = $(if $(filter riez_rco,$1),$(HANDOFF_ROOT)/rco_slice/rco_slice_$$1.lib)
+$1_VIEWS = $(HANDOFF_ROOT)/$1/$1.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).lib)
+$1_COPIES = $(addprefix $(HANDOFF_ROOT)/$1/,$1.gds $1.v $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).spef))
+$1_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1.$(mode).$(corner).sdc))
+$1_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/timing/$(mode)_$(corner).rpt))
+
+$$($1_COPIES): $(HANDOFF_ROOT)/$1/%: $(call handoff_source,$1)/final/% | handoff-revision
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# LEF and Liberty, each corner in a session of its own, on that corner's parasitics and from the
+# functional constraints without driving cells
+$(HANDOFF_ROOT)/$1/$1.lef: $(call source_files,$1) flow/abstract.tcl constraints/$1.func.sdc $$($1_BLOCK_LEFS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$$(call $1_BLOCK_LIBS,$(corner))) | handoff-revision
+	$$(call guarded,$$(call handoff_views,$1),$(REVISION) $(PERIOD_$(REVISION)) $(HANDOFF_STAGE))
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).lib): $(HANDOFF_ROOT)/$1/$1.lef
+	@test -f $$@
+
+# Stand-alone constraints for every mode and corner
+$(HANDOFF_ROOT)/$1/$1.%.sdc: scripts/handoff_sdc.tcl $(CLOCK_ARRIVALS) $(foreach mode,$(HANDOFF_MODES),constraints/$1.$(mode).sdc)
+	@mkdir -p $$(@D)
+	mode=$$(word 1,$$(subst ., ,$$*)); corner=$$(word 2,$$(subst ., ,$$*)); \
+	CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl constraints/$1.$$$$mode.sdc $(CLOCK_ARRIVALS) \
+	  $1 $(REVISION) $$$$corner $$@.tmp && mv $$@.tmp $$@
+
+# Timing reports, one session for each mode and corner, with the committed constraints at the
+# revision's period
+$(HANDOFF_ROOT)/$1/timing/%.rpt: $(call source_files,$1) scripts/handoff_timing.tcl scripts/read_level.tcl \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$1.$(mode).sdc) $$($1_BLOCK_LEFS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$$(call $1_BLOCK_LIBS,$(corner))) | handoff-revision
+	$$(call guarded,$$(call handoff_timing_run,$1,$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),constraints/$1.$$(word 1,$$(subst _, ,$$*)).sdc,$$@),$(REVISION) $(PERIOD_$(REVISION)))
+endef
+
+# handoff_views: LEF and Liberty of level $1 by flow/abstract.tcl
+handoff_views = grep -v set_driving_cell constraints/$1.func.sdc >$(HANDOFF_ROOT)/$1/$1.views.sdc && \
+  for corner in $(HANDOFF_CORNERS); do \
+    case $$corner in slow) libs="$(call corner_lib_list,slow)";; fast) libs="$(call corner_lib_list,fast)";; \
+      *) libs="$(call corner_lib_list,typical)";; esac; \
+    FLOW_LEVEL=$1 FLOW_BUILD=$(call handoff_source,$1) FLOW_LEFS="$(CELL_LEFS) $($1_BLOCK_LEFS)" \
+    CORE_PERIOD_PS=$(PERIOD_$(REVISION)) ABSTRACT_OUT=$(HANDOFF_ROOT)/$1 ABSTRACT_CORNER=$$corner \
+    ABSTRACT_LIBS="$$libs $(if $($1_BLOCK_LIBS),$(HANDOFF_ROOT)/rco_slice/rco_slice_$$corner.lib)" \
+    ABSTRACT_STAGE=$(HANDOFF_STAGE) ABSTRACT_SDC=$(HANDOFF_ROOT)/$1/$1.views.sdc \
+    ABSTRACT_SPEF=$(call handoff_source,$1)/final/$1_$$corner.spef \
+      $(call pnr_run,flow/abstract.tcl,$(HANDOFF_ROOT)/$1/views_$$corner.log) || exit 1; \
+  done
+
+# handoff_timing_run: level $1 in mode $2 at corner $3 with constraints $4, report $5, and parasitics $6
+# in place of the revision's own
+handoff_timing_run = LEVEL_TOP=$1 LEVEL_NETLISTS=$(call handoff_source,$1)/final/$1.v \
+  LEVEL_SPEFS=$(or $6,$(call handoff_source,$1)/final/$1_$3.spef) LEVEL_SDC=$4 \
+  LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $($1_BLOCK_LEFS)" \
+  LEVEL_LIBS="$(call corner_lib_list,$3) $(call $1_BLOCK_LIBS,$3)" \
+  CORE_PERIOD_PS=$(PERIOD_$(REVISION)) TIMING_MODE=$2 TIMING_CORNER=$3 \
+  openroad -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl >$5 2>&1 && grep -q "^RESULT" $5
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_SDCS))
+HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),$($(level)_REPORTS))
+
+handoff: handoff-revision $(HANDOFF_FILES)
+	@echo "handoff $(REVISION): $(words $(HANDOFF_FILES)) files in $(HANDOFF_ROOT)"
+
+# Reports of every level, mode and corner, and a summary line of each
+timing-reports: handoff-revision $(HANDOFF_REPORTS)
+	@for report in $(HANDOFF_REPORTS); do grep -m1 "^RESULT" $$report || { echo "FAIL no result in $$report"; exit 1; }; done \
+	  | tee $(HANDOFF_ROOT)/timing_summary.txt
+
+# The hand-off SDC against the committed one: the top at the slow corner in both modes, each SDC in a
+# session of its own on the same netlist and parasitics. Worst setup and hold, over every end and over
+# the port paths alone, must agree within the tolerance.
+COMPARE_TOLERANCE_PS := 5
+COMPARE_ARRIVALS ?= $(CLOCK_ARRIVALS)
+COMPARE_SPEF ?= $(call handoff_source,riez_rco)/final/riez_rco_slow.spef
+COMPARE_DIR = $(HANDOFF_ROOT)/riez_rco/compare$(COMPARE_TAG)
+handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(call riez_rco_BLOCK_LIBS,slow)
+	@mkdir -p $(COMPARE_DIR)
+	@failed=0; for mode in $(HANDOFF_MODES); do \
+	  CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl constraints/riez_rco.$$mode.sdc $(COMPARE_ARRIVALS) \
+	    riez_rco $(REVISION) slow $(COMPARE_DIR)/riez_rco.$$mode.slow.sdc || exit 1; \
+	  for sdc in constraints/riez_rco.$$mode.sdc $(COMPARE_DIR)/riez_rco.$$mode.slow.sdc; do \
+	    case $$sdc in constraints/*) kind=committed;; *) kind=handoff;; esac; \
+	    $(call handoff_timing_run,riez_rco,$$mode,slow,$$sdc,$(COMPARE_DIR)/$${mode}_$$kind.rpt,$(COMPARE_SPEF)) \
+	      || { echo "FAIL sdc compare: no result in $(COMPARE_DIR)/$${mode}_$$kind.rpt"; exit 1; }; \
+	  done; \
+	  tclsh scripts/compare_results.tcl $(COMPARE_TOLERANCE_PS) $(COMPARE_DIR)/$${mode}_committed.rpt \
+	    $(COMPARE_DIR)/$${mode}_handoff.rpt || failed=1; \
+	done; test $$failed -eq 0
+
+# Mean clock arrivals of the revision for the arrival table, measured as sign-off sees them: on the
+# layout that it exported and the parasitics that it extracted, one session for each level and corner
+ARRIVAL_SIGNOFF_base = $(BUILD_ROOT)/signoff/$1
+ARRIVAL_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1-eco
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_typical := TT
+SIGNOFF_CORNER_fast := FF
+clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(call riez_rco_BLOCK_LIBS,$(corner)))
+	@mkdir -p $(HANDOFF_ROOT)/arrivals
+	@for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in slow) extracted=SS;; fast) extracted=FF;; *) extracted=TT;; esac; \
+	  signoff_dir=$$(echo '$(call ARRIVAL_SIGNOFF_$(REVISION),LEVEL)' | sed "s/LEVEL/$$level/"); \
+	  case $$corner in slow) libs="$(call corner_lib_list,slow)";; fast) libs="$(call corner_lib_list,fast)";; \
+	    *) libs="$(call corner_lib_list,typical)";; esac; \
+	  blocks=""; [ $$level = riez_rco ] && blocks="$(HANDOFF_ROOT)/rco_slice/rco_slice_$$corner.lib"; \
+	  log=$(HANDOFF_ROOT)/arrivals/$${level}_$$corner.log; \
+	  LEVEL_TOP=$$level LEVEL_NETLISTS=$$signoff_dir/layout/final.v LEVEL_SPEFS=$$signoff_dir/parasitics/$$extracted.spef \
+	  LEVEL_SDC=constraints/$$level.func.sdc LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $$([ $$level = riez_rco ] && echo $(riez_rco_BLOCK_LEFS))" \
+	  LEVEL_LIBS="$$libs $$blocks" CORE_PERIOD_PS=$(PERIOD_$(REVISION)) ARRIVAL_CORNER=$$corner \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/clock_arrival.tcl >$$log 2>&1; \
+	  grep -E "^(arrival|FAIL)" $$log || { echo "FAIL clock arrival $$level $$corner: no result, see $$log"; exit 1; }; \
+	done; done
+
+# The comparison must fail on an arrival table whose slow-corner core_clk arrival at the top is 100 ps early.
+handoff-sdc-compare-bad:
+	$(call expect_failure,handoff-sdc-compare,COMPARE_ARRIVALS=tests/cases/clock_arrival_bad.tsv COMPARE_TAG=_bad HANDOFF_MODES=func)
