@@ -10,14 +10,16 @@ HANDOFF_ROOT = $(BUILD_ROOT)/handoff/$(REVISION)
 CLOCK_ARRIVALS := constraints/clock_arrival.tsv
 
 # Each revision's layouts. The base is the normal build. An ECO round keeps the same files as a level's
-# build folder (final/ and the finished database) under build/eco/LEVEL/roundN. Each level takes its own
+# build folder (final/, and eco.odb for the finished database) under build/eco/LEVEL/roundN. Each level takes its own
 # last round, since a round may leave a level alone, unless ECO_ROUND names one.
 PERIOD_base := 909
 PERIOD_eco := 869.5
 eco_round = $(or $(ECO_ROUND),$(patsubst round%,%,$(lastword $(sort $(notdir $(wildcard $(BUILD_ROOT)/eco/$1/round*))))))
 SOURCE_base = $(BUILD_ROOT)/$1
 SOURCE_eco = $(BUILD_ROOT)/eco/$1/round$(or $(call eco_round,$1),N)
-HANDOFF_STAGE ?= $(ABSTRACT_STAGE)
+STAGE_base := $(ABSTRACT_STAGE)
+STAGE_eco := eco
+HANDOFF_STAGE ?= $(STAGE_$(REVISION))
 handoff_source = $(SOURCE_$(REVISION))
 
 ifeq ($(filter $(REVISION),base eco),)
@@ -141,7 +143,7 @@ handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(call riez_rco_BLO
 # Mean clock arrivals of the revision for the arrival table, measured as sign-off sees them: on the
 # layout that it exported and the parasitics that it extracted, one session for each level and corner
 ARRIVAL_SIGNOFF_base = $(BUILD_ROOT)/signoff/$1
-ARRIVAL_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1-eco
+ARRIVAL_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1_eco
 SIGNOFF_CORNER_slow := SS
 SIGNOFF_CORNER_typical := TT
 SIGNOFF_CORNER_fast := FF
