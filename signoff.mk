@@ -154,6 +154,7 @@ define run_clock_tree
 	  CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$5 CLOCK_SKEW_PS=$6 \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/clock_tree.tcl >$(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log 2>&1 \
 	    || failed=1; \
+	  grep "^port registers" $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log; \
 	  grep -E "^(PASS|FAIL) clock_tree" $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log \
 	    || { echo "FAIL clock_tree $1 $$corner: no result, see $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log"; failed=1; }; \
 	done; test $$failed -eq 0
@@ -200,6 +201,7 @@ check-flat-timing:
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl >$(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log 2>&1 \
 	    || failed=1; \
+	  grep "^port registers" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log; \
 	  grep -E "^(PASS|FAIL) flat_timing" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log \
 	    || { echo "FAIL flat_timing $$mode $$corner: no result, see $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log"; failed=1; }; \
 	done; done; test $$failed -eq 0

@@ -5,6 +5,12 @@ set check "clock_tree $::env(LEVEL_TOP) $corner"
 source [file dirname [info script]]/read_level.tcl
 unset_timing_derate
 
+# Reference of the port budgets, as the constraints chose it
+foreach clock [array names ::port_reference] {
+  lassign $::port_reference($clock) mean count pin arrival
+  puts [format "port registers %s: mean arrival %.1f ps over %d registers, reference %s at %.1f ps" $clock $mean $count $pin $arrival]
+}
+
 # Clock gates are left out, since their early clock is not skew between registers.
 set arrivals {}
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {

@@ -5,6 +5,12 @@ source [file dirname [info script]]/read_level.tcl
 sta::with_output_to_variable annotation { report_parasitic_annotation }
 puts [string trim $annotation]
 
+# Reference of the port budgets, as the constraints chose it
+foreach clock [array names ::port_reference] {
+  lassign $::port_reference($clock) mean count pin arrival
+  puts [format "port registers %s: mean arrival %.1f ps over %d registers, reference %s at %.1f ps" $clock $mean $count $pin $arrival]
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
