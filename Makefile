@@ -69,6 +69,9 @@ SCAN_OUTPUTS_riez_rco := scan_out
 SCAN_OUTPUTS = $(SCAN_OUTPUTS_$(LEVEL))
 
 SDC_FUNC = constraints/$(LEVEL).func.sdc
+# Tcl that the top's constraints source
+SDC_SOURCES_riez_rco := constraints/port_reference.tcl
+SDC_SOURCES = $(SDC_SOURCES_$(LEVEL))
 SDC_SHIFT = constraints/$(LEVEL).shift.sdc
 
 # Synthesis settings. DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH after the
@@ -124,10 +127,10 @@ define guarded
 endef
 
 STAGE_SETTINGS = $(LEVEL) $(THREADS) $(CORE_PERIOD_PS) $(VT_TAGS) $(FLOW_DONT_USE)
-FLOW_COMMON = flow/open.tcl flow/settings/$(LEVEL).tcl $(SDC_FUNC) $(BLOCK_LEFS_$(LEVEL)) $(BLOCK_LIBS_$(LEVEL))
+FLOW_COMMON = flow/open.tcl flow/settings/$(LEVEL).tcl $(SDC_FUNC) $(SDC_SOURCES) $(BLOCK_LEFS_$(LEVEL)) $(BLOCK_LIBS_$(LEVEL))
 
 # Stages
-$(BUILD)/1_synth.v: $(RTL) $(SDC_FUNC) tools/synth.tcl $(BLOCK_LIBS_$(LEVEL)) $(SLOW_LIBS)
+$(BUILD)/1_synth.v: $(RTL) $(SDC_FUNC) $(SDC_SOURCES) tools/synth.tcl $(BLOCK_LIBS_$(LEVEL)) $(SLOW_LIBS)
 	$(call guarded,$(call synth_run,$(BUILD)/1_synth.log),$(STAGE_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_LATE_DERATE))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
@@ -268,7 +271,7 @@ abstract_run = grep -v set_driving_cell $(SDC_FUNC) >$(BUILD)/views/$(LEVEL).vie
       $(call pnr_run,flow/abstract.tcl,$(BUILD)/views/$$corner.log) || exit 1; \
   done
 abstract: $(BUILD)/views/$(LEVEL).lef
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(SDC_FUNC)
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(SDC_FUNC) $(SDC_SOURCES)
 	$(call guarded,$(abstract_run),$(STAGE_SETTINGS) $(ABSTRACT_STAGE))
 
 # Constraints of both modes on the stitched level
