@@ -234,3 +234,63 @@ check-clock-slew-limit:
 	else \
 	  echo "PASS clock slew: no constraint limits clock-path slew"; \
 	fi
+
+# Failing setup and hold ends by class at a faster core_clk, on the routed base: the slice alone, the top
+# alone with the slices' views, and the hierarchy flat, in both modes at the slow and fast corners. Ends
+# below the margin are counted and listed too. It judges nothing, and fails only where a session gives
+# no result. Sessions run side by side with make -j.
+LOOKAHEAD_PERIOD_PS ?= 869.5
+LOOKAHEAD_MARGIN_PS ?= 10
+LOOKAHEAD_DIR ?= build/lookahead_$(LOOKAHEAD_PERIOD_PS)
+LOOKAHEAD_SESSIONS ?= flat top slice
+LOOKAHEAD_LOGS = $(foreach session,$(LOOKAHEAD_SESSIONS),$(foreach mode,$(FLAT_MODES),\
+  $(foreach corner,$(FLAT_CORNERS),$(LOOKAHEAD_DIR)/$(session)_$(mode)_$(corner).log)))
+LOOKAHEAD_TOP_slice := rco_slice
+LOOKAHEAD_TOP_top := riez_rco
+LOOKAHEAD_TOP_flat := riez_rco
+LOOKAHEAD_NETLISTS_slice = $(SLICE_FINAL)/rco_slice.v
+LOOKAHEAD_NETLISTS_top = $(TOP_FINAL)/riez_rco.v
+LOOKAHEAD_NETLISTS_flat = $(FLAT_NETLISTS)
+LOOKAHEAD_SPEFS_slice = $(SLICE_FINAL)/rco_slice_$$corner.spef
+LOOKAHEAD_SPEFS_top = $(TOP_FINAL)/riez_rco_$$corner.spef
+LOOKAHEAD_SPEFS_flat = $(FLAT_SPEFS)
+LOOKAHEAD_VIEWS_top = $(SLICE_VIEWS)/rco_slice_$$corner.lib
+LOOKAHEAD_LEFS_top = $(SLICE_VIEWS)/rco_slice.lef
+lookahead_session = $(firstword $(subst _, ,$(notdir $*)))
+
+.PHONY: lookahead lookahead-bad lookahead-force
+lookahead-force: ;
+
+# Each class's cell: failing ends / worst slack below the margin / ends below the margin
+lookahead: $(LOOKAHEAD_LOGS)
+	@grep -h "^worst" $^
+	@awk '/^class / { key = $$2 " " $$3 " " $$4 " " $$5; if (!(key in seen)) { seen[key] = 1; order[++rows] = key } \
+	    if (!($$6 in known)) { known[$$6] = 1; classes[++columns] = $$6 } cell[key, $$6] = $$8 "/" $$10 "/" $$12 } \
+	  END { printf "%-25s", "session mode corner check"; for (c = 1; c <= columns; c++) printf " %-16s", classes[c]; print ""; \
+	    for (r = 1; r <= rows; r++) { printf "%-25s", order[r]; for (c = 1; c <= columns; c++) printf " %-16s", cell[order[r], classes[c]]; print "" } }' \
+	  $^ >$(LOOKAHEAD_DIR)/summary.txt
+	@grep -h "^path" $^ | cut -d' ' -f2- >$(LOOKAHEAD_DIR)/paths.txt
+	@grep -h "^cells\|^clock" $^ >$(LOOKAHEAD_DIR)/cells.txt
+	@for level in $(SIGNOFF_LEVELS); do \
+	  awk -v level=$$level '/^COMPONENTS/ { on = 1; next } /^END COMPONENTS/ { on = 0 } \
+	    on && /^ *- / { if ($$3 ~ /^(DECAP|FILLER|TAPCELL)/) physical++; else if ($$3 ~ /^(fakeram|rco_slice$$)/) blocks++; else cells++ } \
+	    END { printf "%s cells %d physical %d macros %d budget %d\n", level, cells, physical, blocks, int(0.03 * cells) }' \
+	    $(BUILD_ROOT)/$$level/final/$$level.def; \
+	done >$(LOOKAHEAD_DIR)/budget.txt
+	@cat $(LOOKAHEAD_DIR)/summary.txt $(LOOKAHEAD_DIR)/budget.txt
+
+$(LOOKAHEAD_DIR)/%.log: lookahead-force
+	@mkdir -p $(@D)
+	@session=$(lookahead_session); mode=$(word 2,$(subst _, ,$(notdir $*))); corner=$(word 3,$(subst _, ,$(notdir $*))); \
+	CORE_PERIOD_PS=$(LOOKAHEAD_PERIOD_PS) LOOKAHEAD_MARGIN_PS=$(LOOKAHEAD_MARGIN_PS) \
+	LOOKAHEAD_SESSION=$$session LOOKAHEAD_MODE=$$mode LOOKAHEAD_CORNER=$$corner \
+	LEVEL_TOP=$(LOOKAHEAD_TOP_$(lookahead_session)) LEVEL_NETLISTS="$(LOOKAHEAD_NETLISTS_$(lookahead_session))" \
+	LEVEL_SPEFS="$(LOOKAHEAD_SPEFS_$(lookahead_session))" LEVEL_SDC=constraints/$(LOOKAHEAD_TOP_$(lookahead_session)).$$mode.sdc \
+	LEVEL_LEFS="$(OWN_LEFS) $(LOOKAHEAD_LEFS_$(lookahead_session))" \
+	LEVEL_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi) $(LOOKAHEAD_VIEWS_$(lookahead_session)) $(SRAM_LIB)" \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/lookahead.tcl >$@ 2>&1; \
+	grep -q "^done" $@ || { grep "^FAIL" $@; echo "FAIL lookahead $$session $$mode $$corner: no result, see $@"; exit 1; }
+
+# A base without netlists gives no result.
+lookahead-bad:
+	$(call expect_failure,lookahead,BUILD_ROOT=tests/cases LOOKAHEAD_SESSIONS=slice LOOKAHEAD_DIR=$(OWN_DIR)/lookahead_bad)
