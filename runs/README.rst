@@ -27,6 +27,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `slice_signoff_freeze`_    rco_slice sign-off       +50.3 s    0       +10.7 s     0          0 s       4,357
 `top_signoff_pass`_ (1)    riez_rco  finish         +69.4      0       +11.8       0          0         9,640
 `top_signoff_pass`_ (2)    riez_rco  sign-off       +103.6 s   0       +4.6 s      0          0 s       9,518
+`lookahead_1150`_          both      look-ahead     +5.9       0       -11.9       n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -42,3 +43,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _top_signoff: top_signoff.rst
 .. _slice_signoff_freeze: slice_signoff_freeze.rst
 .. _top_signoff_pass: top_signoff_pass.rst
+.. _lookahead_1150: lookahead_1150.rst
