@@ -29,6 +29,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `top_signoff_pass`_ (2)    riez_rco  sign-off       +103.6 s   0       +4.6 s      0          0 s       9,518
 `slice_mutant_survivors`_  rco_slice mutants        n/a        n/a     n/a         n/a        n/a       n/a
 `top_gatesim_probe`_       riez_rco  gate sim       n/a        n/a     n/a         n/a        n/a       n/a
+`lookahead_1150`_          both      look-ahead     +5.9       0       -11.9       n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -46,3 +47,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _top_signoff_pass: top_signoff_pass.rst
 .. _slice_mutant_survivors: slice_mutant_survivors.rst
 .. _top_gatesim_probe: top_gatesim_probe.rst
+.. _lookahead_1150: lookahead_1150.rst
