@@ -57,6 +57,7 @@
   "bench": {
     "top": "rco_tb",
     "files": [
+      "tb/rco_tb_sram.sv",
       "tb/fakeram_256x64.sv",
       "tb/ICGx1_ASAP7_75t_R.sv",
       "tb/rco_model.sv",

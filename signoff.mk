@@ -93,7 +93,7 @@ check-scan-shift-%: $(CELL_MODELS)
 	test -s $$dir/scan_chains.svh || { echo "FAIL scan shift $*: chains not traced, see $$dir/chains.log"; exit 1; }; \
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
 	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) -Mdir $$dir/obj -I$$dir \
-	  $(SCAN_DEFINES_$*) scripts/scan_shift_tb.sv tb/fakeram_256x64.sv $(CELL_MODELS) $$netlists >$$dir/build.log 2>&1 \
+	  $(SCAN_DEFINES_$*) scripts/scan_shift_tb.sv tb/rco_tb_sram.sv tb/fakeram_256x64.sv $(CELL_MODELS) $$netlists >$$dir/build.log 2>&1 \
 	  || { tail -20 $$dir/build.log; echo "FAIL scan shift $*: build failed"; exit 1; }; \
 	$$dir/obj/Vscan_shift_tb +verilator+rand+reset+2 >$$dir/sim.log 2>&1; \
 	grep -E "^(chain [0-9]+: bit|SCAN SHIFT)" $$dir/sim.log; \
@@ -104,9 +104,9 @@ check-scan-shift-bad:
 
 # Control outputs known after reset, in four states: on the RTL, and on the top's netlist with the
 # slice's and the kit's cell models
-RESET_RTL_FILES = $(TOP_RTL) tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv
+RESET_RTL_FILES = $(TOP_RTL) tb/rco_tb_sram.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv
 RESET_NETLIST_FILES = $(OWN_CELLS)/R_SEQ_RVT_TT_220101.v $(filter-out %/R_SEQ_RVT_TT_220101.v,$(CELL_MODELS)) \
-  tb/fakeram_256x64.sv $(SCAN_NETLISTS_riez_rco)
+  tb/rco_tb_sram.sv tb/fakeram_256x64.sv $(SCAN_NETLISTS_riez_rco)
 check-reset-known: check-reset-known-rtl check-reset-known-netlist
 
 check-reset-known-rtl:

@@ -45,6 +45,7 @@
       "rtl/rco_reset.sv",
       "rtl/rco_timeout_tap.sv",
       "rtl/riez_rco.sv",
+      "tb/rco_tb_sram.sv",
       "tb/fakeram_256x64.sv",
       "tb/ICGx1_ASAP7_75t_R.sv",
       "tb/rco_model.sv",

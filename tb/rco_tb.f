@@ -1,5 +1,6 @@
 +incdir+tb
 rtl/rco_pkg.sv
+tb/rco_tb_sram.sv
 -y rtl
 -y tb
 +libext+.sv

@@ -412,6 +412,95 @@
     -> core_tick;
   end
 
+  // SRAM accesses
+  //
+  // The SRAM model counts into the package rco_tb_sram. Every accepted record
+  // that is not dropped is written once into an arrival bank and once into a
+  // sorted bank, and read once from each. The only other read is that of bank
+  // 1 in the last row of an odd batch, which the scatter reads as a whole row.
+  // The counts are compared between two drained points with no core reset
+  // between them, and the last slice reset edge starts a new count.
+  bit     sram_checks_on = 1'b0;
+  bit     sram_exact = 1'b0;
+  longint sram_base_launched = 0;
+  longint sram_base_writes = 0;
+  longint sram_base_reads = 0;
+  longint sram_base_overwrites = 0;
+  longint sram_moves_seen = 0;
+  longint sram_records_checked = 0;
+
+  function automatic void sram_mark();
+    sram_exact = 1'b1;
+    sram_base_launched = sb.launched;
+    sram_base_writes = rco_tb_sram::writes;
+    sram_base_reads = rco_tb_sram::record_reads;
+    sram_base_overwrites = rco_tb_sram::overwrites;
+  endfunction
+
+  function automatic void sram_check_counts(string where);
+    longint records;
+    longint writes;
+    longint reads;
+    longint overwrites;
+
+    if (!sram_checks_on)
+      return;
+    if (!sram_exact) begin
+      sram_mark();
+      return;
+    end
+    records = sb.launched - sram_base_launched;
+    writes = rco_tb_sram::writes - sram_base_writes;
+    reads = rco_tb_sram::record_reads - sram_base_reads;
+    overwrites = rco_tb_sram::overwrites - sram_base_overwrites;
+    if (writes != 2 * records || reads != 2 * records || overwrites != 0)
+      check.fail($sformatf("%s: %0d records launched, but %0d SRAM writes, %0d record reads and %0d writes over an unread record (expected %0d, %0d and 0)",
+                           where, records, writes, reads, overwrites, 2 * records, 2 * records));
+    sram_records_checked += records;
+    sram_mark();
+  endfunction
+
+  // Every SRAM is quiet from the fifth edge of a core reset, when the slice
+  // flops take it, until the release. A read of a row that holds no unread
+  // record must meet a record read of the same row at the same edge. Each of
+  // these two reports its first failure and counts the rest.
+  longint sram_unpaired_cycles = 0;
+  longint sram_moving_cycles = 0;
+
+  always @(negedge core_clk) begin
+    bit [255:0] unpaired;
+    int         row;
+
+    unpaired = rco_tb_sram::other_rows & ~rco_tb_sram::record_rows;
+    if (sram_checks_on && unpaired != '0) begin
+      if (sram_unpaired_cycles == 0) begin
+        row = 0;
+        while (!unpaired[row])
+          row++;
+        check.fail($sformatf("SRAM read of row %0d at cycle %0d, which holds no unread record, with no record read of that row",
+                             row, cycle));
+      end
+      sram_unpaired_cycles++;
+    end
+    rco_tb_sram::record_rows = '0;
+    rco_tb_sram::other_rows = '0;
+    if (sram_checks_on && rco_tb_sram::moves != sram_moves_seen) begin
+      if (sram_moving_cycles == 0)
+        check.fail($sformatf("SRAM pins moved or an SRAM was enabled at cycle %0d, edge %0d of a core reset",
+                             cycle, core_reset_edges));
+      sram_moving_cycles++;
+    end
+    sram_moves_seen = rco_tb_sram::moves;
+    rco_tb_sram::hold = (core_reset_edges >= RESET_TAKES_EFFECT);
+    if (core_reset_edges == RESET_TAKES_EFFECT) begin
+      rco_tb_sram::epoch++;
+      sram_mark();
+      sram_checks_on = 1'b1;
+    end else if (core_reset_edges != 0 && core_reset_edges < RESET_TAKES_EFFECT) begin
+      sram_exact = 1'b0;
+    end
+  end
+
   // Test-side helpers in the core domain
   task automatic ticks(int count);
     repeat (count) @(core_tick);
@@ -475,6 +564,7 @@
       check.fail($sformatf("%s: sb_idle rose %0d edges after the last launch", where, cycle - empty_at));
     sb.check_drained(where);
     ticks(COUNTER_LAG + 4);
+    sram_check_counts(where);
   endtask
 
   task automatic wait_ready(bit [PORTS-1:0] ports, int limit, string where);

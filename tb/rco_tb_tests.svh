@@ -7,6 +7,11 @@
     if (finished)
       return;
     finished = 1'b1;
+    $display("SRAM accesses: %0d writes, %0d record reads, %0d other reads, %0d launched records checked",
+             rco_tb_sram::writes, rco_tb_sram::record_reads, rco_tb_sram::other_reads, sram_records_checked);
+    if (sram_unpaired_cycles != 0 || sram_moving_cycles != 0)
+      $display("SRAM: %0d cycles with a read of no record, %0d cycles of core reset with SRAM activity",
+               sram_unpaired_cycles, sram_moving_cycles);
     if (check.errors > check.error_limit)
       $display("%0d errors, the first %0d shown", check.errors, check.error_limit);
     check.quiet = 1'b1;
