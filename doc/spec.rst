@@ -118,6 +118,23 @@ returns as its launch FIFO frees entries. Because the sort places bucket 0
 first, a slice sends each batch's waves in ascending bucket order, but the
 launch ports do not keep that order.
 
+SRAM accesses
+-------------
+
+Every record that reaches a slice is written once into an arrival bank by the
+intake and once into a sorted bank by the scatter, and read once from each, by
+the scatter and by the emitter. No row is written again before its record has
+been read. An SRAM is enabled only in a cycle in which it takes one of these
+accesses, with one exception: the scatter reads both banks of a row, so in a
+batch of odd size it also reads bank 1 of the last row, which holds no record
+of the batch. A batch of n records therefore costs 2n writes and 2n + (n mod 2)
+reads.
+
+Every SRAM pin is driven from a slice flop. The slice flops take a core reset
+at the fifth core_clk edge after core_rst_n falls (two synchronizer stages and
+two register stages, see Resets). From the sixth edge until the release no
+SRAM is enabled and no SRAM pin changes.
+
 Slice ports
 -----------
 
@@ -849,6 +866,20 @@ The runs together stay under 40 s.
    * - test=reset_counter
      - The same resets in each cycle of a counter read. A read returns the
        whole count or 0, never a mixture.
+
+The testbench may not reach inside the design, so the SRAM model counts every
+access into a package of the testbench (``rco_tb_sram``), which the runs judge
+against section SRAM accesses:
+
+* Between two points at which the block is drained, with no core reset between
+  them, the SRAM writes and the reads of a row that holds an unread record each
+  equal twice the number of launched records, and no record is overwritten
+  before it is read.
+* At every edge, a read of a row that holds no unread record meets a record
+  read of the same row. The counts are totals over every SRAM of every slice,
+  so a record read of that row in any SRAM satisfies it.
+* From the sixth edge of a core reset until the release, no SRAM is enabled and
+  no SRAM pin changes.
 
 The 384 and 480 cycle figures at 32 and 128 buckets come from a unit run of
 the slice outside the testbench, which is not a committed test. The bench
