@@ -224,11 +224,12 @@ These weaknesses are known and not yet fixed.
      - Probably masked by the lag of the slices' empty status, which is not
        proved. The bench may miss an sb_idle that rises while a record sits
        in a launch FIFO.
-   * - Two control mutants of the slice survive: the scatter write stage
-       valids without their reset, and the chip enable of bank 1 of arrival
-       buffer 1 held high.
-     - Neither changes a slice port. The first moves only the address and
-       data pins of a disabled sorted SRAM in the second cycle of a reset,
-       the second writes a copy into a row that is overwritten before it
-       is read or never read. A check on the SRAM pins would catch both, but the bench
-       may not reach inside the design.
+   * - The bench sees the slices' SRAM pins only through totals that the
+       SRAM model counts over every SRAM, because it must not reach
+       inside the design.
+     - The two slice control mutants that used to survive (the scatter
+       write stage valids without their reset, and the chip enable of
+       bank 1 of arrival buffer 1 held high) are caught. A read of a row
+       that holds no record passes when another SRAM reads a record of the
+       same row at the same edge, and the access counts leave out every
+       stretch between two drains that holds a core reset.
