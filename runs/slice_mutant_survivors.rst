@@ -64,14 +64,14 @@ netlist (copied from the last whole sign-off of the slice)::
 
     signoff run signoff/rco_slice.toml -j 3 --only design,bench,gatesim --out build/so-rco_slice
 
-    PASS  design       14 of 14 items passed, 17 s
-    PASS  bench        15 of 15 items passed, 61 s
-    PASS  gatesim      24 of 24 items passed, 694 s
+    PASS  design       14 of 14 items passed, 19 s
+    PASS  bench        15 of 15 items passed, 69 s
+    PASS  gatesim      24 of 24 items passed, 739 s
 
     signoff run signoff/riez_rco.toml -j 3 --only design,bench --out build/so-riez_rco
 
     PASS  design       14 of 14 items passed, 6 s
-    PASS  bench        16 of 16 items passed, 51 s
+    PASS  bench        16 of 16 items passed, 48 s
 
 Every run prints its totals. The counts agree in all twelve runs on the RTL, for example:
 
@@ -91,19 +91,19 @@ The mutants check, run again with the new bench::
 
     signoff run signoff/rco_slice.toml -j 3 --only mutants --out build/so-mut
 
-    PASS  mutants      2 of 2 items passed, 230 s
+    PASS  mutants      2 of 2 items passed, 187 s
         all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
         control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
 
-The kills are the new checks failing on a bad design. Mutant 103 fails all three in test=handover,
-the pairing rule and the quiet reset from the sixth and seventh edge of the start-up reset, and the
-counts at the first drain (``mutants/runs/103.log``)::
+The kills are the new checks failing on a bad design. Mutant 103 fails all three in
+test=roundrobin, the first run that sign-off reports for it: the pairing rule and the quiet reset at
+the sixth edge of the start-up reset, and the counts at the drain (``mutants/runs/103.log``)::
 
     ERROR 5454: SRAM read of row 255 at cycle 6, which holds no unread record, with no record read of that row
-    ERROR 6363: SRAM pins moved or an SRAM was enabled at cycle 7, edge 7 of a core reset
-    ERROR 5236295: handover drain: 9942 records launched, but 21789 SRAM writes, 19904 record reads and
-                   1885 writes over an unread record (expected 19884, 19884 and 0)
-    SRAM: 5847 cycles with a read of no record, 20 cycles of core reset with SRAM activity
+    ERROR 5454: SRAM pins moved or an SRAM was enabled at cycle 6, edge 6 of a core reset
+    ERROR 7050659: roundrobin drain: 6620 records launched, but 14776 SRAM writes, 13240 record reads and
+                   1536 writes over an unread record (expected 13240, 13240 and 0)
+    SRAM: 7810 cycles with a read of no record, 21 cycles of core reset with SRAM activity
     BENCH FAIL
 
 Each rule reports its first failure and counts the rest. Mutant 97 fails in test=slices, in each of

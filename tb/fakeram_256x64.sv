@@ -57,7 +57,7 @@ module fakeram_256x64 (
 
     // pins held still while the testbench asks for it
     if (rco_tb_sram::hold) begin
-      if (holding && (ce_in !== 1'b0 || {we_in, addr_in, wd_in} !== held_pins))
+      if (ce_in !== 1'b0 || (holding && {we_in, addr_in, wd_in} !== held_pins))
         rco_tb_sram::moves++;
       held_pins = {we_in, addr_in, wd_in};
       holding = 1'b1;

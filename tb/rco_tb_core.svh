@@ -419,7 +419,8 @@
   // sorted bank, and read once from each. The only other read is that of bank
   // 1 in the last row of an odd batch, which the scatter reads as a whole row.
   // The counts are compared between two drained points with no core reset
-  // between them, and the last slice reset edge starts a new count.
+  // between them. The fifth edge of a core reset starts a new count and a
+  // new epoch, which drops the records that the reset lost.
   bit     sram_checks_on = 1'b0;
   bit     sram_exact = 1'b0;
   longint sram_base_launched = 0;
@@ -460,10 +461,11 @@
     sram_mark();
   endfunction
 
-  // Every SRAM is quiet from the fifth edge of a core reset, when the slice
-  // flops take it, until the release. A read of a row that holds no unread
-  // record must meet a record read of the same row at the same edge. Each of
-  // these two reports its first failure and counts the rest.
+  // The slice flops take a core reset at its fifth edge, so from the sixth
+  // edge until the release every SRAM stays disabled and holds its pins. A
+  // read of a row that holds no unread record must meet a record read of
+  // the same row at the same edge. Each of these two reports its first
+  // failure and counts the rest.
   longint sram_unpaired_cycles = 0;
   longint sram_moving_cycles = 0;
 
