@@ -144,14 +144,21 @@ rule against the hclk arrival at the AHB registers. The block itself holds
 its port registers within 30 ps of their mean arrival at every corner, and
 sign-off checks that.
 
+The port registers are the top's registers that a ``rec_``, ``lch_`` or
+``sb_`` port feeds or is fed by (886 of them), and for hclk the AHB slave's
+registers that meet an ``ahb_`` port (85). The slice registers are not among
+them. Sign-off, the flat timing of the whole hierarchy and the flow all count
+the port budgets from the port register nearest this mean, so the figure that
+a neighbour is given is the one that the block is timed against. The
+constraints choose that register at every corner of the session.
+
 The arrivals below are read from the routed layout of each revision as the
-mean over the registers that sign-off's port budgets count from, each taken
-midway between its early and late propagated clock arrival. The base
-revision's figures come from the top's whole sign-off that passed (see the
-run records, "Top, second pass"), and the slice's from the slice's sign-off
-on the same layout. The table is the file that the hand-off constraints are
-generated from, so the two cannot differ. Times are in ps; "base" is the
-1.10 GHz revision and "eco" the 1.15 GHz one.
+mean over the port registers, each taken midway between its early and late
+propagated clock arrival, on the parasitics that sign-off extracted. For the
+slice, whose own constraints count from all its registers, the table gives
+that mean. The table is the file that the hand-off constraints are generated
+from, so the two cannot differ. Times are in ps, "base" is the 1.10 GHz
+revision and "eco" the 1.15 GHz one.
 
 .. csv-table:: Mean clock arrival at the port registers
    :file: ../constraints/clock_arrival.tsv
@@ -159,14 +166,11 @@ generated from, so the two cannot differ. Times are in ps; "base" is the
    :header-rows: 1
    :widths: 20 20 20 20 20
 
-At the top the core_clk port registers lie within 17.4 ps of their mean at
-the slow corner, 13.9 ps at the typical one and 12.4 ps at the fast one
-(plan: a slow-corner arrival of 500 to 565 ps).
-
-The slice registers themselves arrive earlier than these figures: in flat
-timing of the same layout the top's launch-port registers arrive 72 ps after the
-register nearest the mean of all registers at the fast corner. A neighbour that
-clocks its registers at the figures above meets the port budgets as signed off.
+The slice registers arrive earlier than the top's port registers, by about
+40 ps at the slow corner and 26 ps at the fast one (mean against mean, in
+flat timing of the base), because the top's tree is balanced to the latest
+slice register as the slice's timing view gives it. This does not concern
+the neighbours, whose paths end and start at the port registers.
 
 Resets
 ======

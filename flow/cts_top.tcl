@@ -239,6 +239,7 @@ detailed_placement
 set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 free_scan_enable
+slice_output_hold
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

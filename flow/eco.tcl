@@ -5,6 +5,7 @@ set corners {slow fast}
 set clock_tree_built 1
 source flow/open.tcl
 free_scan_enable
+slice_output_hold
 set stage 12_eco
 source flow/report.tcl
 

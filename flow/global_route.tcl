@@ -4,6 +4,7 @@ set corners {slow fast}
 set clock_tree_built 1
 source flow/open.tcl
 free_scan_enable
+slice_output_hold
 set stage 10_global_route
 
 # Routing

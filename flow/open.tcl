@@ -44,3 +44,21 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports $scan_enable]
   set_input_delay -min 0 {*}[at_mean_arrival $scan_clock] [get_ports $scan_enable]
 }
+
+# Hold margin at the top's registers that a slice output feeds. Flat timing of the hierarchy reads these
+# short paths tighter than the slice's timing view does, so repair pads them by the margin in settings.
+# The slice sets no margin.
+proc slice_output_hold {} {
+  global slice_output_hold_margin
+  if {![info exists slice_output_hold_margin]} return
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == rco_slice" *] -filter "direction == output"]
+  set clock_pins {}
+  foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
+  }
+  set_clock_uncertainty -hold [expr {8 + $slice_output_hold_margin}] [dict values $clock_pins]
+  puts "slice outputs: $slice_output_hold_margin ps more hold margin at [dict size $clock_pins] registers"
+}
+

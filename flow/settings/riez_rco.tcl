@@ -82,6 +82,8 @@ set sram_master rco_slice
 # Repair behind the tree, at the slow and fast corners
 set hold_margin 12
 set setup_margin 10
+# Flat timing gives the slice-to-top ends up to 15 ps less hold than the slices' timing views do
+set slice_output_hold_margin 20
 
 # Global route to M7, and the slack below which detailed routing waits
 set route_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
