@@ -4,6 +4,8 @@ include tools/own_checks.mk
 OWN_DIR := $(BUILD_ROOT)/own
 SIGNOFF_LEVELS := rco_slice riez_rco
 SIGNOFF_JOBS := 8
+# --record renews runs/signoff.csv after a change that moves the figures (CI cannot record)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree check-ir check-flat-timing check-partition
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -31,7 +33,7 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level finish || failed="$$failed build-$$level"; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$$level || failed="$$failed signoff-$$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in $(OWN_CHECKS) check-clock-slew-limit; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -30,6 +30,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `slice_mutant_survivors`_  rco_slice mutants        n/a        n/a     n/a         n/a        n/a       n/a
 `top_gatesim_probe`_       riez_rco  gate sim       n/a        n/a     n/a         n/a        n/a       n/a
 `lookahead_1150`_          both      look-ahead     +5.9       0       -11.9       n/a        n/a       n/a
+`flat_port_reference`_     both      flat timing    +44.2      0       +11.3       n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -48,3 +49,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _slice_mutant_survivors: slice_mutant_survivors.rst
 .. _top_gatesim_probe: top_gatesim_probe.rst
 .. _lookahead_1150: lookahead_1150.rst
+.. _flat_port_reference: flat_port_reference.rst
