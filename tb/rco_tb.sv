@@ -150,5 +150,7 @@ module rco_tb;
   `include "rco_tb_resets.svh"
   `include "rco_tb_tests.svh"
   `include "rco_tb_slices.svh"
+  `include "rco_tb_latency.svh"
+  `include "rco_tb_launch.svh"
 
 endmodule

@@ -803,7 +803,20 @@
       "reset_config":  test_reset_config();
       "reset_counter": test_reset_counter();
       "slices":        test_slices();
+      "latency":       test_latency();
+      "scatter":       test_scatter();
+      "idle_launch":   test_idle_launch();
+      "launch_stall":  test_launch_stall();
       default:         check.fail($sformatf("no run named %s", test_name));
+    endcase
+
+    // Checks that ride on a run
+    case (test_name)
+      "slices":       arrival_latency();
+      "roundrobin":   scatter_duration();
+      "flush":        idle_launch();
+      "backpressure": launch_stall();
+      default:        ;
     endcase
     ticks(4);
     finish_run();
