@@ -49,3 +49,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# Planted faults in the record path and the scatter, which the bench must catch
+[[fault]]
+patch = "tests/cases/rco_slice_bad_latency.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/rco_slice_bad_skid.patch"
+fails = "bench"
