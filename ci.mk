@@ -3,7 +3,7 @@
 
 CI_DIR := build/ci
 CI_JOBS ?= 8
-CI_STEPS := bench-slice bench-top flow early-slice early-top floorplan floorplan-bad
+CI_STEPS := bench-slice bench-top buckets flow early-slice early-top floorplan floorplan-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -26,6 +26,10 @@ ci-bench-slice:
 
 ci-bench-top:
 	signoff run signoff/riez_rco.toml -j $(CI_JOBS) --only lock,design,bench,mutants,goals --out $(CI_DIR)/signoff-top
+
+# The testbench at 32 and 128 buckets
+ci-buckets:
+	$(MAKE) check-buckets
 
 # Synthesis to global placement and scan stitching of the slice, its constraint, macro and supply
 # checks, and the equivalence of that netlist with the RTL (the ci-flow target of the Makefile)

@@ -4,7 +4,8 @@ include tools/own_checks.mk
 OWN_DIR := $(BUILD_ROOT)/own
 SIGNOFF_LEVELS := rco_slice riez_rco
 SIGNOFF_JOBS := 8
-OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree check-ir check-flat-timing check-partition
+OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree check-ir check-flat-timing check-partition \
+  check-buckets
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-checks-bad check-clock-slew-limit $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
@@ -101,6 +102,38 @@ check-scan-shift-%: $(CELL_MODELS)
 
 check-scan-shift-bad:
 	$(call expect_failure,check-scan-shift-rco_slice,SCAN_NETLISTS=tests/cases/rco_slice_bad_scan.v SCAN_TAG=_bad)
+
+# The testbench at the ends of the accepted BUCKETS range, on a copy of the RTL whose package sets
+# BUCKETS, since the sign-off's bench takes the package as it stands. Every run must pass, the
+# round-robin run with the scatter bound for that BUCKETS. The bad case adds four-entry skids.
+BUCKETS_ENDS := 32 128
+BUCKETS_RUNS := workload single roundrobin backpressure flush handover drop ahb reset_traffic reset_config \
+  reset_counter slices
+BENCH_FILES := tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/rco_model.sv tb/rco_scoreboard.sv tb/rco_tb.sv
+check-buckets: $(addprefix check-buckets-,$(BUCKETS_ENDS))
+check-buckets-%:
+	@dir=$(OWN_DIR)/buckets_$*$(BUCKETS_TAG); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	sed -i 's/localparam int BUCKETS = [0-9]*;/localparam int BUCKETS = $*;/' $$dir/rtl/rco_pkg.sv; \
+	grep -q "localparam int BUCKETS = $*;" $$dir/rtl/rco_pkg.sv || { echo "FAIL buckets $*: BUCKETS not found in the package"; exit 1; }; \
+	for patch in $(BUCKETS_PATCHES); do \
+	  patch -s -p1 -d $$dir <$$patch || { echo "FAIL buckets $*: $$patch does not apply"; exit 1; }; \
+	done; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module rco_tb \
+	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) -Mdir $$dir/obj -Itb \
+	  $$dir/rtl/rco_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v /rco_pkg.sv) $(BENCH_FILES) >$$dir/build.log 2>&1 \
+	  || { tail -20 $$dir/build.log; echo "FAIL buckets $*: build failed"; exit 1; }; \
+	failed=0; for run in $(BUCKETS_RUNS); do \
+	  $$dir/obj/Vrco_tb +test=$$run +period_ns=0.909 >$$dir/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$dir/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS buckets $* test=$$run"; \
+	  else \
+	    echo "FAIL buckets $* test=$$run, see $$dir/$$run.log"; grep -m 3 ERROR $$dir/$$run.log; failed=1; \
+	  fi; \
+	  grep "^FIGURE scatter" $$dir/$$run.log | sed 's/^/  /'; \
+	done; test $$failed -eq 0
+
+check-buckets-bad:
+	$(call expect_failure,check-buckets-32,BUCKETS_PATCHES=tests/cases/rco_slice_bad_skid.patch BUCKETS_TAG=_bad BUCKETS_RUNS=roundrobin)
 
 # Control outputs known after reset, in four states: on the RTL, and on the top's netlist with the
 # slice's and the kit's cell models
