@@ -83,6 +83,7 @@
                launches_per_port[0] - start[0], launches_per_port[1] - start[1], launches_per_port[2] - start[2],
                launches_per_port[3] - start[3], window * STALL_WINDOW, (window + 1) * STALL_WINDOW);
     end
+    $display("launch stall: lch_valid %b, records out per slice %p", lch_valid, sb.outstanding_per_slice);
     $display("FIGURE stalled_port_launched_x1000 %0d", launched[0] * 1000 / STALL_WINDOW);
     $display("FIGURE stalled_port_settled_x1000 %0d", launched[1] * 1000 / STALL_WINDOW);
     ready_pct[0] = 100;
