@@ -58,8 +58,9 @@ each case, not its result.
        512 - 256 x 8 / R cycles (448 at 64 buckets, 480 at 128). Two-stage
        scan in its own registers, reloaded after the previous batch's last
        match. The specification proves the bound.
-     - test=roundrobin at 64 buckets. The figures at 32 and 128 buckets
-       come from a unit run of the slice that is not a committed test
+     - test=roundrobin, which times the rows of round-robin batches at the
+       SRAM pins against the bound (445 cycles at 64 buckets), and the same
+       run at 32 and 128 buckets in make check-buckets (381 and 477)
    * - R5
      - The AHB reset went through a two-flop synchronizer. A master may start
        a transfer in the first cycle after HRESETn rises, and that write was
@@ -129,7 +130,8 @@ each case, not its result.
      - The flush travels in-band behind earlier records. sb_idle is built
        from the skids, queues, credits, corridor registers, slice status and
        launch FIFOs.
-     - test=flush
+     - test=flush. test=slices times the record path itself: a lone record
+       from every port into every slice reaches its arrival bank at edge 6
    * - R12
      - At batch hand-over, a scan reading live counts over several cycles
        counted the next batch's first record, a record in the closing cycle
@@ -197,16 +199,26 @@ These weaknesses are known and not yet fixed.
    * - The launch arbiter may grant a wave to a port whose lch_ready is low
        while other ports are idle.
      - The interface allows it, but it costs throughput under launch
-       backpressure.
+       backpressure. In test=backpressure, with lch_ready[0] held at 0
+       under spread traffic, ports 1 to 3 launched 2,967 records per 1,000
+       cycles over the first 4,096 cycles (FIGURE
+       stalled_port_launched_x1000) and 58 over the next 4,096 (FIGURE
+       stalled_port_settled_x1000). Seeds 2 to 5 of the same run give
+       2,529 to 3,000 and 0 to 247. Port 0 holds the start of one wave, so
+       that slice stops, its ingress queue fills, the port skids holding its
+       records block every record port, and the block stalls until
+       lch_ready[0] rises.
    * - The slice assertions fire from a random start state before the
        staged reset reaches them.
      - Runs from a random start state pass only with assertions off, so the
        committed bench starts from the simulator's default state.
-   * - The scatter bound at 32 and 128 buckets (384 and 480 cycles) rests
-       on a unit run of the slice outside the testbench.
-     - No committed test checks BUCKETS other than 64.
    * - Dropping launch_drained from sb_idle survived as a planted fault in
-       a mutant trial outside CI.
-     - Probably masked by the lag of the slices' empty status, which is not
-       proved. The bench may miss an sb_idle that rises while a record sits
-       in a launch FIFO.
+       a mutant trial outside CI. With the fault
+       (tests/cases/riez_rco_bad_idle.patch) all twelve runs still pass on
+       seeds 1 to 3, including the waves that test=flush holds in the launch
+       FIFOs with lch_ready at 0.
+     - By reasoning the term is masked, not proved redundant. A record in a
+       launch FIFO or tap either waits behind a record that a launch port
+       holds, which keeps that port's drained term low, or reaches a free
+       port within two edges, before the slice's empty status reaches the
+       top. The bench cannot tell the two designs apart.

@@ -289,8 +289,11 @@ edge at which each register takes a lone record.
 
 The transfer register keeps the skid-to-queue round trip across the
 corridor out of one cycle. With it the record is written at edge 6, one edge
-inside the limit. A simulation of a lone record shows exactly these edges.
-The testbench does not check this figure.
+inside the limit. The testbench holds the block to this table. In test=slices
+it offers a lone record from each record port into each slice, and four at
+one edge into four slices, and fails unless the arrival SRAM takes each at
+edge 6 (FIGURE arrival_latency_cycles 6). A record that takes more than 7
+cycles fails with its own message.
 
 Buffer depths
 =============
@@ -424,6 +427,33 @@ batch n + 2 needs the same sorted buffer at about 1,030 cycles. The margin is
 about 50 cycles at 64 buckets and 20 at 128. With a one-entry skid the same
 order costs 504 to 510 cycles and the budget breaks, which is why the skid
 holds eight.
+
+The testbench measures the row phase and the sorted point on full batches in
+round-robin and in random order, and fails on either above its bound. The row
+phase runs from the batch's first arrival read to its last, and the sorted
+point is the batch's last sorted write, counted from the close. test=roundrobin
+gives these figures at 64 buckets, and the same run on a copy of the RTL at
+32 and 128 buckets (make check-buckets) gives the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - measured, round-robin order (cycles)
+     - B = 32
+     - B = 64
+     - B = 128
+   * - rows (FIGURE scatter_rows_cycles)
+     - 381
+     - 445
+     - 477
+   * - batch sorted after the close (FIGURE scatter_sorted_cycles)
+     - 397
+     - 461
+     - 493
+
+A random order takes 257 to 262 cycles of rows at 64 buckets in the same
+run.
 
 Batch hand-over
 ===============
@@ -820,14 +850,22 @@ The runs together stay under 40 s.
        and the longest wait for ready.
    * - test=roundrobin
      - Nodes in round-robin order into one slice at the chosen BUCKETS,
-       which must still run at one record per cycle.
+       which must still run at one record per cycle. Full batches in
+       round-robin and random order into every slice, whose row phase and
+       sorted point must stay within the scatter bound (FIGURE
+       scatter_rows_cycles and scatter_sorted_cycles).
    * - test=backpressure
      - Random and long lch_ready gaps, lch_valid and data held until the
-       transfer, waves whole on each port.
+       transfer, waves whole on each port. Then spread traffic with
+       lch_ready[0] held at 0, counting the launches of the other three
+       ports (FIGURE stalled_port_launched_x1000 and
+       stalled_port_settled_x1000).
    * - test=flush
      - Flush in the cycle after an acceptance and in the cycle of the 512th
        record, merged flushes, timeout boundaries, enable off and on, sb_idle
-       never 1 while a record is unlaunched.
+       never 1 while a record is unlaunched. Waves of every slice held in
+       the launch FIFOs by lch_ready at 0 and let out a few records at a
+       time, with sb_idle low until the last has left.
    * - test=handover
      - Odd partial batches, a record in the closing cycle, batches closed
        back to back by flush, round-robin partial batches whose skids are
@@ -849,10 +887,20 @@ The runs together stay under 40 s.
    * - test=reset_counter
      - The same resets in each cycle of a counter read. A read returns the
        whole count or 0, never a mixture.
+   * - test=slices
+     - Every slice through bucket groups, the scatter bound as seen at the
+       launch ports, flush markers behind a backlog, port shares, a TIMEOUT
+       change at one edge and a core reset with full skids. A lone record
+       from every record port into every slice must reach its arrival bank
+       at edge 6 (FIGURE arrival_latency_cycles).
 
-The 384 and 480 cycle figures at 32 and 128 buckets come from a unit run of
-the slice outside the testbench, which is not a committed test. The bench
-covers the round-robin order at the chosen BUCKETS only.
+The checks inside a slice time records at the SRAM pins. The SRAM simulation
+model logs each word that it writes or reads, and the testbench matches the
+words to the records that it sent, so it never refers to the design's
+hierarchy. The sign-off runs the testbench at the BUCKETS of the package
+only, so make check-buckets runs all twelve runs on a copy of the RTL at 32
+and at 128 buckets. Its bad case (make check-buckets-bad) gives that copy
+four-entry skids at 32 buckets and must fail.
 
 Beyond the bench, sign-off checks timing, crossings and the port budgets, and
 the project's own scripts run a scan shift simulation through every chain, a
