@@ -1,10 +1,15 @@
 name,figure,value
+rco_slice,bench_arrival_latency_cycles,6
 rco_slice,bench_roundrobin_launched_x1000,1000
 rco_slice,bench_roundrobin_rate_x1000,1000
+rco_slice,bench_scatter_rows_cycles,445
+rco_slice,bench_scatter_sorted_cycles,461
 rco_slice,bench_single_launched_x1000,998
 rco_slice,bench_single_rate_x1000,1000
 rco_slice,bench_spread_launched_x1000,4000
 rco_slice,bench_spread_rate_x1000,4000
+rco_slice,bench_stalled_port_launched_x1000,2967
+rco_slice,bench_stalled_port_settled_x1000,58
 rco_slice,cell_area_um2,4356.74
 rco_slice,core_area_um2,18607.3
 rco_slice,die_area_um2,19214.8
@@ -17,12 +22,17 @@ rco_slice,setup_slack_ns,0.050307
 rco_slice,synth_cells,22014
 rco_slice,timed_endpoints,32466
 rco_slice,wire_length_um,163335
+riez_rco,bench_arrival_latency_cycles,6
 riez_rco,bench_roundrobin_launched_x1000,1000
 riez_rco,bench_roundrobin_rate_x1000,1000
+riez_rco,bench_scatter_rows_cycles,445
+riez_rco,bench_scatter_sorted_cycles,461
 riez_rco,bench_single_launched_x1000,998
 riez_rco,bench_single_rate_x1000,1000
 riez_rco,bench_spread_launched_x1000,4000
 riez_rco,bench_spread_rate_x1000,4000
+riez_rco,bench_stalled_port_launched_x1000,2967
+riez_rco,bench_stalled_port_settled_x1000,58
 riez_rco,cell_area_um2,9517.94
 riez_rco,core_area_um2,228671
 riez_rco,die_area_um2,232149
