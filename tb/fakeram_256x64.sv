@@ -38,9 +38,9 @@ module fakeram_256x64 (
   // Access log, with the word written or the word read
   always @(posedge clk) begin
     if (rco_sram_log::enabled && ce_in === 1'b1 && !$isunknown(addr_in)) begin
-      if (we_in === 1'b1)
+      if (we_in === 1'b1 && !$isunknown(wd_in))
         rco_sram_log::accesses.push_back('{1'b1, wd_in});
-      else if (we_in === 1'b0)
+      else if (we_in === 1'b0 && !$isunknown(mem[addr_in]))
         rco_sram_log::accesses.push_back('{1'b0, mem[addr_in]});
     end
   end

@@ -125,6 +125,8 @@
         check.fail($sformatf("arrival latency: the record from port %0d was not written into slice %0d's arrival bank", p, target));
         continue;
       end
+      if (sram_write_at(word[p], 2) >= 0)
+        check.fail($sformatf("arrival latency: the record from port %0d was written twice before its batch closed", p));
       latency = int'(written - last_accept_cycle[p]);
       if (latency > arrival_worst)
         arrival_worst = latency;
@@ -166,6 +168,7 @@
     longint at;
     int rows;
     int sorted_after;
+    int found;
     int missing;
 
     configure(1'b1, 0);
@@ -185,13 +188,15 @@
           first_read = -1;
           last_read = -1;
           sorted = -1;
+          found = 0;
           missing = 0;
           foreach (sram_events[word]) begin
             record = {word[60:54], 3'(4 * group + p), word[53:0]};
             if (tag_port(record) != p || tag_seq(record) < first_seq[p] || tag_seq(record) >= first_seq[p] + BATCH)
               continue;
+            found++;
             at = sram_write_at(word, 1);
-            if (at < 0 || sram_read_at(word) < 0 || sram_write_at(word, 2) < 0) begin
+            if (at < 0 || sram_read_at(word) <= at || sram_write_at(word, 2) <= sram_read_at(word)) begin
               missing++;
               continue;
             end
@@ -210,8 +215,9 @@
           sorted_after = int'(sorted - closed);
           $display("scatter: slice %0d, %s order, rows %0d cycles, sorted %0d cycles after the close",
                    4 * group + p, order == 0 ? "round-robin" : "random", rows, sorted_after);
-          if (missing != 0)
-            check.fail($sformatf("scatter: %0d records of slice %0d not seen written, read and sorted", missing, 4 * group + p));
+          if (found != BATCH || missing != 0)
+            check.fail($sformatf("scatter: of %0d records sent to slice %0d, %0d seen at the SRAM pins and %0d of them not written, read and sorted in that order",
+                                 BATCH, 4 * group + p, found, missing));
           if (rows > ROW_BOUND)
             check.fail($sformatf("scatter: slice %0d took %0d cycles of rows, over the bound of %0d at %0d buckets",
                                  4 * group + p, rows, ROW_BOUND, BUCKETS));
