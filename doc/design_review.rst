@@ -6,10 +6,13 @@ The plan was reviewed against the statement of work by reviewers who had no
 part in writing it. Each of them worked concrete cases through the plan and
 reported only faults they could show with a failing case. R1 to R12 came from
 that review, and R13 and R14 from a second review of the plan. R15 is a fault
-in the fix of R2, found while the RTL was built. The plan was
+in the fix of R2, found while the RTL was built. R16, a fault of the slice
+assertions, was listed as an open point and failed the gate-level
+simulation of the top's first whole sign-off before it was fixed. The plan was
 changed as the fix column says, and the specification describes the design
 after those changes. The last column names the test or check that covers
-each case, not its result.
+each case, not its result, except for R16, where it also gives the run that
+closed it.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +187,21 @@ each case, not its result.
        four grants. The same run then gave 488, 487, 487 and 488.
      - test=single (share per port between 23% and 27%, longest wait for
        rec_ready). The queue-level run is not a committed test
+   * - R16
+     - The gate-level simulation of the top starts every flop at a random
+       value or at all ones. The top's staged reset can then reach a slice
+       high before the bench's reset does, and the slice assertions judged
+       state that no reset had set. Every one of the 24 runs failed at time
+       0 on the scatter assertion.
+     - medium
+     - Each slice unit with assertions keeps a simulation-only history of
+       its reset and starts its assertions once the reset has been held low
+       for the specified 16 cycles (commit dfbe583). Synthesis drops these
+       registers, and the slice netlist is unchanged.
+     - sign-off gate-level simulation of the top from three random starts
+       and from all ones, which passes 24 of 24 in the run record "Top,
+       second pass: scan, power grid, clock tree, and a whole sign-off that
+       passes", section Results
 
 Open points
 ===========
@@ -208,10 +226,6 @@ These weaknesses are known and not yet fixed.
        that slice stops, its ingress queue fills, the port skids holding its
        records block every record port, and the block stalls until
        lch_ready[0] rises.
-   * - The slice assertions fire from a random start state before the
-       staged reset reaches them.
-     - Runs from a random start state pass only with assertions off, so the
-       committed bench starts from the simulator's default state.
    * - Dropping launch_drained from sb_idle survived as a planted fault in
        a mutant trial outside CI. With the fault
        (tests/cases/riez_rco_bad_idle.patch) all twelve runs still pass on
@@ -222,3 +236,12 @@ These weaknesses are known and not yet fixed.
        holds, which keeps that port's drained term low, or reaches a free
        port within two edges, before the slice's empty status reaches the
        top. The bench cannot tell the two designs apart.
+   * - The access counts that the SRAM model keeps for the bench are
+       totals over every SRAM, because the bench must not reach inside the
+       design.
+     - The two slice control mutants that used to survive (the scatter
+       write stage valids without their reset, and the chip enable of
+       bank 1 of arrival buffer 1 held high) are caught. A read of a row
+       that holds no record passes when another SRAM reads a record of the
+       same row at the same edge, and the access counts leave out every
+       stretch between two drains that holds a core reset.

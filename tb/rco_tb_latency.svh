@@ -31,22 +31,22 @@
 
   // Taken half a cycle after the edge, when every access of the edge is in
   always @(negedge core_clk) begin
-    rco_sram_log::access_t access;
+    rco_tb_sram::access_t access;
 
-    while (rco_sram_log::accesses.size() != 0) begin
-      access = rco_sram_log::accesses.pop_front();
+    while (rco_tb_sram::accesses.size() != 0) begin
+      access = rco_tb_sram::accesses.pop_front();
       sram_events[access.data].push_back('{cycle, access.write});
     end
   end
 
   task automatic sram_log_start();
     sram_events.delete();
-    rco_sram_log::accesses.delete();
-    rco_sram_log::enabled = 1'b1;
+    rco_tb_sram::accesses.delete();
+    rco_tb_sram::logging = 1'b1;
   endtask
 
   task automatic sram_log_stop();
-    rco_sram_log::enabled = 1'b0;
+    rco_tb_sram::logging = 1'b0;
     ticks(1);
     sram_events.delete();
   endtask
