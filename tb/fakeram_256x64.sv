@@ -66,4 +66,14 @@ module fakeram_256x64 (
     end
   end
 
+  // Word log, with the word written or the word read
+  always @(posedge clk) begin
+    if (rco_tb_sram::logging && ce_in === 1'b1 && !$isunknown(addr_in)) begin
+      if (we_in === 1'b1 && !$isunknown(wd_in))
+        rco_tb_sram::accesses.push_back('{1'b1, wd_in});
+      else if (we_in === 1'b0 && !$isunknown(mem[addr_in]))
+        rco_tb_sram::accesses.push_back('{1'b0, mem[addr_in]});
+    end
+  end
+
 endmodule

@@ -16,4 +16,14 @@ package rco_tb_sram;
   bit [255:0] record_rows = '0;
   bit [255:0] other_rows = '0;
 
+  // words written and read, while the testbench sets logging, taken by it at
+  // every falling edge of the clock
+  typedef struct {
+    bit        write;
+    bit [63:0] data;
+  } access_t;
+
+  bit      logging = 1'b0;
+  access_t accesses[$];
+
 endpackage
