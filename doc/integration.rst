@@ -10,6 +10,15 @@ slave gives enable, timeout, flush and status counters. This page gives what
 chip integration needs to place, clock, reset and power the block. The port
 behaviour is specified in the Riez-RCO interface document.
 
+The dispatcher must not hold one launch port not ready for long while the
+others run. A wave that has started on a port stays there, so its slice stops
+behind it, and once that slice's ingress queue is full the record ports stop
+too, for every slice. In the testbench run with lch_ready[0] held at 0 under
+spread traffic (test=backpressure, seed 1), the other three ports launched
+2,967 records per 1,000 cycles over the first 4,096 cycles and 58 over the
+next 4,096. The block resumes as soon as the port is ready again, and no
+record is lost.
+
 Pins and sides
 ==============
 
