@@ -67,3 +67,30 @@ eqcheck: equiv
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Equivalence of a timing ECO round's netlist (make equiv-eco ROUND=N LEVEL=...) with the base's final
+# netlist. Both are netlists of the same registers and scan chains, so they are compared register by
+# register from the first frame, scan_en free, with the SRAMs and slices as boxes compared at their pins.
+EQUIV_ECO_DIR = $(realpath $(ECO_DIR))/equiv$(EQUIV_ECO_TAG)
+EQUIV_ECO_NETLIST ?= $(ECO_DIR)/final/$(LEVEL).v
+EQUIV_ECO_LIBS = $(SLOW_LIBS) $(ECO_BLOCK_LIBS_$(LEVEL)) $(SRAM_LIB)
+
+.PHONY: equiv-eco
+equiv-eco:
+	@test -f $(EQUIV_ECO_NETLIST) || { echo "equiv-eco: $(EQUIV_ECO_NETLIST) is missing"; exit 1; }
+	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	cp $(BUILD)/final/$(LEVEL).v $(EQUIV_ECO_DIR)/in/base.v
+	cp $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_DIR)/in/eco.v
+	printf '%s\n' \
+	  "input_paths: ['in/base.v', 'in/eco.v']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_ECO_LIBS),'$(or $(realpath $(lib)),$(abspath $(lib)))'))]" \
+	  "registers: paired" \
+	  "mode: strict" \
+	  "clock: [$(subst $(space),$(comma) ,$(CLOCKS))]" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL)" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" >$(EQUIV_ECO_DIR)/job.yaml
+	cd $(EQUIV_ECO_DIR) && $(EQUIV_TOOL) --config job.yaml
