@@ -285,3 +285,4 @@ include ci.mk
 
 # Own sign-off scripts and the whole sign-off
 include signoff.mk
+include eco/eco.mk
