@@ -22,20 +22,21 @@ proc eco_failing_ends {label} {
   set report [open $build/$label.ends.rpt w]
   foreach corner $corners {
     foreach {side check} {max setup min hold} {
+      with_output_to_variable text { report_checks -scenes $corner -path_delay $side -format slack_only }
+      set worst inf
+      foreach {line group slack} [regexp -all -inline -line {^(\S+)\s+(-?[0-9.]+)$} $text] {
+        set worst [expr {min($worst, $slack)}]
+      }
       with_output_to_variable text {
         report_checks -scenes $corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
           -slack_max 0 -format end
       }
       set count 0
-      set worst 0.0
-      foreach line [split $text \n] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
-          incr count
-          set worst [expr {min($worst, $slack)}]
-          puts $report "$corner $check $pin $slack"
-        }
+      foreach {line pin slack} [regexp -all -inline -line {^\s*(\S+).*\s(-[0-9.]+)\s+\(VIOLATED\)\s*$} $text] {
+        incr count
+        puts $report "$corner $check $pin $slack"
       }
-      puts [format "eco %s %s %s: %d failing ends, worst %.1f ps" $label $corner $check $count $worst]
+      puts [format "eco %s %s %s: %d failing ends, worst slack %.1f ps" $label $corner $check $count $worst]
     }
   }
   close $report
@@ -161,15 +162,19 @@ proc eco_clock_network {} {
   return [lsort $network]
 }
 
-# Unchanged cells are locked around legalization, so that only new and resized cells move.
-proc eco_lock_placed {} {
+# Cells that the repair left as they were in a table are locked around legalization, so that only new and
+# resized cells move. A locked cell is fixed to the repair, which would then add buffers alone.
+proc eco_lock_unchanged {file} {
   global block
+  set before [eco_read_snapshot $file]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
   return $locked
 }
@@ -210,26 +215,72 @@ proc eco_start {} {
   eco_hold_clock_network
 }
 
-# Repair where an end misses its margin at either corner, with the setup options given. New and resized
-# cells are placed among locked ones, and their nets routed again.
-proc eco_repair {setup_margin hold_margin setup_options} {
-  global build route_iterations eco_hold_options
-  set setup_miss [expr {[worst_slack -max] < $setup_margin}]
-  set hold_miss [expr {[worst_slack -min] < $hold_margin}]
-  puts "eco: setup [expr {$setup_miss ? "misses" : "meets"}] $setup_margin ps, hold [expr {$hold_miss ? "misses" : "meets"}] $hold_margin ps"
-  if {!$setup_miss && !$hold_miss} return
+# Start cells that legalization moved, by the table of the round's start
+proc eco_moved {file} {
+  global block
+  set before [eco_read_snapshot $file]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getOrigin] [$inst getOrient]]} {
+      lappend moved $inst
+    }
+  }
+  return $moved
+}
 
-  set locked [eco_lock_placed]
+# A moved cell goes back to its start, in its start size, and is left alone by the next repair.
+proc eco_restore {file cells} {
+  set before [eco_read_snapshot $file]
+  foreach inst $cells {
+    lassign [dict get $before [$inst getName]] master x y orient
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setOrigin $x $y
+    $inst setDoNotTouch 1
+  }
+}
+
+# Repair where an end misses its margin at either corner, with the setup options given, then legalize
+# with the cells that the repair left alone locked. Without moves, a resized cell that legalization had
+# to move goes back to its start and the repair runs again around it, up to three times. The nets of new
+# and changed cells are then routed again.
+proc eco_repair {setup_margin hold_margin setup_options moves} {
+  global build route_iterations eco_hold_options
   global_route -start_incremental
-  if {$setup_miss} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-      -skip_last_gasp {*}$setup_options
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set setup_miss [expr {[worst_slack -max] < $setup_margin}]
+    set hold_miss [expr {[worst_slack -min] < $hold_margin}]
+    puts "eco: pass $pass, setup [expr {$setup_miss ? "misses" : "meets"}] $setup_margin ps, hold [expr {$hold_miss ? "misses" : "meets"}] $hold_margin ps"
+    if {!$setup_miss && !$hold_miss} break
+    if {$setup_miss} {
+      repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -skip_last_gasp {*}$setup_options
+    }
+    if {$hold_miss} {
+      repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+    }
+    set locked [eco_lock_unchanged $build/start.cells]
+    detailed_placement
+    eco_unlock $locked
+    set moved [eco_moved $build/start.cells]
+    if {$moves || [llength $moved] == 0} break
+    puts "eco: pass $pass, [llength $moved] resized cells moved and go back"
+    eco_restore $build/start.cells $moved
   }
-  if {$hold_miss} {
-    repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+
+  # New cells give way to the restored ones.
+  set moved [eco_moved $build/start.cells]
+  if {!$moves && [llength $moved]} {
+    eco_restore $build/start.cells $moved
+    set locked [eco_lock_unchanged $build/start.cells]
+    foreach inst $moved { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    eco_unlock [concat $locked $moved]
   }
-  detailed_placement
-  eco_unlock $locked
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1

@@ -3,5 +3,5 @@
 source eco/eco.tcl
 
 eco_start
-eco_repair $eco_setup_margin $eco_hold_margin $eco_setup_options
+eco_repair $eco_setup_margin $eco_hold_margin $eco_setup_options 0
 eco_finish

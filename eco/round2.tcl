@@ -2,5 +2,5 @@
 source eco/eco.tcl
 
 eco_start
-eco_repair 15 12 $eco_setup_options
+eco_repair 15 12 $eco_setup_options 0
 eco_finish

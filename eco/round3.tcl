@@ -3,5 +3,5 @@
 source eco/eco.tcl
 
 eco_start
-eco_repair 15 12 $eco_setup_move_options
+eco_repair 15 12 $eco_setup_move_options 1
 eco_finish
