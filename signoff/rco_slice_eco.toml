@@ -45,6 +45,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The workload runs core_clk at the ECO period.
+[power]
+workload = "test=workload +period_ns=0.8695"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
