@@ -9,7 +9,6 @@ free_scan_enable
 source $::env(ECO_TOOL_SETTINGS)
 source flow/report.tcl
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set final $build/final
 file mkdir $final
 
@@ -80,9 +79,7 @@ proc eco_read_snapshot {file} {
   return $table
 }
 
-# ASAP7 names a cell FUNCTIONxSIZE_ASAP7_75t_VT.
-proc eco_vt {master} { lindex [split $master _] end }
-proc eco_function {master} { regsub {x[0-9p]+f?_ASAP7.*$} $master {} }
+# ASAP7 names a cell FUNCTIONxSIZE_ASAP7_75t_VT, so a threshold swap keeps the name up to the threshold.
 proc eco_footprint {master} { regsub {_ASAP7_75t_[A-Z]+$} $master {} }
 
 # Changes of the design against a table, by kind. A cell may be both resized and moved.
