@@ -104,7 +104,7 @@ handoff_timing_run = LEVEL_TOP=$1 LEVEL_NETLISTS=$(call handoff_source,$1)/final
   LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $($1_BLOCK_LEFS)" \
   LEVEL_LIBS="$(call corner_lib_list,$3) $(call $1_BLOCK_LIBS,$3)" \
   CORE_PERIOD_PS=$(PERIOD_$(REVISION)) TIMING_MODE=$2 TIMING_CORNER=$3 \
-  openroad -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl >$5 2>&1 && grep -q "^RESULT" $5
+  openroad -threads $(OWN_THREADS) -no_splash -exit scripts/handoff_timing.tcl >$5 2>&1 && grep -q "^RESULT" $5
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -159,7 +159,7 @@ clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(cal
 	  LEVEL_TOP=$$level LEVEL_NETLISTS=$$signoff_dir/layout/final.v LEVEL_SPEFS=$$signoff_dir/parasitics/$$extracted.spef \
 	  LEVEL_SDC=constraints/$$level.func.sdc LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $$([ $$level = riez_rco ] && echo $(riez_rco_BLOCK_LEFS))" \
 	  LEVEL_LIBS="$$libs $$blocks" CORE_PERIOD_PS=$(PERIOD_$(REVISION)) ARRIVAL_CORNER=$$corner \
-	    openroad -threads $(THREADS) -no_splash -exit scripts/clock_arrival.tcl >$$log 2>&1; \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_arrival.tcl >$$log 2>&1; \
 	  grep -E "^(arrival|FAIL)" $$log || { echo "FAIL clock arrival $$level $$corner: no result, see $$log"; exit 1; }; \
 	done; done
 

@@ -1,50 +1,91 @@
 # Own sign-off checks, and the whole sign-off of every level (make signoff)
 include tools/own_checks.mk
 
-OWN_DIR := $(BUILD_ROOT)/own
+# The revision that the own checks judge: the base, or the ECO round that the ECO configurations sign off
+REVISION ?= base
+ECO_FINAL_ROUND ?= 1
+eco_revision = $(filter eco,$(REVISION))
+revision_final = $(if $(eco_revision),$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND)/final,$(BUILD_ROOT)/$1/final)
+
+OWN_DIR = $(BUILD_ROOT)/own$(if $(eco_revision),_eco)
+# Threads of each own check's sessions; the flow's THREADS is part of every stage's sum and stays as it is.
+OWN_THREADS ?= $(THREADS)
 SIGNOFF_LEVELS := rco_slice riez_rco
 SIGNOFF_JOBS := 8
 # --record renews runs/signoff.csv after a change that moves the figures (CI cannot record)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree check-ir check-flat-timing check-partition \
   check-buckets
+# The ECO leaves the RTL, the floorplan and the reset logic alone, so its own checks are those of timing,
+# thresholds, drop and scan.
+ECO_OWN_CHECKS := check-scan-shift check-slvt check-clock-tree check-ir check-flat-timing
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-checks-bad check-clock-slew-limit $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
         check-reset-known-rtl check-reset-known-netlist check-clock-tree-slice check-clock-tree-hierarchy
 
-SLICE_FINAL := $(BUILD_ROOT)/rco_slice/final
-TOP_FINAL := $(BUILD_ROOT)/riez_rco/final
+SLICE_FINAL = $(call revision_final,rco_slice)
+TOP_FINAL = $(call revision_final,riez_rco)
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 OWN_LEFS := $(TECH_LEF) $(CELL_LEFS)
 
-# Final netlist of a level, else that of its latest placed or stitched stage. The top's is linked with
-# the slice's.
-level_netlist = $(firstword $(wildcard $(BUILD_ROOT)/$1/final/$1.v $(BUILD_ROOT)/$1/8_detail_place.v \
-  $(BUILD_ROOT)/$1/7_scan_stitch.v))
+# Final netlist of a level, else, in the base, that of its latest placed or stitched stage. The top's is
+# linked with the slice's.
+level_netlist = $(firstword $(wildcard $(call revision_final,$1)/$1.v $(if $(eco_revision),,$(BUILD_ROOT)/$1/8_detail_place.v \
+  $(BUILD_ROOT)/$1/7_scan_stitch.v)))
 SCAN_NETLISTS_rco_slice = $(call level_netlist,rco_slice)
 SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco_slice)
 
-# Whole sign-off: both levels to GDS, the sign-off command on each, then every own check. Everything
+# Whole sign-off: both levels to GDS, the ECO round on them, the sign-off command on the base's and the
+# ECO's configuration of each level, the own checks of both revisions, and the hand-off of both. The
+# slice's run comes before its top's, whose levels check reads it, so the base and the ECO run as two
+# chains side by side. A configuration with nothing in signoff/pending runs as a release. Everything
 # runs, and the target fails at the end if any step failed.
+SIGNOFF_CHAINS := "rco_slice riez_rco" "rco_slice_eco riez_rco_eco"
+SIGNOFF_CHAIN_JOBS := 7
+SIGNOFF_OWN_THREADS := 4
 signoff:
-	@mkdir -p $(OWN_DIR)
+	@mkdir -p $(BUILD_ROOT)/signoff
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level finish || failed="$$failed build-$$level"; \
 	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/$$level || failed="$$failed signoff-$$level"; \
+	$(MAKE) --no-print-directory LEVEL=riez_rco ROUND=$(ECO_FINAL_ROUND) eco-round || failed="$$failed eco-round"; \
+	chains=""; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	  ( status=0; for config in $$chain; do \
+	      flags="$(SIGNOFF_FLAGS)"; grep -q "^$$config:" signoff/pending || flags="$$flags --release"; \
+	      signoff run signoff/$$config.toml -j $(SIGNOFF_CHAIN_JOBS) $$flags --out $(BUILD_ROOT)/signoff/$$config \
+	        >$(BUILD_ROOT)/signoff/$$config.log 2>&1 || status=1; \
+	      echo "signoff $$config$$flags: $$(tail -n 1 $(BUILD_ROOT)/signoff/$$config.log)"; \
+	    done; exit $$status ) & \
+	  chains="$$chains $$!"; \
 	done; \
-	for check in $(OWN_CHECKS) check-clock-slew-limit; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for pid in $$chains; do wait $$pid || failed="$$failed signoff"; done; \
+	checks=""; \
+	for revision in base eco; do \
+	  ( status=0; names="$(OWN_CHECKS) check-clock-slew-limit"; [ $$revision = eco ] && names="$(ECO_OWN_CHECKS)"; \
+	    for check in $$names; do \
+	      $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) $$check || \
+	        { echo "signoff: $$check of the $$revision revision failed"; status=1; }; \
+	    done; \
+	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) handoff timing-reports || \
+	      { echo "signoff: hand-off of the $$revision revision failed"; status=1; }; \
+	    exit $$status ) >$(BUILD_ROOT)/signoff/own_$$revision.log 2>&1 & \
+	  checks="$$checks $$!"; \
+	done; \
+	for pid in $$checks; do wait $$pid || failed="$$failed own-checks"; done; \
+	for revision in base eco; do \
+	  echo "own checks and hand-off, $$revision revision:"; grep -E "^(PASS|FAIL)|^signoff:" $(BUILD_ROOT)/signoff/own_$$revision.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	echo "signoff: every configuration, every own check and the hand-off of both revisions passed"
 
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(if $(eco_revision),$(ECO_OWN_CHECKS),$(OWN_CHECKS)); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Each own check must fail on its bad case in tests/cases.
@@ -91,11 +132,11 @@ check-scan-shift-%: $(CELL_MODELS)
 	if [ -z "$(call level_netlist,$*)" ] && [ -z "$(SCAN_NETLISTS)" ]; then echo "FAIL scan shift $*: netlist not built"; exit 1; fi; \
 	echo "scan shift $*: $$netlists"; \
 	SCAN_TOP=$* SCAN_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" SCAN_LEFS="$(OWN_LEFS)" SCAN_NETLISTS="$$netlists" \
-	  SCAN_HEADER=$$dir/scan_chains.svh openroad -threads $(THREADS) -no_splash -exit scripts/scan_chains.tcl >$$dir/chains.log 2>&1; \
+	  SCAN_HEADER=$$dir/scan_chains.svh openroad -threads $(OWN_THREADS) -no_splash -exit scripts/scan_chains.tcl >$$dir/chains.log 2>&1; \
 	grep -E "^(chain|FAIL)" $$dir/chains.log | sed -n '1,20p'; \
 	test -s $$dir/scan_chains.svh || { echo "FAIL scan shift $*: chains not traced, see $$dir/chains.log"; exit 1; }; \
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
-	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) -Mdir $$dir/obj -I$$dir \
+	  --x-initial unique --x-assign unique -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -Mdir $$dir/obj -I$$dir \
 	  $(SCAN_DEFINES_$*) scripts/scan_shift_tb.sv tb/rco_tb_sram.sv tb/fakeram_256x64.sv $(CELL_MODELS) $$netlists >$$dir/build.log 2>&1 \
 	  || { tail -20 $$dir/build.log; echo "FAIL scan shift $*: build failed"; exit 1; }; \
 	$$dir/obj/Vscan_shift_tb +verilator+rand+reset+2 >$$dir/sim.log 2>&1; \
@@ -121,7 +162,7 @@ check-buckets-%:
 	  patch -s -p1 -d $$dir <$$patch || { echo "FAIL buckets $*: $$patch does not apply"; exit 1; }; \
 	done; \
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module rco_tb \
-	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) -Mdir $$dir/obj -Itb \
+	  --x-initial unique --x-assign unique -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -Mdir $$dir/obj -Itb \
 	  $$dir/rtl/rco_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v /rco_pkg.sv) $(BENCH_FILES) >$$dir/build.log 2>&1 \
 	  || { tail -20 $$dir/build.log; echo "FAIL buckets $*: build failed"; exit 1; }; \
 	failed=0; for run in $(BUCKETS_RUNS); do \
@@ -165,7 +206,7 @@ check-reset-known-bad:
 SLVT_LIMIT := 35
 check-slvt: check-slvt-rco_slice check-slvt-riez_rco
 check-slvt-%:
-	@tclsh scripts/slvt_share.tcl $(or $(SLVT_DEF),$(BUILD_ROOT)/$*/final/$*.def) $(SLVT_LIMIT)
+	@tclsh scripts/slvt_share.tcl $(or $(SLVT_DEF),$(call revision_final,$*)/$*.def) $(SLVT_LIMIT)
 
 check-slvt-bad:
 	$(call expect_failure,check-slvt-rco_slice,SLVT_DEF=tests/cases/rco_slice_bad_slvt.def)
@@ -187,7 +228,7 @@ define run_clock_tree
 	  LEVEL_TOP=$1 LEVEL_NETLISTS="$2" LEVEL_SPEFS="$3" LEVEL_SDC=$4 LEVEL_LEFS="$(OWN_LEFS)" \
 	  LEVEL_LIBS="$$(case $$corner in slow) echo $(SLOW_LIBS);; fast) echo $(FAST_LIBS);; *) echo $(TYPICAL_LIBS);; esac) $(SRAM_LIB)" \
 	  CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$5 CLOCK_SKEW_PS=$6 \
-	    openroad -threads $(THREADS) -no_splash -exit scripts/clock_tree.tcl >$(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log 2>&1 \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_tree.tcl >$(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log 2>&1 \
 	    || failed=1; \
 	  grep "^port registers" $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log; \
 	  grep -E "^(PASS|FAIL) clock_tree" $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log \
@@ -211,7 +252,7 @@ check-clock-tree-bad-case:
 
 # IR drop of both levels summed on each rail, from the sign-off reports
 IR_LIMIT_PCT := 3.0
-IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD_ROOT)/signoff/$(level)/report.json)
+IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD_ROOT)/signoff/$(level)$(if $(eco_revision),_eco)/report.json)
 check-ir:
 	@tclsh scripts/ir_sum.tcl $(IR_LIMIT_PCT) $(IR_REPORTS)
 
@@ -224,17 +265,19 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_NETLISTS ?= $(TOP_FINAL)/riez_rco.v $(SLICE_FINAL)/rco_slice.v
 FLAT_SPEFS ?= $(TOP_FINAL)/riez_rco_$$corner.spef $(call slice_spefs,$$corner)
-FLAT_SDC ?= constraints/riez_rco.$$mode.sdc
+# The ECO times func at its period, with the setup uncertainty that it keeps
+FLAT_SDC ?= constraints/riez_rco.$$mode.sdc$(if $(eco_revision), $$([ $$mode = func ] && echo eco/uncertainty.sdc))
+FLAT_PERIOD = $(if $(eco_revision),CORE_PERIOD_PS=$(ECO_PERIOD_PS))
 check-flat-timing:
 	@for file in $(filter %.v,$(FLAT_NETLISTS)); do \
 	  test -f $$file || { echo "FAIL flat_timing: top layout not built ($$file missing)"; exit 1; }; \
 	done
 	@mkdir -p $(OWN_DIR)/flat
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  LEVEL_TOP=riez_rco LEVEL_NETLISTS="$(FLAT_NETLISTS)" LEVEL_SPEFS="$(FLAT_SPEFS)" LEVEL_SDC=$(FLAT_SDC) \
+	  $(FLAT_PERIOD) LEVEL_TOP=riez_rco LEVEL_NETLISTS="$(FLAT_NETLISTS)" LEVEL_SPEFS="$(FLAT_SPEFS)" LEVEL_SDC="$(FLAT_SDC)" \
 	  LEVEL_LEFS="$(OWN_LEFS)" LEVEL_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi) $(SRAM_LIB)" \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    openroad -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl >$(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log 2>&1 \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/flat_timing.tcl >$(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log 2>&1 \
 	    || failed=1; \
 	  grep "^port registers" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log; \
 	  grep -E "^(PASS|FAIL) flat_timing" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log \

@@ -18,7 +18,8 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
   exit 1
 }
 set ok [expr {$setup >= 0 && $hold >= 0}]
-puts [format "%s %s: setup %.1f ps, hold %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] $check [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+puts [format "%s %s: setup %.1f ps, hold %.1f ps, core_clk period %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] $check \
+  [expr {$setup * 1e12}] [expr {$hold * 1e12}] [get_property [get_clocks core_clk] period]]
 if {!$ok} {
   report_checks -path_delay max -group_path_count 3 -digits 1
   report_checks -path_delay min -group_path_count 3 -digits 1

@@ -22,5 +22,5 @@ foreach entry $::env(LEVEL_SPEFS) {
 
 # Port budgets in the constraints follow the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
+foreach sdc $::env(LEVEL_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
