@@ -98,17 +98,19 @@ proc sdc_command {command args} {
 
 proc helper_source {file} {
   global written arrivals level revision corner
+  if {[file tail $file] eq "port_reference.tcl"} return
   if {[file tail $file] ne "sdc.tcl"} { error "the constraints source $file, which a hand-off SDC can't carry" }
   set listed [join [lmap {clock arrival} $arrivals { string cat "$clock $arrival ps" }] {, }]
   append written "# Clocks are propagated through the block's tree. A port delay on a propagated clock counts from\n"
   append written "# the clock's ideal edge at its source, so each one here holds the outside budget plus the mean\n"
-  append written "# clock arrival at the block's registers at this corner ($listed), added to an input\n"
+  append written "# clock arrival at the block's port registers at this corner ($listed), added to an input\n"
   append written "# delay and taken from an output delay, minimum delays included.\n"
   append written "set_propagated_clock \[all_clocks\]\n"
 }
 
 $sdc alias ::unknown sdc_command
 $sdc alias at_mean_arrival apply {{clock} { list -clock $clock -mean_arrival $clock }}
+$sdc alias port_register_reference apply {{clock ports} { list -clock $clock -mean_arrival $clock }}
 $sdc alias mean_clock_arrival apply {{clock args} { error "mean_clock_arrival: write the delay with at_mean_arrival" }}
 $sdc eval { rename source {} }
 $sdc alias source helper_source
