@@ -11,31 +11,33 @@ proc port_register_reference {clock ports} {
     return [list -clock $clock]
   }
 
+  # Arrivals of every register at each corner, in ps: {register {pin PIN CORNER PS ...}}. A clock that
+  # is still ideal, as in an early run on the netlist, has none, and its ports count from its edge.
+  set measured {}
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      dict for {pin time} $pins { dict set measured $pin $corner $time }
+    }
+  } else {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners { dict set measured $pin $corner [sta::time_sta_ui $time] }
+    }
+  }
+  if {![dict size $measured]} {
+    return [list -clock $clock]
+  }
+
   set wanted {}
   foreach pin [concat [get_fanout -from $ports -flat -endpoints_only] [get_fanin -to $ports -flat -startpoints_only]] {
     if {[get_property $pin is_port]} continue
     dict set wanted [get_full_name [get_cells -of_objects $pin]] 1
   }
-
-  # Arrivals of every register at each corner, in ps: {register {pin PIN CORNER PS ...}}
   set registers {}
-  if {[info commands ::clock_arrival::sinks] ne ""} {
-    dict for {corner pins} [::clock_arrival::sinks $clock] {
-      dict for {pin time} $pins {
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        if {![dict exists $wanted $cell]} continue
-        dict set registers $cell pin $pin
-        dict set registers $cell $corner $time
-      }
-    }
-  } else {
-    lassign [::clock_arrival::measure $clock] name pins means
-    dict for {pin corners} $pins {
-      set cell [get_full_name [get_cells -of_objects $pin]]
-      if {![dict exists $wanted $cell]} continue
-      dict set registers $cell pin $pin
-      dict for {corner time} $corners { dict set registers $cell $corner [sta::time_sta_ui $time] }
-    }
+  dict for {pin corners} $measured {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $wanted $cell]} continue
+    dict set registers $cell [dict merge [list pin $pin] $corners]
   }
   if {![dict size $registers]} {
     error "port_register_reference: no $clock register meets the ports"
