@@ -839,6 +839,92 @@ the 10 ns shift clock, and both clock ports carry the shift clock. Clock gates
 are ``rco_clock_gate`` (ICGx1 with SE tied to scan_en), instantiated in the
 RTL or inferred by synthesis on register banks with a common enable.
 
+Timing ECO to 1.15 GHz
+======================
+
+The 1.15 GHz revision is the routed base with a few cells changed. The boost
+bin moves core_clk to 869.5 ps after the netlist freeze, so the RTL, the
+netlist's function, the floorplan, the partition outlines and pins, the macro
+placement and the clock tree all stay as the base has them. Both revisions
+therefore share everything in sections Floorplan and Clock tree: the die, the
+slice outline, the pins, the SRAM positions and the tree. Each round checks
+that no clock buffer, gate, net or sink has changed and that no macro has
+moved, so the tree's arrivals are also those of the base. In the run record
+"Timing ECO round 1 on the rebuilt base" the clock reports of both levels give
+exactly the base's insertion and skew.
+
+Only core_clk changes. hclk stays at 2.5 ns, the shift clock at 10 ns, hold
+uncertainty at 8 ps and the derates at 5%. The setup uncertainty stays at the
+27.3 ps fixed for the base (3% of 909 ps), because the limits hold that figure
+as a floor, although 3% of 869.5 ps would give 1.2 ps less. A
+register-to-register path thus loses the whole 39.5 ps of the shorter period.
+
+Port budgets stay percentages of the period, so they shrink with it. The table
+gives the outside share, as the Riez-RCO integration notes (section Port
+timing) do for the top. For a slice port the outside is the top's corridor,
+so the slice keeps 40% of the period from an input pin to its register and
+50% from its register to an output pin. The ``ahb_`` and ``scan_`` budgets do
+not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - ports
+     - share
+     - base, 909 ps
+     - ECO, 869.5 ps
+   * - ``rec_``, ``lch_``
+     - 40%
+     - 363.6 ps
+     - 347.8 ps
+   * - ``sb_``
+     - 50%
+     - 454.5 ps
+     - 434.75 ps
+   * - into a slice input (``in_``, ``cfg_``, ``out_credit``)
+     - 60%
+     - 545.4 ps
+     - 521.7 ps
+   * - from a slice output (``out_``, ``in_credit``, ``sts_``)
+     - 50%
+     - 454.5 ps
+     - 434.75 ps
+
+A round may resize, swap the threshold of, add or move at most 3% of a level's
+instances. We count the placed standard cells without fill, decap, tap cells
+and macros, as sign-off's placed-cell figure does, because these are what a
+repair changes. That gives 26,283 cells in the slice and 55,642 at the top, so
+788 and 1,669 changes a round. The slice's changes land once, on the master,
+which every slice instance shares. The round script and the ECO sign-off's
+goal are stricter than the rule: both count the changes of all rounds
+together against the base, and fail above 3%.
+
+The look-ahead (run record "Look-ahead to 1.15 GHz", section On the rebuilt
+base) timed the routed base at 869.5 ps with 26.1 ps of uncertainty. No end
+fails in any session. The worst setup end is +5.9 ps inside the slice, in the
+prefix scan, so about +4.7 ps with the 27.3 ps kept, and the top alone keeps
++54.2 ps. The rounds therefore only have to buy setup margin inside the
+slice without giving up hold.
+
+A round is run with ``make eco ROUND=N LEVEL=rco_slice`` or ``LEVEL=riez_rco``.
+Round 1 starts from a copy of the base's finished database and round N from
+round N-1's, so make still rebuilds the base unchanged. A round removes the
+fill, repairs where an end misses its margin at either corner, legalizes with
+every cell that the repair left alone locked, routes the changed nets again
+and fills. Rounds 1 and 2 only resize, swap thresholds and add buffers (round
+1 with 5 ps of setup and 8 ps of hold margin, round 2 with 15 and 12 ps), and
+round 3 may also move cells on late paths. The top's round reads the views
+of the slice's round of the same number. ``make equiv-eco`` proves each
+round's netlist equivalent to the base's final netlist, register by register
+with scan_en free. The ECO sign-off configurations hold the same limits as
+the base's, with the period at 869.5 ps, and their frozen check compares the
+round's layout with the base's routed database before fill (the ports, pins,
+outline, clock tree, logic and placement). ``make signoff`` runs round 1 on
+both levels, signs off both ECO configurations and runs the ECO revision's
+own checks of scan shift, thresholds, clock tree, IR drop and flat timing
+(``REVISION=eco``).
+
 Verification plan
 =================
 
