@@ -102,3 +102,48 @@ setup is therefore optimistic and its hold pessimistic. A trial that added each 
 capacitance from the top SPEF as a lumped load left setup unchanged, with no boundary end within 100 ps.
 The top alone sees those nets fully through the views. The parasitics are one extraction for every
 corner, as in sign-off, and the SRAMs have a typical view only, so the SRAM paths are estimates.
+
+On the rebuilt base
+-------------------
+
+The tables above were made on the layout of commit caea995. The base has since been rebuilt by the flow
+of commit 0595961, with one reference register for the port budgets and 20 ps more hold margin at the
+registers that slice outputs feed (flat timing record, "Flat timing: one reference for the port budgets,
+and hold at the slice outputs"). The slice is unchanged, and the top now has 55,642 cells. We ran the
+same ``make lookahead`` on it at 869.5 ps with the +10 ps margin.
+
+No end fails in any session, class, mode or corner. The table gives the worst slack of each session in
+functional mode (ps).
+
+=============== ============ ============ ============ ============ =================
+Session         Slow setup   Slow hold    Fast setup   Fast hold    Ends under +10 ps
+=============== ============ ============ ============ ============ =================
+Flat            +5.9         +26.5        +210.7       +11.3        24
+Top alone       +54.2        +27.2        +210.2       +12.6        0
+Slice alone     +5.9         +26.3        +207.7       +11.3        3
+=============== ============ ============ ============ ============ =================
+
+The ends under +10 ps are all slow-corner setup ends inside the slice, the same three in each slice copy
+as before (``u_scan.copy[170]`` to ``u_scan.partial[238]`` at +5.9 ps, then
+``u_scatter.row_lane1[0][54]`` to ``u_scatter.write1_address[8]`` at +6.4 ps and
+``u_scan.copy[480]`` to ``u_scan.partial[557]`` at +8.9 ps). Shift mode gives the same hold figures and
+at least +2,449.7 ps of setup. The port hold misses of the first table are gone: flat hold is +26.5 ps
+at the slow corner and +11.3 ps at the fast one, where it was -2.5 and -11.9 ps, and the ports class
+has no end under +10 ps. The top alone keeps +54.2 ps of setup, 18.2 ps less than on caea995, which
+still leaves the slice's paths as the only ones near the period.
+
+Lifting the slice's three ends above +10 ps still touches at most 63 cells of the master (19 RVT,
+32 LVT, 12 SLVT). The clock arrivals are as before within 2 ps: the top's registers are clocked 39.8 ps
+after the slice registers at the slow corner (mean 540.5 against 500.7 ps) and 26.2 ps at the fast one
+(353.5 against 327.3 ps). The flat sessions leave the same 752 drivers without parasitics and 679 only
+partly annotated.
+
+The instance budget of the top follows its new cell count. Counted as in section Instance budget, from
+each level's final DEF:
+
+========== =============== ============================== =================
+Level      Standard cells  Fill, decap and tap cells      3% budget a round
+========== =============== ============================== =================
+rco_slice  26,283          46,343                         788
+riez_rco   55,642          220,616                        1,669
+========== =============== ============================== =================
