@@ -31,7 +31,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `top_gatesim_probe`_       riez_rco  gate sim       n/a        n/a     n/a         n/a        n/a       n/a
 `lookahead_1150`_          both      look-ahead     +5.9       0       -11.9       n/a        n/a       n/a
 `flat_port_reference`_     both      flat timing    +44.2      0       +11.3       n/a        n/a       n/a
-`eco_round1`_ (1)          rco_slice ECO round 1    +5.1       0       +11.3       n/a        0         4,357
+`eco_round1`_ (1)          rco_slice ECO round 1    +11.3 s    0       +10.7 s     n/a        0 s       4,357
 `eco_round1`_ (2)          riez_rco  ECO round 1    +51.5      0       +12.6       n/a        0         9,628
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 

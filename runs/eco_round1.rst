@@ -39,9 +39,9 @@ ends after the round (the tenth has +19.3 ps). The MAJ gate hangs off the output
 ``u_scan.copy[170]``, whose load fell from 4.34 to 4.30 fF, and that end moved from +4.8 to +5.1 ps. It
 is now the worst end of the slice. The top had no end under either margin, so its repair did nothing.
 
-The ten changed nets were routed again with no violation, the wiring and DRC checks of the round found
-no fault, and the clock reports of both levels are exactly the base's (slice 210.2 to 231.8 ps at the
-slow corner, top 489.2 to 531.4 ps).
+The router wired again the ten nets whose wires the incremental session had removed, with no
+violation, and the round's wiring and DRC checks found no fault. The clock reports of both levels are
+exactly the base's (slice 210.2 to 231.8 ps at the slow corner, top 489.2 to 531.4 ps).
 
 Results
 -------
@@ -67,7 +67,25 @@ riez_rco   0        0          0       0     0       0 of 55,642 (0.00%)      1,
 Cell area (4,356.7 um2 in the slice and 9,628.3 um2 at the top) and the SLVT share (1.7% and 8.3%) did
 not move.
 
-Sign-off of the round (``signoff/rco_slice_eco.toml`` and ``signoff/riez_rco_eco.toml``, round 1):
+The slice's ECO configuration (``signoff/rco_slice_eco.toml``, round 1) passed its whole sign-off in
+26 minutes::
+
+    PASS  frozen       7 of 7 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  slack        36 of 36 items passed, 504 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... period_ns=0.8695 setup_slack_ns=0.011291 hold_slack_ns=0.010742 ... eco_changes_pct=0.011414
+    SIGNOFF PASS rco_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Sign-off's worst setup slack of the slice is +11.3 ps at the slow corner, 6.2 ps more than the round's
+own +5.1 ps, and its worst hold +10.7 ps at the fast corner. It counts the three swaps as resized cells
+(0.011% of 26,283), finds no change in ports, pins, outline, clock tree, logic or placement against the
+base's routed layout before fill, and counts 4 nets routed differently. Its equivalence check proves the
+round's netlist equal to the slice's synthesized netlist (66 outputs, 5,866 registers and 600 SRAM
+inputs), with scan_en at 0.
+
+The top's ECO configuration (``signoff/riez_rco_eco.toml``, round 1 with the slice's round 1) was still
+to run when this record was written.
 
 sign-off figures: see the README's targets table
 
