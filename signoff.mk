@@ -39,9 +39,9 @@ SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco
 # Whole sign-off: both levels to GDS, the ECO round on them, the sign-off command on the base's and the
 # ECO's configuration of each level, the own checks of both revisions, and the hand-off of both. The
 # slice's run comes before its top's, whose levels check reads it, so the base and the ECO run as two
-# chains side by side. A configuration with nothing in signoff/pending runs as a release. Everything
-# runs, and the target fails at the end if any step failed.
-SIGNOFF_CHAINS := "rco_slice riez_rco" "rco_slice_eco riez_rco_eco"
+# chains side by side. The two tops' equivalence checks together need more memory than the machine has,
+# so the ECO's top starts once the base top's are done. A configuration with nothing in signoff/pending
+# runs as a release, unless the run records its figures, which a release can't. Everything runs, and the target fails at the end if any step failed.
 SIGNOFF_CHAIN_JOBS := 7
 SIGNOFF_OWN_THREADS := 4
 signoff:
@@ -51,17 +51,21 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level finish || failed="$$failed build-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=riez_rco ROUND=$(ECO_FINAL_ROUND) eco-round || failed="$$failed eco-round"; \
-	chains=""; \
-	for chain in $(SIGNOFF_CHAINS); do \
-	  ( status=0; for config in $$chain; do \
-	      flags="$(SIGNOFF_FLAGS)"; grep -q "^$$config:" signoff/pending || flags="$$flags --release"; \
-	      signoff run signoff/$$config.toml -j $(SIGNOFF_CHAIN_JOBS) $$flags --out $(BUILD_ROOT)/signoff/$$config \
-	        >$(BUILD_ROOT)/signoff/$$config.log 2>&1 || status=1; \
-	      echo "signoff $$config$$flags: $$(tail -n 1 $(BUILD_ROOT)/signoff/$$config.log)"; \
-	    done; exit $$status ) & \
-	  chains="$$chains $$!"; \
-	done; \
-	for pid in $$chains; do wait $$pid || failed="$$failed signoff"; done; \
+	run_config() { \
+	  flags="$(SIGNOFF_FLAGS)"; \
+	  case "$$flags" in *--record*) ;; *) grep -q "^$$1:" signoff/pending || flags="$$flags --release";; esac; \
+	  signoff run signoff/$$1.toml -j $(SIGNOFF_CHAIN_JOBS) $$flags --out $(BUILD_ROOT)/signoff/$$1 \
+	    >$(BUILD_ROOT)/signoff/$$1.log 2>&1; status=$$?; \
+	  echo "signoff $$1$$flags: $$(tail -n 1 $(BUILD_ROOT)/signoff/$$1.log)"; return $$status; \
+	}; \
+	rm -f $(BUILD_ROOT)/signoff/riez_rco.log; \
+	( run_config rco_slice && run_config riez_rco ) & base=$$!; \
+	( status=0; run_config rco_slice_eco || status=1; \
+	  while kill -0 $$base 2>/dev/null && \
+	    [ $$(grep -cE "^(PASS|FAIL|ERROR) +(equiv|rtl) " $(BUILD_ROOT)/signoff/riez_rco.log 2>/dev/null) -lt 2 ]; do sleep 20; done; \
+	  run_config riez_rco_eco || status=1; exit $$status ) & eco=$$!; \
+	wait $$base || failed="$$failed signoff-base"; \
+	wait $$eco || failed="$$failed signoff-eco"; \
 	checks=""; \
 	for revision in base eco; do \
 	  ( status=0; names="$(OWN_CHECKS) check-clock-slew-limit"; [ $$revision = eco ] && names="$(ECO_OWN_CHECKS)"; \
