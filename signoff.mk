@@ -41,7 +41,8 @@ SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco
 # slice's run comes before its top's, whose levels check reads it, so the base and the ECO run as two
 # chains side by side. The two tops' equivalence checks together need more memory than the machine has,
 # so the ECO's top starts once the base top's are done. A configuration with nothing in signoff/pending
-# runs as a release, unless the run records its figures, which a release can't. Everything runs, and the target fails at the end if any step failed.
+# runs as a release, unless the run records its figures, which a release can't. Everything runs, and the
+# target fails at the end if any step failed.
 SIGNOFF_CHAIN_JOBS := 7
 SIGNOFF_OWN_THREADS := 4
 signoff:
