@@ -36,7 +36,7 @@ level_netlist = $(firstword $(wildcard $(call revision_final,$1)/$1.v $(if $(eco
 SCAN_NETLISTS_rco_slice = $(call level_netlist,rco_slice)
 SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco_slice)
 
-# Whole sign-off: both levels to GDS, the ECO round on them, the sign-off command on the base's and the
+# Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the sign-off command on the base's and the
 # ECO's configuration of each level, the own checks of both revisions, and the hand-off of both. The
 # slice's run comes before its top's, whose levels check reads it, so the base and the ECO run as two
 # chains side by side. The two tops' equivalence checks together need more memory than the machine has,
@@ -52,6 +52,11 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level finish || failed="$$failed build-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=riez_rco ROUND=$(ECO_FINAL_ROUND) eco-round || failed="$$failed eco-round"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level ROUND=$(ECO_FINAL_ROUND) equiv-eco >$(BUILD_ROOT)/signoff/equiv_eco_$$level.log 2>&1 \
+	    && echo "PASS equivalence of the ECO round of $$level with the base" \
+	    || { echo "FAIL equivalence of the ECO round of $$level with the base, see $(BUILD_ROOT)/signoff/equiv_eco_$$level.log"; failed="$$failed equiv-eco-$$level"; }; \
+	done; \
 	run_config() { \
 	  flags="$(SIGNOFF_FLAGS)"; \
 	  case "$$flags" in *--record*) ;; *) grep -q "^$$1:" signoff/pending || flags="$$flags --release";; esac; \
