@@ -36,13 +36,13 @@ level_netlist = $(firstword $(wildcard $(call revision_final,$1)/$1.v $(if $(eco
 SCAN_NETLISTS_rco_slice = $(call level_netlist,rco_slice)
 SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco_slice)
 
-# Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the sign-off command on the base's and the
-# ECO's configuration of each level, the own checks of both revisions, and the hand-off of both. The
-# slice's run comes before its top's, whose levels check reads it, so the base and the ECO run as two
-# chains side by side. The two tops' equivalence checks together need more memory than the machine has,
-# so the ECO's top starts once the base top's are done. A configuration with nothing in signoff/pending
-# runs as a release, unless the run records its figures, which a release can't. Everything runs, and the
-# target fails at the end if any step failed.
+# Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the
+# sign-off command on the base's and the ECO's configuration of each level, the own checks of both
+# revisions, and the hand-off of both. The slice's run comes before its top's, whose levels check reads
+# it, so the base and the ECO run as two chains side by side. The two tops' equivalence checks together
+# need more memory than the machine has, so the ECO's top starts once the base top's are done. A
+# configuration with nothing in signoff/pending runs as a release, unless the run records its figures,
+# which a release can't. Everything runs, and the target fails at the end if any step failed.
 SIGNOFF_CHAIN_JOBS := 7
 SIGNOFF_OWN_THREADS := 4
 signoff:
