@@ -97,36 +97,42 @@ Port timing
 ===========
 
 Port budgets are percentages of the period, so they hold at both
-frequencies.
+revisions: the base at 1.10 GHz (909 ps) and the ECO revision at 1.15 GHz
+(869.5 ps). hclk and the shift clock are the same in both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 18 18 20
+   :widths: 24 14 14 14 17 17
 
    * - ports
      - clock
      - outside, inputs
      - outside, outputs
-     - at 1.10 GHz
+     - base, 1.10 GHz
+     - ECO, 1.15 GHz
    * - ``rec_``, ``lch_``
      - core_clk
      - 40%
      - 40%
-     - 364 ps
+     - 363.6 ps
+     - 347.8 ps
    * - ``sb_``
      - core_clk
      - 50%
      - 50%
-     - 455 ps
+     - 454.5 ps
+     - 434.75 ps
    * - ``ahb_``
      - hclk
      - 50%
      - 50%
      - 1,250 ps
+     - 1,250 ps
    * - ``scan_``
      - shift clock
      - 50%
      - 50%
+     - 5 ns (shift only)
      - 5 ns (shift only)
 
 The outside share is what the neighbouring block may use, from its register's
