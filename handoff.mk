@@ -26,11 +26,21 @@ ifeq ($(filter $(REVISION),base eco),)
 $(error REVISION is base or eco, not '$(REVISION)')
 endif
 
+# Parasitics are handed off as sign-off extracted them, since the arrivals in the notes are read on them
+# and the flow's own extraction puts the top's clock arrival about 24 ps earlier. A revision's sign-off
+# must have run first.
+HANDOFF_SIGNOFF_base = $(BUILD_ROOT)/signoff/$1
+HANDOFF_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1_eco
+EXTRACTED_slow := SS
+EXTRACTED_typical := TT
+EXTRACTED_fast := FF
+handoff_spef = $(call HANDOFF_SIGNOFF_$(REVISION),$1)/parasitics/$(EXTRACTED_$2).spef
+
 corner_lib_list = $(if $(filter slow,$1),$(SLOW_LIBS),$(if $(filter fast,$1),$(FAST_LIBS),$(TYPICAL_LIBS))) $(SRAM_LIB)
 
 # Files each level takes from its revision's layout
 source_files = $(call handoff_source,$1)/$(HANDOFF_STAGE).odb $(call handoff_source,$1)/final/$1.gds \
-  $(call handoff_source,$1)/final/$1.v $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_source,$1)/final/$1_$(corner).spef)
+  $(call handoff_source,$1)/final/$1.v $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$1,$(corner)))
 
 # The revision must exist before anything is built from it. The base's layouts are brought up to date
 # first, as make signoff does, and an ECO round is built by its own targets.
@@ -53,17 +63,27 @@ $1_OUT = $(HANDOFF_ROOT)/$1
 $1_BLOCK_LEFS = $(if $(filter riez_rco,$1),$(HANDOFF_ROOT)/rco_slice/rco_slice.lef)
 $1_BLOCK_LIBS = $(if $(filter riez_rco,$1),$(HANDOFF_ROOT)/rco_slice/rco_slice_$$1.lib)
 $1_VIEWS = $(HANDOFF_ROOT)/$1/$1.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).lib)
-$1_COPIES = $(addprefix $(HANDOFF_ROOT)/$1/,$1.gds $1.v $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).spef))
+$1_COPIES = $(addprefix $(HANDOFF_ROOT)/$1/,$1.gds $1.v)
+$1_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).spef)
 $1_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1.$(mode).$(corner).sdc))
 $1_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/timing/$(mode)_$(corner).rpt))
 
 $$($1_COPIES): $(HANDOFF_ROOT)/$1/%: $(call handoff_source,$1)/final/% | handoff-revision
 	@mkdir -p $$(@D)
 	cp $$< $$@
+$(HANDOFF_ROOT)/$1/$1_slow.spef: $(call handoff_spef,$1,slow) | handoff-revision
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_ROOT)/$1/$1_typical.spef: $(call handoff_spef,$1,typical) | handoff-revision
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_ROOT)/$1/$1_fast.spef: $(call handoff_spef,$1,fast) | handoff-revision
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # LEF and Liberty, each corner in a session of its own, on that corner's parasitics and from the
 # functional constraints without driving cells
-$(HANDOFF_ROOT)/$1/$1.lef: $(call source_files,$1) flow/abstract.tcl constraints/$1.func.sdc $$($1_BLOCK_LEFS) \
+$(HANDOFF_ROOT)/$1/$1.lef: $(call source_files,$1) $$($1_SPEFS) flow/abstract.tcl constraints/$1.func.sdc $$($1_BLOCK_LEFS) \
     $(foreach corner,$(HANDOFF_CORNERS),$$(call $1_BLOCK_LIBS,$(corner))) | handoff-revision
 	$$(call guarded,$$(call handoff_views,$1),$(REVISION) $(PERIOD_$(REVISION)) $(HANDOFF_STAGE))
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).lib): $(HANDOFF_ROOT)/$1/$1.lef
@@ -78,7 +98,7 @@ $(HANDOFF_ROOT)/$1/$1.%.sdc: scripts/handoff_sdc.tcl $(CLOCK_ARRIVALS) $(foreach
 
 # Timing reports, one session for each mode and corner, with the committed constraints at the
 # revision's period
-$(HANDOFF_ROOT)/$1/timing/%.rpt: $(call source_files,$1) scripts/handoff_timing.tcl scripts/read_level.tcl \
+$(HANDOFF_ROOT)/$1/timing/%.rpt: $(call source_files,$1) $$($1_SPEFS) scripts/handoff_timing.tcl scripts/read_level.tcl \
     $(foreach mode,$(HANDOFF_MODES),constraints/$1.$(mode).sdc) $$($1_BLOCK_LEFS) \
     $(foreach corner,$(HANDOFF_CORNERS),$$(call $1_BLOCK_LIBS,$(corner))) | handoff-revision
 	$$(call guarded,$$(call handoff_timing_run,$1,$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),constraints/$1.$$(word 1,$$(subst _, ,$$*)).sdc,$$@),$(REVISION) $(PERIOD_$(REVISION)))
@@ -93,14 +113,14 @@ handoff_views = grep -v set_driving_cell constraints/$1.func.sdc >$(HANDOFF_ROOT
     CORE_PERIOD_PS=$(PERIOD_$(REVISION)) ABSTRACT_OUT=$(HANDOFF_ROOT)/$1 ABSTRACT_CORNER=$$corner \
     ABSTRACT_LIBS="$$libs $(if $($1_BLOCK_LIBS),$(HANDOFF_ROOT)/rco_slice/rco_slice_$$corner.lib)" \
     ABSTRACT_STAGE=$(HANDOFF_STAGE) ABSTRACT_SDC=$(HANDOFF_ROOT)/$1/$1.views.sdc \
-    ABSTRACT_SPEF=$(call handoff_source,$1)/final/$1_$$corner.spef \
+    ABSTRACT_SPEF=$(HANDOFF_ROOT)/$1/$1_$$corner.spef \
       $(call pnr_run,flow/abstract.tcl,$(HANDOFF_ROOT)/$1/views_$$corner.log) || exit 1; \
   done
 
 # handoff_timing_run: level $1 in mode $2 at corner $3 with constraints $4, report $5, and parasitics $6
 # in place of the revision's own
 handoff_timing_run = LEVEL_TOP=$1 LEVEL_NETLISTS=$(call handoff_source,$1)/final/$1.v \
-  LEVEL_SPEFS=$(or $6,$(call handoff_source,$1)/final/$1_$3.spef) LEVEL_SDC=$4 \
+  LEVEL_SPEFS=$(or $6,$(HANDOFF_ROOT)/$1/$1_$3.spef) LEVEL_SDC="$4" \
   LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $($1_BLOCK_LEFS)" \
   LEVEL_LIBS="$(call corner_lib_list,$3) $(call $1_BLOCK_LIBS,$3)" \
   CORE_PERIOD_PS=$(PERIOD_$(REVISION)) TIMING_MODE=$2 TIMING_CORNER=$3 \
@@ -108,7 +128,7 @@ handoff_timing_run = LEVEL_TOP=$1 LEVEL_NETLISTS=$(call handoff_source,$1)/final
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_SDCS))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_SPEFS) $($(level)_SDCS))
 HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),$($(level)_REPORTS))
 
 handoff: handoff-revision $(HANDOFF_FILES)
@@ -124,7 +144,7 @@ timing-reports: handoff-revision $(HANDOFF_REPORTS)
 # the port paths alone, must agree within the tolerance.
 COMPARE_TOLERANCE_PS := 5
 COMPARE_ARRIVALS ?= $(CLOCK_ARRIVALS)
-COMPARE_SPEF ?= $(call handoff_source,riez_rco)/final/riez_rco_slow.spef
+COMPARE_SPEF ?= $(call handoff_spef,riez_rco,slow)
 COMPARE_DIR = $(HANDOFF_ROOT)/riez_rco/compare$(COMPARE_TAG)
 handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(call riez_rco_BLOCK_LIBS,slow)
 	@mkdir -p $(COMPARE_DIR)
@@ -133,7 +153,7 @@ handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(call riez_rco_BLO
 	    riez_rco $(REVISION) slow $(COMPARE_DIR)/riez_rco.$$mode.slow.sdc || exit 1; \
 	  for sdc in constraints/riez_rco.$$mode.sdc $(COMPARE_DIR)/riez_rco.$$mode.slow.sdc; do \
 	    case $$sdc in constraints/*) kind=committed;; *) kind=handoff;; esac; \
-	    $(call handoff_timing_run,riez_rco,$$mode,slow,$$sdc,$(COMPARE_DIR)/$${mode}_$$kind.rpt,$(COMPARE_SPEF)) \
+	    TIMING_PLAIN_CLOCK=1 $(call handoff_timing_run,riez_rco,$$mode,slow,$$sdc,$(COMPARE_DIR)/$${mode}_$$kind.rpt,$(COMPARE_SPEF)) \
 	      || { echo "FAIL sdc compare: no result in $(COMPARE_DIR)/$${mode}_$$kind.rpt"; exit 1; }; \
 	  done; \
 	  tclsh scripts/compare_results.tcl $(COMPARE_TOLERANCE_PS) $(COMPARE_DIR)/$${mode}_committed.rpt \

@@ -68,7 +68,9 @@ signoff:
 	( run_config rco_slice && run_config riez_rco ) & base=$$!; \
 	( status=0; run_config rco_slice_eco || status=1; \
 	  while kill -0 $$base 2>/dev/null && \
-	    [ $$(grep -cE "^(PASS|FAIL|ERROR) +(equiv|rtl) " $(BUILD_ROOT)/signoff/riez_rco.log 2>/dev/null) -lt 2 ]; do sleep 20; done; \
+	    [ $$(cat $(BUILD_ROOT)/signoff/riez_rco.log 2>/dev/null | grep -cE "^(PASS|FAIL|ERROR) +(equiv|rtl) ") -lt 2 ]; do \
+	    sleep 20; \
+	  done; \
 	  run_config riez_rco_eco || status=1; exit $$status ) & eco=$$!; \
 	wait $$base || failed="$$failed signoff-base"; \
 	wait $$eco || failed="$$failed signoff-eco"; \
