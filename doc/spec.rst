@@ -1033,3 +1033,16 @@ The whole sign-off of each level passed on that RTL (SIGNOFF PASS), with
 coverage and mutants among its checks. From here on a change to ``rtl/``
 needs a reason from a sign-off report, a review or a failing test, and its
 commit names that reason.
+
+Netlist freeze
+==============
+
+The netlists and routed databases of the base revision are frozen as of
+commit 6a3d6ed. A ``make signoff`` on a clean checkout of that commit rebuilt
+both levels to GDS, and the 1.15 GHz timing ECO starts from exactly those
+databases. The slice's layout is the one of the RTL freeze, and the top's was
+last changed by commit 0595961 (the port register reference and the hold
+margin at the slice outputs). Later commits give both the same DEF and
+netlist, byte for byte. From here on the base's flow, constraints and settings change only with a
+reason from a sign-off report or a failing check, named in the commit, and the
+1.15 GHz revision changes only through the ECO rounds in ``eco/``.

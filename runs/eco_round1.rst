@@ -84,10 +84,9 @@ base's routed layout before fill, and counts 4 nets routed differently. Its equi
 round's netlist equal to the slice's synthesized netlist (66 outputs, 5,866 registers and 600 SRAM
 inputs), with scan_en at 0.
 
-The top's ECO configuration (``signoff/riez_rco_eco.toml``, round 1 with the slice's round 1) was still
-to run when this record was written.
-
-sign-off figures: see the README's targets table
+The top's ECO configuration (``signoff/riez_rco_eco.toml``, round 1 with the slice's round 1) ran in the
+sign-off of the netlist freeze, and its figures are in that run record ("Netlist freeze and ECO
+sign-off").
 
 What is open
 ------------
@@ -97,5 +96,5 @@ The round's session gives the write1_address[8] end 3.3 ps less than the look-ah
 agrees within 0.1 ps. The round extracts its own parasitics after taking the fill out, where the
 look-ahead reads the base's final SPEF. We have not traced the difference.
 
-``make equiv-eco`` has not yet been run on this round, so the proof of each round's netlist against the
-base's is still open here.
+``make equiv-eco`` proves each round's netlist equal to the base's final netlist. In the clean-checkout
+``make signoff`` of commit 6a3d6ed both levels passed (run record "Netlist freeze and ECO sign-off").
