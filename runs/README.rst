@@ -33,6 +33,9 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `flat_port_reference`_     both      flat timing    +44.2      0       +11.3       n/a        n/a       n/a
 `eco_round1`_ (1)          rco_slice ECO round 1    +11.3 s    0       +10.7 s     n/a        0 s       4,357
 `eco_round1`_ (2)          riez_rco  ECO round 1    +51.5      0       +12.6       n/a        0         9,628
+`freeze_signoff`_ (1)      rco_slice sign-off       +50.3 s    0       +10.7 s     0          0 s       4,357
+`freeze_signoff`_ (2)      riez_rco  sign-off       +71.8 s    0       +11.7 s     0          0 s       9,628
+`freeze_signoff`_ (3)      rco_slice ECO sign-off   +11.3 s    0       +10.7 s     0          0 s       4,357
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -53,3 +56,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _lookahead_1150: lookahead_1150.rst
 .. _flat_port_reference: flat_port_reference.rst
 .. _eco_round1: eco_round1.rst
+.. _freeze_signoff: freeze_signoff.rst

@@ -22,6 +22,30 @@ rco_slice,setup_slack_ns,0.050307
 rco_slice,synth_cells,22014
 rco_slice,timed_endpoints,32466
 rco_slice,wire_length_um,163335
+rco_slice_eco,bench_arrival_latency_cycles,6
+rco_slice_eco,bench_roundrobin_launched_x1000,1000
+rco_slice_eco,bench_roundrobin_rate_x1000,1000
+rco_slice_eco,bench_scatter_rows_cycles,445
+rco_slice_eco,bench_scatter_sorted_cycles,461
+rco_slice_eco,bench_single_launched_x1000,998
+rco_slice_eco,bench_single_rate_x1000,1000
+rco_slice_eco,bench_spread_launched_x1000,4000
+rco_slice_eco,bench_spread_rate_x1000,4000
+rco_slice_eco,bench_stalled_port_launched_x1000,2967
+rco_slice_eco,bench_stalled_port_settled_x1000,58
+rco_slice_eco,cell_area_um2,4356.74
+rco_slice_eco,core_area_um2,18607.3
+rco_slice_eco,die_area_um2,19214.8
+rco_slice_eco,eco_changes_pct,0.0114142
+rco_slice_eco,excepted_endpoints,0
+rco_slice_eco,exceptions,1
+rco_slice_eco,hold_slack_ns,0.010742
+rco_slice_eco,period_ns,0.8695
+rco_slice_eco,power_mw,42.3638
+rco_slice_eco,setup_slack_ns,0.011291
+rco_slice_eco,synth_cells,22014
+rco_slice_eco,timed_endpoints,32466
+rco_slice_eco,wire_length_um,163336
 riez_rco,bench_arrival_latency_cycles,6
 riez_rco,bench_roundrobin_launched_x1000,1000
 riez_rco,bench_roundrobin_rate_x1000,1000
@@ -33,16 +57,16 @@ riez_rco,bench_spread_launched_x1000,4000
 riez_rco,bench_spread_rate_x1000,4000
 riez_rco,bench_stalled_port_launched_x1000,2967
 riez_rco,bench_stalled_port_settled_x1000,58
-riez_rco,cell_area_um2,9517.94
+riez_rco,cell_area_um2,9628.25
 riez_rco,core_area_um2,228671
 riez_rco,die_area_um2,232149
 riez_rco,excepted_endpoints,439
 riez_rco,exceptions,16
-riez_rco,hold_slack_ns,0.004583
+riez_rco,hold_slack_ns,0.011689
 riez_rco,max_delays_ns,28.068
 riez_rco,period_ns,0.909
-riez_rco,power_mw,354.402
-riez_rco,setup_slack_ns,0.103576
+riez_rco,power_mw,354.414
+riez_rco,setup_slack_ns,0.071767
 riez_rco,synth_cells,38986
 riez_rco,timed_endpoints,70941
-riez_rco,wire_length_um,734089
+riez_rco,wire_length_um,735312
