@@ -234,11 +234,10 @@ rail, 2% at the top and 1% in the slices, measured from these bumps, so the
 chip grid must keep its own drop to the bumps outside that figure. Each of the 64 SRAMs draws 1.5 mW, 96 mW in all.
 The logic's power comes from the activity of the sustained workload run. On
 that workload sign-off gives 354.4 mW for the whole block at 1.10 GHz, 41.1 mW
-of it in each slice, and 42.4 mW a slice at 1.15 GHz, all estimates, since
-the SRAM's views are typical only. The static drop at the top is 1.26% at
-1.10 GHz, 1.98% summed with a slice's. The whole block's power and drop at
-1.15 GHz wait for the ECO top's sign-off (see the README). The bump plan and
-the grid are the same in both revisions.
+of it in each slice, and 365.7 mW at 1.15 GHz (42.4 mW a slice), all
+estimates, since the SRAM's views are typical only. The static drop at the
+top is 1.26% at 1.10 GHz and 1.30% at 1.15 GHz, and 1.98% and 2.05% summed
+with a slice's. The bump plan and the grid are the same in both revisions.
 
 Hand-off views
 ==============

@@ -18,18 +18,19 @@ Sign-off
     signoff riez_rco--record: SIGNOFF PASS riez_rco: 30 passed; not applicable: frozen, antenna, rebuilt, record
     signoff rco_slice_eco--record: SIGNOFF PASS rco_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     signoff riez_rco_eco--record: stopped for memory, run again alone (below)
+    SIGNOFF PASS riez_rco_eco: 30 passed; not applicable: antenna, rebuilt, faults, record   (alone)
 
 ========================= ============ ============ ============ ============
 figure                    rco_slice    riez_rco     rco_slice    riez_rco
                           1.10 GHz     1.10 GHz     1.15 GHz     1.15 GHz
 ========================= ============ ============ ============ ============
 period (ns)               0.909        0.909        0.8695       0.8695
-setup slack (ps)          +50.3        +71.8        +11.3        see below
-hold slack (ps)           +10.7        +11.7        +10.7        see below
-power (mW, estimate)      41.1         354.4        42.4         see below
-IR drop (%, estimate)     0.75         1.26         0.78         see below
+setup slack (ps)          +50.3        +71.8        +11.3        +51.9
+hold slack (ps)           +10.7        +11.7        +10.7        +11.7
+power (mW, estimate)      41.1         354.4        42.4         365.7
+IR drop (%, estimate)     0.75         1.26         0.78         1.30
 placed cells              26,283       55,642       26,283       55,642
-ECO changes (% of cells)  n/a          n/a          0.011        0 (round log)
+ECO changes (% of cells)  n/a          n/a          0.011        0.000
 ========================= ============ ============ ============ ============
 
 The ECO chain's top did not run inside ``make signoff``. It is meant to wait until the base top's
@@ -39,11 +40,11 @@ equivalence checks are done, because each top's run holds about 25 GB at that po
 memory ran out, by a watch of the free memory, which ended the ECO chain in ``make signoff``; a second
 start beside the base top, once its equivalence checks had passed, was stopped the same way. The same
 sign-off of ``signoff/riez_rco_eco.toml`` with ``--record`` then ran alone in the same checkout and build
-folder from 14:03, when the base top had ended, and was still running when this record was written.
+folder from 14:03, when the base top had ended, to 15:00, and passed.
 The wait is fixed in commit 897aad0. The
 ECO revision's own scripts, which the stopped chain also skipped, ran in the same checkout beside it
-(scan shift, SLVT share, insertion delay and skew, flat timing at 869.5 ps); the summed IR drop of the
-ECO revision needs the ECO top's report and waits for it.
+(scan shift, SLVT share, insertion delay and skew, flat timing at 869.5 ps), and the summed IR drop
+after the ECO top's run.
 
 Own scripts
 -----------
@@ -75,6 +76,9 @@ Base revision, from ``make signoff``::
     PASS buckets: 24 of 24 runs at 32 and 128 buckets
 
 ECO revision, the same targets with ``REVISION=eco``::
+
+    PASS ir_sum VDD: 2.045% summed over rco_slice_eco 0.782%, riez_rco_eco 1.263%, at most 3.0%
+    PASS ir_sum VSS: 2.049% summed over rco_slice_eco 0.752%, riez_rco_eco 1.298%, at most 3.0%
 
     SCAN SHIFT PASS: 4 chains
     SCAN SHIFT PASS: 16 chains

@@ -70,3 +70,28 @@ riez_rco,setup_slack_ns,0.071767
 riez_rco,synth_cells,38986
 riez_rco,timed_endpoints,70941
 riez_rco,wire_length_um,735312
+riez_rco_eco,bench_arrival_latency_cycles,6
+riez_rco_eco,bench_roundrobin_launched_x1000,1000
+riez_rco_eco,bench_roundrobin_rate_x1000,1000
+riez_rco_eco,bench_scatter_rows_cycles,445
+riez_rco_eco,bench_scatter_sorted_cycles,461
+riez_rco_eco,bench_single_launched_x1000,998
+riez_rco_eco,bench_single_rate_x1000,1000
+riez_rco_eco,bench_spread_launched_x1000,4000
+riez_rco_eco,bench_spread_rate_x1000,4000
+riez_rco_eco,bench_stalled_port_launched_x1000,2967
+riez_rco_eco,bench_stalled_port_settled_x1000,58
+riez_rco_eco,cell_area_um2,9628.25
+riez_rco_eco,core_area_um2,228671
+riez_rco_eco,die_area_um2,232149
+riez_rco_eco,eco_changes_pct,0
+riez_rco_eco,excepted_endpoints,439
+riez_rco_eco,exceptions,16
+riez_rco_eco,hold_slack_ns,0.011689
+riez_rco_eco,max_delays_ns,27.989
+riez_rco_eco,period_ns,0.8695
+riez_rco_eco,power_mw,365.693
+riez_rco_eco,setup_slack_ns,0.051865
+riez_rco_eco,synth_cells,38986
+riez_rco_eco,timed_endpoints,70941
+riez_rco_eco,wire_length_um,735312
