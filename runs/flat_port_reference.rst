@@ -56,7 +56,7 @@ against 288 ps), and the path is a clock-to-output, an inverter and the slice's 
 in all. The top's repair times these ends through the slice's timing view, which gives them about
 15 ps more hold than flat timing does. Part of that is the flat check's own pessimism: the flat session
 leaves 560 slice output-buffer nets without the top's share of their parasitics, so the output buffers
-drive too little load there (see the look-ahead record, "Look-ahead to 1.15 GHz", section What limits).
+drive too little load there (see the look-ahead record, "Look-ahead to 1.15 GHz", section Cost and limits).
 
 We kept the clock tree as it is. Moving the top's registers earlier would take the skew out of these
 ends, but it moves the port reference with them and takes the same skew from the top-to-slice hold
