@@ -139,26 +139,37 @@ timing-reports: handoff-revision $(HANDOFF_REPORTS)
 	@for report in $(HANDOFF_REPORTS); do grep -m1 "^RESULT" $$report || { echo "FAIL no result in $$report"; exit 1; }; done \
 	  | tee $(HANDOFF_ROOT)/timing_summary.txt
 
-# The hand-off SDC against the committed one: the top at the slow corner in both modes, each SDC in a
-# session of its own on the same netlist and parasitics. Worst setup and hold, over every end and over
-# the port paths alone, must agree within the tolerance.
+# The hand-off SDC against the committed one: the top at every corner in both modes, each SDC in a
+# session of its own on the same netlist and parasitics, end by end over every end that a port starts or
+# ends. The hand-off slacks must equal the committed ones moved by the gap between the mean arrival and the
+# reference register's late or early arrival, within the tolerance, and none may be negative
+# (scripts/sdc_compare_check.tcl).
 COMPARE_TOLERANCE_PS := 5
 COMPARE_ARRIVALS ?= $(CLOCK_ARRIVALS)
-COMPARE_SPEF ?= $(call handoff_spef,riez_rco,slow)
+COMPARE_CORNERS ?= $(HANDOFF_CORNERS)
+COMPARE_MODES ?= $(HANDOFF_MODES)
 COMPARE_DIR = $(HANDOFF_ROOT)/riez_rco/compare$(COMPARE_TAG)
-handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(call riez_rco_BLOCK_LIBS,slow)
+# compare_run: mode $1, corner $2, constraints $3, log $4
+compare_run = LEVEL_TOP=riez_rco LEVEL_NETLISTS=$(call handoff_source,riez_rco)/final/riez_rco.v \
+  LEVEL_SPEFS=$(call handoff_spef,riez_rco,$2) LEVEL_SDC="$3" LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $(riez_rco_BLOCK_LEFS)" \
+  LEVEL_LIBS="$$(case $2 in slow) echo $(call corner_lib_list,slow);; fast) echo $(call corner_lib_list,fast);; \
+    *) echo $(call corner_lib_list,typical);; esac) $(HANDOFF_ROOT)/rco_slice/rco_slice_$2.lib" \
+  CORE_PERIOD_PS=$(PERIOD_$(REVISION)) TIMING_MODE=$1 TIMING_CORNER=$2 \
+  openroad -threads $(OWN_THREADS) -no_splash -exit scripts/sdc_compare_timing.tcl >$4 2>&1 && grep -q "^DONE" $4
+handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(foreach corner,$(COMPARE_CORNERS),$(call riez_rco_BLOCK_LIBS,$(corner)))
 	@mkdir -p $(COMPARE_DIR)
-	@failed=0; for mode in $(HANDOFF_MODES); do \
+	@failed=0; for mode in $(COMPARE_MODES); do for corner in $(COMPARE_CORNERS); do \
 	  CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl constraints/riez_rco.$$mode.sdc $(COMPARE_ARRIVALS) \
-	    riez_rco $(REVISION) slow $(COMPARE_DIR)/riez_rco.$$mode.slow.sdc || exit 1; \
-	  for sdc in constraints/riez_rco.$$mode.sdc $(COMPARE_DIR)/riez_rco.$$mode.slow.sdc; do \
+	    riez_rco $(REVISION) $$corner $(COMPARE_DIR)/riez_rco.$$mode.$$corner.sdc || exit 1; \
+	  for sdc in constraints/riez_rco.$$mode.sdc $(COMPARE_DIR)/riez_rco.$$mode.$$corner.sdc; do \
 	    case $$sdc in constraints/*) kind=committed;; *) kind=handoff;; esac; \
-	    TIMING_PLAIN_CLOCK=1 $(call handoff_timing_run,riez_rco,$$mode,slow,$$sdc,$(COMPARE_DIR)/$${mode}_$$kind.rpt,$(COMPARE_SPEF)) \
-	      || { echo "FAIL sdc compare: no result in $(COMPARE_DIR)/$${mode}_$$kind.rpt"; exit 1; }; \
+	    $(call compare_run,$$mode,$$corner,$$sdc,$(COMPARE_DIR)/$${mode}_$${corner}_$$kind.log) \
+	      || { echo "FAIL sdc compare: the $$kind session did not finish, see $(COMPARE_DIR)/$${mode}_$${corner}_$$kind.log"; exit 1; }; \
 	  done; \
-	  tclsh scripts/compare_results.tcl $(COMPARE_TOLERANCE_PS) $(COMPARE_DIR)/$${mode}_committed.rpt \
-	    $(COMPARE_DIR)/$${mode}_handoff.rpt || failed=1; \
-	done; test $$failed -eq 0
+	  tclsh scripts/sdc_compare_check.tcl $(COMPARE_TOLERANCE_PS) $(COMPARE_DIR)/$${mode}_$${corner}_committed.log \
+	    $(COMPARE_DIR)/$${mode}_$${corner}_handoff.log >$(COMPARE_DIR)/$${mode}_$${corner}_compare.txt; status=$$?; \
+	  cat $(COMPARE_DIR)/$${mode}_$${corner}_compare.txt; [ $$status -eq 0 ] || failed=1; \
+	done; done; test $$failed -eq 0
 
 # Mean clock arrivals of the revision for the arrival table, measured as sign-off sees them: on the
 # layout that it exported and the parasitics that it extracted, one session for each level and corner
@@ -185,4 +196,4 @@ clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(cal
 
 # The comparison must fail on an arrival table whose slow-corner core_clk arrival at the top is 100 ps early.
 handoff-sdc-compare-bad:
-	$(call expect_failure,handoff-sdc-compare,COMPARE_ARRIVALS=tests/cases/clock_arrival_bad.tsv COMPARE_TAG=_bad HANDOFF_MODES=func)
+	$(call expect_failure,handoff-sdc-compare,COMPARE_ARRIVALS=tests/cases/clock_arrival_bad.tsv COMPARE_TAG=_bad COMPARE_MODES=func COMPARE_CORNERS=slow)

@@ -2,14 +2,6 @@
 set check "timing $::env(LEVEL_TOP) $::env(TIMING_MODE) $::env(TIMING_CORNER)"
 source [file dirname [info script]]/read_level.tcl
 
-# The comparison of the two constraints times the clock network without derate: the committed constraints
-# count from a register's derated arrival, the hand-off ones from the mean as a plain number.
-if {[info exists ::env(TIMING_PLAIN_CLOCK)] && $::env(TIMING_PLAIN_CLOCK)} {
-  set_timing_derate -clock -early 1.0
-  set_timing_derate -clock -late 1.0
-  puts "Clock network timed without derate"
-}
-
 puts "Timing of $::env(LEVEL_TOP), mode $::env(TIMING_MODE), corner $::env(TIMING_CORNER)"
 puts "Netlists: $::env(LEVEL_NETLISTS)"
 puts "Parasitics: $::env(LEVEL_SPEFS)"

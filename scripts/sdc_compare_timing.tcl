@@ -1,0 +1,59 @@
+# One side of the comparison of the hand-off constraints with the committed ones: the worst setup and hold
+# path of every end that a port starts or ends, with the clock and the port that it counts from, and,
+# where the constraints count port delays from a port register's arrival, that register's early and late
+# arrival and the mean that it stands for.
+set check "sdc compare $::env(LEVEL_TOP) $::env(TIMING_MODE) $::env(TIMING_CORNER)"
+source [file dirname [info script]]/read_level.tcl
+
+proc ps {value} { format %.2f $value }
+
+# The committed constraints keep each reference in port_reference: the mean, the number of registers, the
+# register nearest the mean and its arrival. Its early and late arrival are read here, as OpenSTA takes
+# them for a port delay with that reference pin.
+foreach clock [lsort [array names ::port_reference]] {
+  lassign $::port_reference($clock) mean count register
+  set pin [get_pins $register/CLK]
+  sta::with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    puts "FAIL $check: no rising arrival at [get_full_name $pin]"
+    exit 1
+  }
+  puts [format "REFERENCE %s mean %.2f early %.2f late %.2f registers %d pin %s" $clock $mean $early $late $count \
+    [get_full_name $pin]]
+}
+
+# Input ports whose delay counts from a reference pin (the sign-off helper records them)
+set referenced {}
+if {[info exists ::clock_arrival::referenced]} {
+  foreach pin [dict keys $::clock_arrival::referenced] { dict set referenced [get_full_name $pin] 1 }
+}
+
+# END DIRECTION CHECK ENDPOINT PORT CLOCK REFERENCED SLACK: the worst path to each end from an input,
+# and to each output
+set ends 0
+foreach {side name} {max setup min hold} {
+  foreach {direction filter} [list in [list -from [all_inputs]] out [list -to [all_outputs]]] {
+    foreach path [find_timing_paths -path_delay $side {*}$filter -group_path_count 1000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set start [get_property $path startpoint]
+      if {$direction eq "in"} {
+        set port [get_full_name $start]
+        set clock [get_property $path startpoint_clock]
+        set reference [dict exists $referenced $port]
+      } else {
+        set port $endpoint
+        set clock [get_property $path endpoint_clock]
+        set reference 1
+      }
+      set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+      puts "END $direction $name $endpoint $port $clock $reference [ps [get_property $path slack]]"
+      incr ends
+    }
+  }
+}
+if {!$ends} {
+  puts "FAIL $check: no port path"
+  exit 1
+}
+puts "DONE $check: $ends ends"
