@@ -140,7 +140,7 @@ timing-reports: handoff-revision $(HANDOFF_REPORTS)
 	  | tee $(HANDOFF_ROOT)/timing_summary.txt
 
 # The hand-off SDC against the committed one: the top at every corner in both modes, each SDC in a
-# session of its own on the same netlist and parasitics, end by end over every end that a port starts or
+# session of its own on the same netlist and the hand-off's parasitics, end by end over every end that a port starts or
 # ends. The hand-off slacks must equal the committed ones moved by the gap between the mean arrival and the
 # reference register's late or early arrival, within the tolerance, and none may be negative
 # (scripts/sdc_compare_check.tcl).
@@ -151,12 +151,13 @@ COMPARE_MODES ?= $(HANDOFF_MODES)
 COMPARE_DIR = $(HANDOFF_ROOT)/riez_rco/compare$(COMPARE_TAG)
 # compare_run: mode $1, corner $2, constraints $3, log $4
 compare_run = LEVEL_TOP=riez_rco LEVEL_NETLISTS=$(call handoff_source,riez_rco)/final/riez_rco.v \
-  LEVEL_SPEFS=$(call handoff_spef,riez_rco,$2) LEVEL_SDC="$3" LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $(riez_rco_BLOCK_LEFS)" \
+  LEVEL_SPEFS=$(HANDOFF_ROOT)/riez_rco/riez_rco_$2.spef LEVEL_SDC="$3" LEVEL_LEFS="$(TECH_LEF) $(CELL_LEFS) $(riez_rco_BLOCK_LEFS)" \
   LEVEL_LIBS="$$(case $2 in slow) echo $(call corner_lib_list,slow);; fast) echo $(call corner_lib_list,fast);; \
     *) echo $(call corner_lib_list,typical);; esac) $(HANDOFF_ROOT)/rco_slice/rco_slice_$2.lib" \
   CORE_PERIOD_PS=$(PERIOD_$(REVISION)) TIMING_MODE=$1 TIMING_CORNER=$2 \
   openroad -threads $(OWN_THREADS) -no_splash -exit scripts/sdc_compare_timing.tcl >$4 2>&1 && grep -q "^DONE" $4
-handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(foreach corner,$(COMPARE_CORNERS),$(call riez_rco_BLOCK_LIBS,$(corner)))
+handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(foreach corner,$(COMPARE_CORNERS),$(call riez_rco_BLOCK_LIBS,$(corner)) \
+    $(HANDOFF_ROOT)/riez_rco/riez_rco_$(corner).spef)
 	@mkdir -p $(COMPARE_DIR)
 	@failed=0; for mode in $(COMPARE_MODES); do for corner in $(COMPARE_CORNERS); do \
 	  CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl constraints/riez_rco.$$mode.sdc $(COMPARE_ARRIVALS) \

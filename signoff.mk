@@ -38,9 +38,11 @@ SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco
 
 # Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the
 # sign-off command on the base's and the ECO's configuration of each level, the own checks of both
-# revisions, and the hand-off of both. The slice's run comes before its top's, whose levels check reads
-# it, so the base and the ECO run as two chains side by side. The two tops' equivalence checks together
-# need more memory than the machine has, so the ECO's top starts once the base top's are done. A
+# revisions, and the hand-off of both with its timing reports and the comparison of its constraints with
+# the committed ones. The slice's run comes before its top's, whose levels check reads
+# it, so the base and the ECO run as two chains side by side. Two tops' runs together need more memory
+# than the machine has (each peaks at about 25 GB; the second was stopped for memory even when it started
+# after the first one's equivalence checks), so the ECO's top starts once the base's chain has ended. A
 # configuration with nothing in signoff/pending runs as a release, unless the run records its figures,
 # which a release can't. Everything runs, and the target fails at the end if any step failed.
 SIGNOFF_CHAIN_JOBS := 7
@@ -64,13 +66,9 @@ signoff:
 	    >$(BUILD_ROOT)/signoff/$$1.log 2>&1; status=$$?; \
 	  echo "signoff $$1$$flags: $$(tail -n 1 $(BUILD_ROOT)/signoff/$$1.log)"; return $$status; \
 	}; \
-	rm -f $(BUILD_ROOT)/signoff/riez_rco.log; \
 	( run_config rco_slice && run_config riez_rco ) & base=$$!; \
 	( status=0; run_config rco_slice_eco || status=1; \
-	  while kill -0 $$base 2>/dev/null && \
-	    [ $$(cat $(BUILD_ROOT)/signoff/riez_rco.log 2>/dev/null | grep -cE "^(PASS|FAIL|ERROR) +(equiv|rtl) ") -lt 2 ]; do \
-	    sleep 20; \
-	  done; \
+	  while kill -0 $$base 2>/dev/null; do sleep 20; done; \
 	  run_config riez_rco_eco || status=1; exit $$status ) & eco=$$!; \
 	wait $$base || failed="$$failed signoff-base"; \
 	wait $$eco || failed="$$failed signoff-eco"; \
@@ -81,7 +79,8 @@ signoff:
 	      $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) $$check || \
 	        { echo "signoff: $$check of the $$revision revision failed"; status=1; }; \
 	    done; \
-	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) handoff timing-reports || \
+	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) handoff timing-reports \
+	      handoff-sdc-compare || \
 	      { echo "signoff: hand-off of the $$revision revision failed"; status=1; }; \
 	    exit $$status ) >$(BUILD_ROOT)/signoff/own_$$revision.log 2>&1 & \
 	  checks="$$checks $$!"; \
