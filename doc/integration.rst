@@ -163,9 +163,24 @@ The port registers are the top's registers that a ``rec_``, ``lch_`` or
 ``sb_`` port feeds or is fed by (886 of them), and for hclk the AHB slave's
 registers that meet an ``ahb_`` port (85). The slice registers are not among
 them. Sign-off, the flat timing of the whole hierarchy and the flow all count
-the port budgets from the port register nearest this mean, so the figure that
-a neighbour is given is the one that the block is timed against. The
-constraints choose that register at every corner of the session.
+the port budgets from the port register nearest this mean, which the
+constraints choose at every corner of the session, by naming it as the port
+delays' reference pin.
+
+The static timer takes that register's late arrival for the maximum delays
+and its early arrival for the minimum delays, and with the derates of the
+constraints these lie on either side of the mean. At the slow corner of the
+base they are 39.7 ps after and before the mean for core_clk, and
+10.5 ps either way for hclk; at the fast corner 24.9 ps for core_clk and 6.1
+and 5.1 ps for hclk. So the block's own sign-off times its inputs as if the
+neighbour launched that much late, which is harder than the requirement above,
+and its outputs as if the neighbour captured that much late for setup and early
+for hold, which is easier. The hand-off constraints below count from the mean
+itself, which is the requirement. ``make handoff-sdc-compare`` times the top
+with both sets of constraints, at every corner in both modes, and checks that
+every port end's slack differs by exactly that gap, within 5 ps, and that no
+port end has negative slack with the hand-off constraints. The figures of that
+comparison for each revision are in the run record "Release 1.0".
 
 The arrivals below are read from the routed layout of each revision as the
 mean over the port registers, each taken midway between its early and late
@@ -256,9 +271,9 @@ the corner's clock arrival. They are plain SDC: every figure is a number,
 the clocks are propagated, and each port delay counts from the clock's ideal
 edge at the clock pin. The mean arrival from the table above is added to an
 input delay and taken from an output delay. At the slow corner of the base
-revision a ``rec_`` input thus has a maximum delay of 0.40 x 909 + 526 =
-889.6 ps and a minimum of 526 ps, and a launch output a maximum of
-0.40 x 909 - 526 = -162.4 ps and a minimum of -526 ps.
+revision a ``rec_`` input thus has a maximum delay of 0.40 x 909 + 527.5 =
+891.1 ps and a minimum of 527.5 ps, and a launch output a maximum of
+0.40 x 909 - 527.5 = -163.9 ps and a minimum of -527.5 ps.
 
 ``make timing-reports`` times each level, mode and corner of a revision with
 the sign-off constraints, the slice on its own netlist and parasitics and

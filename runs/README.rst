@@ -37,6 +37,10 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `freeze_signoff`_ (2)      riez_rco  sign-off       +71.8 s    0       +11.7 s     0          0 s       9,628
 `freeze_signoff`_ (3)      rco_slice ECO sign-off   +11.3 s    0       +10.7 s     0          0 s       4,357
 `freeze_signoff`_ (4)      riez_rco  ECO sign-off   +51.9 s    0       +11.7 s     0          0 s       9,628
+`release_1_0`_ (1)         rco_slice sign-off       +50.3 s    0       +10.7 s     0          0 s       4,357
+`release_1_0`_ (2)         riez_rco  sign-off       +71.8 s    0       +11.7 s     0          0 s       9,628
+`release_1_0`_ (3)         rco_slice ECO sign-off   +11.3 s    0       +10.7 s     0          0 s       4,357
+`release_1_0`_ (4)         riez_rco  ECO sign-off   +51.9 s    0       +11.7 s     0          0 s       9,628
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -58,3 +62,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _flat_port_reference: flat_port_reference.rst
 .. _eco_round1: eco_round1.rst
 .. _freeze_signoff: freeze_signoff.rst
+.. _release_1_0: release_1_0.rst
