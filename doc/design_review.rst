@@ -159,9 +159,14 @@ closed it.
      - Port delays are referenced to the mean clock arrival at the port
        registers, with the percentages kept. The integration notes ask the
        neighbouring blocks to clock their registers at that arrival within
-       30 ps. The arrival itself is not yet measured, and its table in the
-       integration notes is still empty.
-     - sign-off port budget and port-register skew checks
+       30 ps. The arrival is measured on each revision's routed layout at
+       each corner and tabled in the integration notes, and the hand-off
+       constraints are generated from that table. The committed constraints
+       count from the reference register's late or early arrival, up to
+       39.7 ps from the mean at the slow corner, which the notes explain.
+     - sign-off port budget and port-register skew checks; make
+       handoff-sdc-compare, end by end at every corner (run record
+       "Release 1.0")
    * - R14
      - A core reset during a counter read cleared the snapshot flops at the
        edge where the hclk side captured them, so the read returned a mixture
