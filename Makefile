@@ -292,3 +292,4 @@ include signoff.mk
 # Hand-off views, constraints and timing reports of a revision
 include handoff.mk
 include eco/eco.mk
+include eco/launch.mk
