@@ -18,6 +18,11 @@ to one slice. Everything seen at the ports and registers, with every rule a
 testbench checks, is in the Riez-RCO interface document. This document
 explains how the block works and why it is sized as it is.
 
+Release 1.0 ships the base and ECO revisions, and this document describes
+them. A third revision, the launch revision, is a functional ECO of the
+1.15 GHz revision that lets software mask launch ports. It shares everything
+here except what section Launch revision changes.
+
 ::
 
         rec_ x4 (north)                               AHB-Lite (north)
@@ -924,6 +929,264 @@ outline, clock tree, logic and placement). ``make signoff`` runs round 1 on
 both levels, signs off both ECO configurations and runs the ECO revision's
 own checks of scan shift, thresholds, clock tree, IR drop and flat timing
 (``REVISION=eco``).
+
+Launch revision
+===============
+
+A dispatcher port can stay not ready for good, for example when the shader
+engine behind it is fused off in a harvested part. Release 1.0's arbiter
+gives such a port a wave at its first chance, because it matches every free
+port to a waiting slice while one is left. The wave's slice then stops, its ingress queue fills, and the
+record-port skids that hold records for it block every record port. The
+launch revision lets software mask launch ports, so that a port known to
+stay not ready gets no wave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - revision
+     - core_clk
+     - RTL
+     - LAUNCH_MASK
+   * - base
+     - 1.10 GHz (909 ps)
+     - release 1.0
+     - none, 0x24 reads 0
+   * - ECO
+     - 1.15 GHz (869.5 ps)
+     - release 1.0
+     - none, 0x24 reads 0
+   * - launch
+     - 1.15 GHz (869.5 ps)
+     - release 1.0 with the mask
+     - at 0x24
+
+The base revision ships as released and does not change. The committed RTL
+stays that of release 1.0. The change is a patch in ``eco/launch/`` that make
+applies to a copy, and it is laid into the routed 1.15 GHz top by an ECO
+script. The slice does not change.
+
+Launch port mask
+----------------
+
+LAUNCH_MASK holds one bit per launch port in bits [3:0], resets to 0xF with
+ahb_hresetn, and a port whose bit is 0 is given no new wave. It has its own
+offset, 0x24, and is not a CTRL field, because every CTRL write rewrites all
+of CTRL's fields and the drain procedure writes CTRL (0x3 flushes and stays
+enabled), which would clear the mask.
+
+The mask reaches the core in the configuration word, beside ENABLE, TIMEOUT
+and FLUSH. The hclk side loads it into the holding register on the hold gate
+when a handshake starts, and the core takes its copy on the capture gate, as
+it does for ENABLE and TIMEOUT. The arbiter then works with ::
+
+    eligible[p] = free[p] & mask[p]
+
+wherever it ranks or grants ports: in the port ranks, in the count of free
+ports below a port, in the test for a waiting slice left, in the grant and in
+the continuation on the same port. The release of a port at the end of its
+wave still follows free[p]. So a free port that is not eligible owns no
+slice, and a wave that ends on a masked port leaves its slice unowned, so
+that an enabled port can take it from the next edge on. A wave that is in flight when
+its port's bit is cleared completes there, because the port is not free
+before its last record.
+
+For example, with port 0 masked and ports 0 to 3 free, ports 1, 2 and 3 take
+port ranks 0, 1 and 2 and are matched to the waiting slices in rotating
+order. After a flush that leaves only slice 5 with a wave of 3 records, port
+1 takes it. Had only the grant looked at the mask, port 0 would still hold
+rank 0, slice 5 would be matched to it alone, and the wave would never
+launch (Riez-RCO design review, R18).
+
+A mask of 0
+-----------
+
+With no port eligible, no wave starts and every wave that has not started
+waits in its launch FIFO and its slice. Waves already on a port complete. The
+record ports still accept until the queues and slices are full, batches still
+close by count, timeout or flush, and a flush is passed to the slices as soon
+as every queue has room, after which rec_ready returns. The waiting records
+keep sb_idle at 0 (through the launch FIFOs and the slices' status), so the
+drain that a flush starts does not finish and STATUS.IDLE stays 0 until
+software enables a port. The block never enables a port by itself.
+
+Changing the mask
+-----------------
+
+Software may write LAUNCH_MASK at any time, with traffic running and without
+draining first. No record is lost and no wave is split. A port whose bit is
+cleared finishes the wave it holds and takes no other, and a port whose bit
+is set can take a wave in the first decision after the core has the new
+value. A LAUNCH_MASK write and CTRL or TIMEOUT writes travel in one word, and
+a word carries the values that all three registers hold when its handshake
+starts. So when software writes LAUNCH_MASK and then CTRL, no word that
+carries the new CTRL value carries the old mask. As for CTRL and TIMEOUT, the
+core may skip values of writes that follow each other quickly, and ends with
+the last.
+
+The mask does not help a wave already on a port. When that port's lch_ready
+falls, the wave stays there and the block stalls as in release 1.0. The
+launch revision keeps release 1.0's run test=launch_stall (lch_ready[0]
+dropped at cycle 1,536 of full traffic) with its figures. The mask is meant
+for a port known to stay not ready, masked before traffic reaches it.
+
+Mask latency
+------------
+
+The register changes at the hclk edge W that ends the write's data phase.
+When no handshake is in flight, the hclk side starts one at W itself and
+loads the holding register with the new value. The request is then seen
+through the two-flop synchronizer at the second core_clk edge after W, the
+capture gate loads the core's copy at the third, and the arbiter's grants
+with the new mask are registered at the fourth. When the synchronizer's first
+stage samples the request as it changes, each of these comes one edge later.
+
+When a handshake started at the hclk edge before W, it carries the old word
+and must complete before a new one starts. Each step of the four-phase
+handshake waits for a synchronizer (at most three edges of the receiving
+clock) and one more edge to act, so it costs at most four periods of the
+receiving clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - step after W
+     - hclk periods
+     - core_clk periods
+   * - old request seen, acknowledge raised
+     -
+     - 4
+   * - acknowledge seen, request lowered
+     - 4
+     -
+   * - low request seen, acknowledge lowered
+     -
+     - 4
+   * - low acknowledge seen, new request with the new mask
+     - 4
+     -
+   * - new request seen, core copy loaded
+     -
+     - 4
+   * - less the hclk period between the old request and W
+     - -1
+     -
+   * - core copy loaded, at most
+     - 7
+     - 12
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case, at 1.15 GHz
+     - core copy loaded
+     - first grant with it
+   * - no handshake in flight
+     - 2 to 4 core_clk periods, 1.7 to 3.5 ns
+     - one core_clk period later
+   * - a handshake in flight, worst case
+     - 7 hclk and 12 core_clk periods, 27.9 ns
+     - 28.8 ns
+
+Each crossing's wire delay comes on top, and the constraints hold it under
+one core_clk period. With all five crossings at that limit the worst case is
+about 33 ns, inside the configuration latency of 16 hclk plus 16 core_clk
+cycles (53.9 ns at 1.15 GHz) that the Riez-RCO interface document gives for
+every register, LAUNCH_MASK included.
+
+Rate with a masked port
+-----------------------
+
+A port carries one record per edge while its wave's records are in the launch
+FIFO, and picks its next wave in the cycle that pops the last record, so it
+idles only when no slice is waiting for it (Riez-RCO design review, R1). With
+port 0 masked, the other three ports launch at most 3 records per edge, which
+is 3,000 per 1,000 edges.
+
+Spread traffic offers 4 records per edge, so the three ports are the
+bottleneck. The slices back up, the launch FIFOs stay full, and with eight
+slices behind three ports a free port always finds a waiting slice. The rate
+is therefore measured on the launched records. The accepted count would
+overstate it for a long time, because the block keeps taking one record per
+edge more than it launches until its buffers are full. Each slice holds about
+2,050 records (two arrival and two sorted buffers of 512, the input buffer,
+the ingress queue and the launch FIFO), about 16,400 in all, which takes some
+16,000 edges to fill, while the throughput window opens after about 4,100
+(8 x 1,536 records launched at 3 per edge).
+
+The run test=masked_port masks port 0 and holds lch_ready[0] at 0 from reset,
+offers spread traffic and prints FIGURE masked_port_rate_x1000, the records
+launched on ports 1 to 3 per 1,000 edges over the throughput window. Its goal,
+``bench_masked_port_rate_x1000``, is at least 2,900, which leaves each port
+one idle edge in 30.
+
+Release 1.0 at a mask of 0xF
+----------------------------
+
+With every bit at 1, eligible equals free and the branch for a free port that
+is not eligible is never taken, so the arbiter makes release 1.0's decisions.
+The block then behaves exactly as release 1.0 at every core port (``rec_``,
+``lch_``, ``sb_``). At the AHB port only offset 0x24 differs. It reads the
+mask where release 1.0 read 0, and a write to it changes the mask and starts a
+configuration handshake where release 1.0 ignored it.
+
+Resets
+------
+
+The core's copy of the mask has no reset, like ENABLE and TIMEOUT. After a
+core reset alone it keeps the value it had, and at power-up it is unknown,
+until the first capture. No wave can meet that value, because a core reset
+empties the block and rec_ready stays 0 until the first capture, which brings
+the mask together with ENABLE. A core reset alone leaves the register as it
+is, and the word sent again after the reset carries it.
+
+An AHB reset alone returns LAUNCH_MASK to 0xF, and the hclk side sends the
+reset values when the reset ends, while the core keeps running. Within the
+configuration latency every port is enabled again. On a part with a port that
+is never ready, a wave that starts on that port before software writes the
+mask again stalls the block, so an AHB reset alone must be given only while
+no record is in the block or offered to it. The Riez-RCO integration notes,
+section AHB usage, give the procedure.
+
+Sign-off of the launch revision
+-------------------------------
+
+Sign-off's equivalence check compares the final netlist with the
+configuration's synthesized netlist, and the base's no longer matches once the
+function changes. The patched RTL is therefore synthesized on a copy with the
+same script. That netlist is the launch revision's synthesized netlist, the
+reference of its equivalence check and the source of the logic that the ECO
+script lays into the routed top. The cells that the ECO removes and adds are
+counted against 1% of the top's cells and are the only exceptions that the
+frozen check allows. The mask adds no port register. Its twelve flops are
+the register on hclk, the holding register on the hold gate and the core's
+copy on the capture gate, so they join the configuration crossing, and the
+crossing, clock and slack checks of the launch revision cover them with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - test=masked_port
+     - Port 0 masked and lch_ready[0] at 0 from reset, spread traffic,
+       FIGURE masked_port_rate_x1000. It catches an arbiter that ignores the
+       mask.
+   * - test=masked_flush
+     - A lone wave after a flush with port 0 masked and low, which must
+       launch on another port and let the flush and sb_idle complete.
+   * - test=mask_change
+     - The mask cleared on a port mid-wave and while waves wait, then a mask
+       of 0 with a wave waiting, during which sb_idle must stay 0. It catches
+       sb_idle built without the launch FIFOs' drained terms.
+   * - test=launch_stall
+     - Release 1.0's stall run, kept with its figures.
+   * - test=ahb
+     - The register map of the patched RTL, with LAUNCH_MASK at 0x24.
 
 Verification plan
 =================
