@@ -14,7 +14,11 @@ Clocks and transfers
 ====================
 
 core_clk runs at 1.10 GHz (909 ps) in the base revision and at 1.15 GHz
-(870 ps) in the ECO revision. hclk runs at 400 MHz (2.5 ns) and is
+(870 ps) in the ECO and launch revisions. The launch revision is the ECO
+revision with a launch port mask (register LAUNCH_MASK). This page holds for
+all three revisions except where it names the launch revision, and with
+LAUNCH_MASK at 0xF the launch revision behaves exactly as the ECO revision at
+every port other than the AHB-Lite slave. hclk runs at 400 MHz (2.5 ns) and is
 asynchronous to core_clk. Both run at 10 ns in scan shift. Every port belongs
 to one of the two clocks, as the tables below say.
 
@@ -310,6 +314,38 @@ each wave and 0 on every other. Every record of a wave has the same slot. Two
 waves on one port may follow each other with no idle cycle, from one slice or
 from two.
 
+A port held not ready keeps its wave. If lch_ready[p] stays 0 while port p
+carries a wave, the rest of that wave and its slice wait. Once the slice's
+ingress queue is full, a record port whose input buffer holds a record for
+that slice stops, and with traffic spread over the slices that soon stops
+every record port. The block resumes when lch_ready[p] rises, and no record
+is lost.
+
+Launch port mask (launch revision)
+----------------------------------
+
+Bit p of LAUNCH_MASK decides whether launch port p may start a wave. A wave
+starts on port p only while the mask that the core holds has bit p at 1. A
+wave that has started completes on its port whatever the mask does
+meanwhile, so the rules above hold unchanged. Once a cleared bit has reached
+the core (configuration latency), the port finishes the wave that it holds
+and then carries no record until the bit is set again. Its lch_ready is then
+ignored. A set bit lets the port take a wave in the same way, with no loss
+and no reordering within a wave.
+
+With LAUNCH_MASK at 0 no wave starts. Waves already on a port complete, and
+every other accepted record waits, so sb_idle stays 0 while any such record
+is in the block. The record ports still accept until the block is full, and a
+flush is still taken and passed to the slices, after which rec_ready returns,
+but sb_idle does not rise until a port is enabled and the records have left.
+
+The mask does not help a wave already in flight. Clearing bit p does not move
+a wave that port p carries, so a port whose lch_ready falls during a wave
+stalls the block as described above, whatever the mask. The mask is for a
+port that is known to stay not ready, whose bit must be cleared before any
+wave starts there. LAUNCH_MASK returns to 0xF with ahb_hresetn, which enables every
+port again (see Resets).
+
 Orders kept and free
 --------------------
 
@@ -333,7 +369,8 @@ Orders kept and free
    * - waves of different slices
      - free
    * - which launch port carries a wave
-     - free
+     - free, among the ports that LAUNCH_MASK enables when the wave starts
+       (launch revision)
 
 Flush, enable and idle
 ======================
@@ -388,7 +425,8 @@ read 0 and ignore writes.
      - wait states (ahb_hreadyout low)
    * - every write
      - none. The register changes at the hclk edge that ends the data phase
-   * - read of CTRL, TIMEOUT, STATUS, PARAMS or an unmapped address
+   * - read of CTRL, TIMEOUT, STATUS, PARAMS, LAUNCH_MASK or an unmapped
+       address
      - none
    * - read of a counter, core running
      - at most 8 hclk plus 8 core_clk cycles (11 hclk cycles at 1.10 and
@@ -459,9 +497,16 @@ Register map
      - ro
      - 0
      - records launched
+   * - 0x24
+     - LAUNCH_MASK
+     - rw
+     - 0x0000_000F
+     - [3:0] bit p at 1 lets launch port p take new waves. Launch revision
+       only. The base and ECO revisions read 0 here and ignore writes
 
 Unlisted bits read 0 and ignore writes. The PARAMS reset value is for
-BUCKETS = 64. CTRL and TIMEOUT are reset by ahb_hresetn. The counters are 32
+BUCKETS = 64. CTRL, TIMEOUT and LAUNCH_MASK are reset by ahb_hresetn. A
+LAUNCH_MASK write takes effect only through byte lane 0. The counters are 32
 bits wide, wrap at 2^32, sit in the core domain and are cleared by core_rst_n.
 
 Counters
@@ -480,12 +525,13 @@ accepted since, every counter is exact.
 Configuration latency
 =====================
 
-CTRL and TIMEOUT are read back at once from the hclk side, and reach the core
-through a handshake. The core takes a written value no later than 16 hclk
-cycles plus 16 core_clk cycles after the hclk edge that ends the write's data
-phase. When writes follow each other faster than that, the core may skip the
-intermediate values, but it always ends with the last one written. The same
-bound holds for the resend after either reset ends, counted from the release.
+CTRL, TIMEOUT and LAUNCH_MASK are read back at once from the hclk side, and
+reach the core together through a handshake. The core takes a written value
+no later than 16 hclk cycles plus 16 core_clk cycles after the hclk edge that
+ends the write's data phase. When writes follow each other faster than that,
+the core may skip the intermediate values, but it always ends with the last
+one written. The same bound holds for the resend after either reset ends,
+counted from the release.
 From then on the core runs with the values that the registers read back.
 
 The core takes a word only from a request that began after its own reset
@@ -510,25 +556,27 @@ Both clocks must run during every reset.
      - Every accepted record not yet launched is lost. rec_ready, lch_valid
        and sb_idle are 0 from the fifth edge after core_rst_n falls. A record
        launched before then counts as launched, and one accepted before then
-       is lost. The counters clear. The AHB slave keeps
-       working, CTRL and TIMEOUT keep their values, and STATUS.CORE_RESET
+       is lost. The counters clear. The AHB slave keeps working, CTRL,
+       TIMEOUT and LAUNCH_MASK keep their values, and STATUS.CORE_RESET
        reads 1. After the release the registers are resent, and rec_ready
        may rise once the core has taken them (configuration latency).
    * - ahb_hresetn alone
      - 4 hclk cycles
-     - CTRL and TIMEOUT return to their reset values at the first hclk edge
-       that samples ahb_hresetn low. No transfer starts while it is low, and
-       ahb_hreadyout is 1. A transfer in its data phase is abandoned. A
+     - CTRL, TIMEOUT and LAUNCH_MASK return to their reset values at the
+       first hclk edge that samples ahb_hresetn low. No transfer starts while
+       it is low, and ahb_hreadyout is 1. A transfer in its data phase is abandoned. A
        flush request not yet passed to the core is cancelled. The core keeps
        running, loses no record, keeps its counters, and uses the old values
        until the reset values arrive (configuration latency after the
-       release). A transfer in the first hclk cycle after ahb_hresetn rises
+       release). In the launch revision every launch port is then enabled
+       again. A transfer in the first hclk cycle after ahb_hresetn rises
        is served.
    * - both, in any order or overlap
      - each as above
      - The effects of both. After both have ended, from any start state, the
-       block is empty, the counters are 0, CTRL and TIMEOUT hold their reset
-       values, and rec_ready may rise once the core has taken them.
+       block is empty, the counters are 0, CTRL, TIMEOUT and LAUNCH_MASK
+       hold their reset values, and rec_ready may rise once the core has
+       taken them.
 
 No port accepts a transfer while the logic behind it is in reset. A reset that
 meets a clock-domain crossing in any of its cycles leaves the outcomes listed
@@ -556,8 +604,16 @@ Where requests meet
    * - waves of several slices wait for launch ports
      - Free ports are granted together, lowest free port first, slices in
        rotating order, and a waiting slice is preferred over one that is
-       continuing. Which port carries which wave, and their order, is free.
-       No slice waits forever while lch_ready is given.
+       continuing. In the launch revision only the free ports that the mask
+       enables take part. Which port carries which wave, and their order, is
+       free. No slice waits forever while an enabled port gives lch_ready.
+   * - a LAUNCH_MASK write that clears the bit of a port carrying a wave
+     - The wave completes on that port. The port takes no further wave once
+       the core has the new value.
+   * - LAUNCH_MASK at 0 while waves wait
+     - They wait, and sb_idle stays 0, until a port is enabled. A flush is
+       still passed to the slices once every queue has room, but the block
+       does not drain.
    * - two flush requests (sb_flush, CTRL.FLUSH) at one edge or while one is
        pending
      - They merge into one flush.
@@ -572,11 +628,11 @@ Where requests meet
    * - a TIMEOUT write while a batch is open
      - The open batch keeps the value it started with. The new value applies
        from the next batch.
-   * - a write of CTRL or TIMEOUT followed by a read of it
+   * - a write of CTRL, TIMEOUT or LAUNCH_MASK followed by a read of it
      - The read returns the new value, whatever the core uses yet.
    * - writes faster than the configuration latency
      - The core ends with the last value. FLUSH requests among them merge.
-   * - a write of CTRL or TIMEOUT while the core is in reset
+   * - a write of CTRL, TIMEOUT or LAUNCH_MASK while the core is in reset
      - The register takes the value, and the core gets it after its reset.
    * - an AHB transfer meets ahb_hresetn
      - A write in its data phase has no effect, a read's data is undefined.
@@ -620,6 +676,16 @@ window, which has no goal.
      - every port offers at every edge to one slice, with waves of 8
        records or fewer on average, every lch_ready at 1
      - at least 1,000
+   * - ``FIGURE masked_port_rate_x1000 N``
+     - test=masked_port, launch revision: LAUNCH_MASK 0xE and lch_ready[0]
+       at 0 from reset, all ports offer at every edge with slots as in
+       test=workload. N counts the records launched on ports 1 to 3 over the
+       window, not the accepted ones
+     - at least 2,900
+
+With a port masked the launch ports are the bottleneck, and the accepted
+count still includes records that fill the block's buffers, which is why the
+masked figure counts launches. The three ports can launch at most 3,000.
 
 A run ends by flushing the block and waiting for sb_idle. It fails unless
 every accepted record that was not dropped has been launched exactly once in
