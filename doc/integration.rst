@@ -234,6 +234,46 @@ raises sb_flush for one cycle) and waits for STATUS.IDLE or sb_idle. Writing
 0 to CTRL.ENABLE stops the record ports without losing anything already
 accepted.
 
+Launch port mask
+----------------
+
+Only the launch revision (1.15 GHz) has LAUNCH_MASK, at offset 0x24. In the
+base and ECO revisions that offset reads 0 and ignores writes. A launch port
+whose bit is 0 is given no new wave.
+
+On a part in which a launch port will never be ready, for example because the
+shader engine behind it is fused off, that port must be masked before the
+block takes its first record. A wave that reaches such a port never leaves,
+and its slice then stops every record port. Because CTRL.ENABLE resets to 1,
+bring-up runs in this order:
+
+#. With ahb_hresetn released and core_rst_n still low, write LAUNCH_MASK with
+   the port's bit at 0 and write CTRL.ENABLE = 0.
+#. Release core_rst_n, wait for STATUS.CORE_RESET to read 0, and set TIMEOUT
+   if the default does not suit.
+#. Write CTRL.ENABLE = 1. The mask travels to the core in the same word as
+   ENABLE, so every word that opens the record ports carries it.
+
+Where the chip releases core_rst_n before software runs, the fabric must
+offer no record until LAUNCH_MASK has been written and the configuration
+latency (16 hclk plus 16 core_clk cycles) has passed.
+
+An AHB reset alone sets LAUNCH_MASK back to 0xF, and every port is enabled
+again once the reset values reach the core. On such a part, give ahb_hresetn
+together with core_rst_n and repeat the bring-up, or give it alone only while
+the block is empty and the fabric offers nothing, and write LAUNCH_MASK again
+before records flow.
+
+The mask does not move a wave that a port already carries. To take a port out
+of service in operation, clear its bit first. The dispatcher then keeps
+taking that port's records until the configuration latency has passed and the
+wave that the port carries at that point has ended (a record with lch_last).
+After that the port carries nothing, and it may stay not ready. A port that
+falls not ready in the middle of a wave without this stalls the block until
+it is ready again, whatever the mask. If it will not become ready, clear its
+bit and give core_rst_n. Every record not yet launched is then lost, and the
+word that the core takes after the reset carries the mask.
+
 Power
 =====
 
