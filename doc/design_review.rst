@@ -12,7 +12,8 @@ simulation of the top's first whole sign-off before it was fixed. The plan was
 changed as the fix column says, and the specification describes the design
 after those changes. The last column names the test or check that covers
 each case, not its result, except for R16, where it also gives the run that
-closed it.
+closed it. R17 to R21 come from the review of the launch revision's plan,
+in their own section below.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +209,84 @@ closed it.
        second pass: scan, power grid, clock tree, and a whole sign-off that
        passes", section Results
 
+Launch revision
+===============
+
+The plan of the launch revision, a functional ECO of the 1.15 GHz revision,
+was reviewed in the same way against the RTL, the testbench and the
+documents of release 1.0. In its first form the arbiter started a new wave
+only on a port whose lch_ready had been 1 at the previous edge, under a CTRL
+bit. The findings below turned it into a launch port mask at its own offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - The stall run drops lch_ready[0] at cycle 1,536 of full traffic, when
+       port 0 already carries a wave. A rule on new waves leaves that wave
+       in place, its slice still stops the record ports, and the settled
+       figure stays near 58 with or without the rule. Starting waves only on
+       a drained port that was still ready after draining costs about three
+       idle edges a wave, below 4,000 at waves of 8 records.
+     - high
+     - Software masks the launch ports that will stay not ready, for example
+       behind a fused-off shader engine. The stall of a wave already in
+       flight stays, and the interface document says so.
+     - test=masked_port, port 0 masked and low from reset (FIGURE
+       masked_port_rate_x1000, at least 2,900), and test=launch_stall,
+       kept with release 1.0's figures
+   * - R18
+     - After a flush only slice 5 holds a wave of 3 records, and port 0 is
+       masked. If only the grant looked at the mask, port 0 would still take
+       port rank 0, the lone slice would be matched to it alone and never
+       launch, and sb_idle would stay 0. If free itself were masked, a port
+       whose wave ends while masked would keep its owner.
+     - high
+     - eligible = free & mask in the port ranks, the count of free ports
+       below, the test for a waiting slice left, the grant and the
+       continuation. The release at the end of a wave stays on free.
+     - test=masked_flush, test=mask_change and mutants on each use of the
+       mask
+   * - R19
+     - Sign-off's equivalence check compares the final netlist with the
+       configuration's synthesized netlist, not with the RTL. The base's
+       synthesized netlist fails once the function changes, a netlist
+       written from the layout is larger than the check accepts (1.5 x
+       34,000 cells), and no tool derives a functional patch.
+     - high
+     - The patched RTL is synthesized on a copy with the same script. That
+       netlist is the revision's synthesized netlist, the equivalence
+       reference and the source of the logic laid into the top. Removed and
+       added cells are counted against 1% and are the frozen check's only
+       exceptions.
+     - sign-off equiv and rtl on the launch revision, and the equivalence
+       checker on the patched netlist
+   * - R20
+     - New flops on lch_ready, fed from the pin buffer alone, miss hold by
+       tens of ps at the fast corner, and port registers on the nearest
+       clock leaf fall outside the port registers' arrival spread.
+     - medium
+     - Dropped with the mask. The launch revision adds no port register,
+       and the mask's registers join the configuration crossing on its
+       gated clocks.
+     - sign-off crossings, clocks and slack on the launch revision
+   * - R21
+     - A mask field in CTRL is cleared by the drain procedure's CTRL write
+       (0x3), which masks every port, and test=ahb expects CTRL to read 0
+       after a write of 0xFFFF_FFFC.
+     - medium
+     - LAUNCH_MASK has its own offset (0x24) and resets to 0xF. A test whose
+       expectation the new offset changes is changed in the launch
+       revision's patch and listed there.
+     - test=ahb on the patched RTL, and test=masked_flush (a flush with a
+       port masked)
+
 Open points
 ===========
 
@@ -230,17 +309,22 @@ These weaknesses are known and not yet fixed.
        2,529 to 3,000 and 0 to 247. Port 0 holds the start of one wave, so
        that slice stops, its ingress queue fills, the port skids holding its
        records block every record port, and the block stalls until
-       lch_ready[0] rises.
+       lch_ready[0] rises. The launch revision lets software mask a port
+       that will stay not ready (R17), but a port that falls not ready
+       during a wave still stalls the block in every revision.
    * - Dropping launch_drained from sb_idle survived as a planted fault in
        a mutant trial outside CI. With the fault
        (tests/cases/riez_rco_bad_idle.patch) all twelve runs still pass on
        seeds 1 to 3, including the waves that test=flush holds in the launch
        FIFOs with lch_ready at 0.
-     - By reasoning the term is masked, not proved redundant. A record in a
-       launch FIFO or tap either waits behind a record that a launch port
-       holds, which keeps that port's drained term low, or reaches a free
-       port within two edges, before the slice's empty status reaches the
-       top. The bench cannot tell the two designs apart.
+     - By reasoning the term is masked in the base and ECO revisions, not
+       proved redundant. A record in a launch FIFO or tap either waits
+       behind a record that a launch port holds, which keeps that port's
+       drained term low, or reaches a free port within two edges, before the
+       slice's empty status reaches the top. The bench cannot tell the two
+       designs apart. In the launch revision a mask of 0 holds a wave in its
+       launch FIFO with every port drained, so the term matters there, and
+       test=mask_change catches the fault.
    * - The access counts that the SRAM model keeps for the bench are
        totals over every SRAM, because the bench must not reach inside the
        design.
