@@ -114,7 +114,7 @@ define expect_failure
 	fi
 endef
 
-# Scan shift: chains traced in the netlist, then a pattern shifted through each in Verilator with the
+# Scan shift: chains traced in the netlist, then a pattern shifted through each in the simulator with the
 # kit's cell models, in run-time copies renamed from the RVT models for L and SL, with the primitives
 # kept once ahead of every use. The kit's scan flops are table primitives, which race in Verilator (a
 # flop can take its neighbour's new value), so they are replaced by their function on the clock edge.
@@ -146,9 +146,9 @@ check-scan-shift-%: $(CELL_MODELS)
 	  SCAN_HEADER=$$dir/scan_chains.svh openroad -threads $(OWN_THREADS) -no_splash -exit scripts/scan_chains.tcl >$$dir/chains.log 2>&1; \
 	grep -E "^(chain|FAIL)" $$dir/chains.log | sed -n '1,20p'; \
 	test -s $$dir/scan_chains.svh || { echo "FAIL scan shift $*: chains not traced, see $$dir/chains.log"; exit 1; }; \
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
-	  --x-initial unique --x-assign unique -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -Mdir $$dir/obj -I$$dir \
-	  $(SCAN_DEFINES_$*) scripts/scan_shift_tb.sv tb/rco_tb_sram.sv tb/fakeram_256x64.sv $(CELL_MODELS) $$netlists >$$dir/build.log 2>&1 \
+	$(call sim_build,scan_shift_tb,$$dir/obj,--binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -I$$dir \
+	  $(SCAN_DEFINES_$*) scripts/scan_shift_tb.sv tb/rco_tb_sram.sv tb/fakeram_256x64.sv $(CELL_MODELS) $$netlists,$$dir/build.log) \
 	  || { tail -20 $$dir/build.log; echo "FAIL scan shift $*: build failed"; exit 1; }; \
 	$$dir/obj/Vscan_shift_tb +verilator+rand+reset+2 >$$dir/sim.log 2>&1; \
 	grep -E "^(chain [0-9]+: bit|SCAN SHIFT)" $$dir/sim.log; \
@@ -172,9 +172,9 @@ check-buckets-%:
 	for patch in $(BUCKETS_PATCHES); do \
 	  patch -s -p1 -d $$dir <$$patch || { echo "FAIL buckets $*: $$patch does not apply"; exit 1; }; \
 	done; \
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module rco_tb \
-	  --x-initial unique --x-assign unique -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -Mdir $$dir/obj -Itb \
-	  $$dir/rtl/rco_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v /rco_pkg.sv) $(BENCH_FILES) >$$dir/build.log 2>&1 \
+	$(call sim_build,rco_tb,$$dir/obj,--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -Itb \
+	  $$dir/rtl/rco_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v /rco_pkg.sv) $(BENCH_FILES),$$dir/build.log) \
 	  || { tail -20 $$dir/build.log; echo "FAIL buckets $*: build failed"; exit 1; }; \
 	failed=0; for run in $(BUCKETS_RUNS); do \
 	  $$dir/obj/Vrco_tb +test=$$run +period_ns=0.909 >$$dir/$$run.log 2>&1; \
