@@ -8,6 +8,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_ROOT = $(BUILD_ROOT)/handoff/$(REVISION)
 CLOCK_ARRIVALS := constraints/clock_arrival.tsv
+ARRIVAL_TOLERANCES := constraints/arrival_tolerance.tsv
 
 # Each revision's layouts. The base is the normal build. An ECO round keeps the same files as a level's
 # build folder (final/, and eco.odb for the finished database) under build/eco/LEVEL/roundN. Each level takes its own
@@ -142,10 +143,13 @@ timing-reports: handoff-revision $(HANDOFF_REPORTS)
 # The hand-off SDC against the committed one: the top at every corner in both modes, each SDC in a
 # session of its own on the same netlist and the hand-off's parasitics, end by end over every end that a port starts or
 # ends. The hand-off slacks must equal the committed ones moved by the gap between the mean arrival and the
-# reference register's late or early arrival, within the tolerance, and none may be negative
-# (scripts/sdc_compare_check.tcl).
-COMPARE_TOLERANCE_PS := 5
+# reference register's late or early arrival, within COMPARE_MATCH_PS, and none may be below the tolerance
+# that the tolerance table states for the revision, corner and clock, since a neighbour clocked that far
+# off the mean takes exactly that much from it (scripts/sdc_compare_check.tcl). A revision, corner or
+# clock without a row fails.
+COMPARE_MATCH_PS := 5
 COMPARE_ARRIVALS ?= $(CLOCK_ARRIVALS)
+COMPARE_TOLERANCES ?= $(ARRIVAL_TOLERANCES)
 COMPARE_CORNERS ?= $(HANDOFF_CORNERS)
 COMPARE_MODES ?= $(HANDOFF_MODES)
 COMPARE_DIR = $(HANDOFF_ROOT)/riez_rco/compare$(COMPARE_TAG)
@@ -167,8 +171,9 @@ handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(foreach corner,$(
 	    $(call compare_run,$$mode,$$corner,$$sdc,$(COMPARE_DIR)/$${mode}_$${corner}_$$kind.log) \
 	      || { echo "FAIL sdc compare: the $$kind session did not finish, see $(COMPARE_DIR)/$${mode}_$${corner}_$$kind.log"; exit 1; }; \
 	  done; \
-	  tclsh scripts/sdc_compare_check.tcl $(COMPARE_TOLERANCE_PS) $(COMPARE_DIR)/$${mode}_$${corner}_committed.log \
-	    $(COMPARE_DIR)/$${mode}_$${corner}_handoff.log >$(COMPARE_DIR)/$${mode}_$${corner}_compare.txt; status=$$?; \
+	  tclsh scripts/sdc_compare_check.tcl $(COMPARE_MATCH_PS) $(COMPARE_DIR)/$${mode}_$${corner}_committed.log \
+	    $(COMPARE_DIR)/$${mode}_$${corner}_handoff.log $(COMPARE_TOLERANCES) $(REVISION) \
+	    >$(COMPARE_DIR)/$${mode}_$${corner}_compare.txt; status=$$?; \
 	  cat $(COMPARE_DIR)/$${mode}_$${corner}_compare.txt; [ $$status -eq 0 ] || failed=1; \
 	done; done; test $$failed -eq 0
 
@@ -195,6 +200,16 @@ clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(cal
 	  grep -E "^(arrival|FAIL)" $$log || { echo "FAIL clock arrival $$level $$corner: no result, see $$log"; exit 1; }; \
 	done; done
 
-# The comparison must fail on an arrival table whose slow-corner core_clk arrival at the top is 100 ps early.
+# The comparison must fail on an arrival table whose slow-corner core_clk arrival at the top is 100 ps early,
+# and on a tolerance table that states 30 ps for hclk at the base's fast corner, where the ahb_ input holds
+# meet 18.6 ps. The second must fail on the tolerance and not on anything else.
 handoff-sdc-compare-bad:
 	$(call expect_failure,handoff-sdc-compare,COMPARE_ARRIVALS=tests/cases/clock_arrival_bad.tsv COMPARE_TAG=_bad COMPARE_MODES=func COMPARE_CORNERS=slow)
+	$(call expect_failure,handoff-sdc-compare,REVISION=base COMPARE_TOLERANCES=tests/cases/arrival_tolerance_bad.tsv \
+	  COMPARE_TAG=_bad_tolerance COMPARE_MODES=func COMPARE_CORNERS=fast)
+	@result=$(BUILD_ROOT)/handoff/base/riez_rco/compare_bad_tolerance/func_fast_compare.txt; \
+	if grep -q "below the tolerance of 30 ps" $$result && ! grep -q "off by" $$result; then \
+	  echo "handoff-sdc-compare-bad: the tolerance case failed on the tolerance"; \
+	else \
+	  echo "handoff-sdc-compare-bad: the tolerance case did not fail on the tolerance, see $$result"; exit 1; \
+	fi

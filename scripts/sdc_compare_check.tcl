@@ -1,6 +1,6 @@
 # The hand-off constraints against the committed ones, end by end, from two runs of sdc_compare_timing.tcl
 # on the same netlist and parasitics.
-# Usage: tclsh sdc_compare_check.tcl TOLERANCE_PS COMMITTED_LOG HANDOFF_LOG
+# Usage: tclsh sdc_compare_check.tcl MATCH_PS COMMITTED_LOG HANDOFF_LOG TOLERANCE_TABLE REVISION
 #
 # The committed constraints count a port's delay from a port register's arrival by reference pin, and
 # OpenSTA takes that register's late arrival for the maximum delays and its early one for the minimum
@@ -10,11 +10,14 @@
 # measured in the committed session:
 #   input setup  +(late - mean)     input hold   +(mean - early)
 #   output setup -(late - mean)     output hold  -(mean - early)
-# and by nothing on the ends of the other ports. Each end's slack must match that within the tolerance,
-# and no end may have negative slack with the hand-off constraints.
-lassign $argv tolerance committed handoff
-if {$handoff eq ""} {
-  puts stderr "usage: sdc_compare_check.tcl TOLERANCE_PS COMMITTED_LOG HANDOFF_LOG"
+# and by nothing on the ends of the other ports. Each end's slack must match that within MATCH_PS.
+#
+# A neighbour register clocked off the mean by t takes t from the hand-off slack of the ends that face
+# it: early costs input hold and output setup, late costs input setup and output hold. So every end's
+# hand-off slack must be at least the tolerance that the table states for its revision, corner and clock.
+lassign $argv match_ps committed handoff tolerance_table revision
+if {$revision eq ""} {
+  puts stderr "usage: sdc_compare_check.tcl MATCH_PS COMMITTED_LOG HANDOFF_LOG TOLERANCE_TABLE REVISION"
   exit 2
 }
 
@@ -47,6 +50,28 @@ proc read_log {log} {
   return [list $references $ends $label]
 }
 
+# Tolerance table: a header line, then revision, corner, clock, tolerance in ps and the reason, one row a
+# clock. Every row must read, since a wrong row elsewhere would pass unseen.
+proc read_tolerances {table} {
+  if {[catch { open $table } file]} { fail "cannot read $table" }
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set header [list revision corner clock "tolerance (ps)" reason]
+  if {[split [lindex $lines 0] \t] ne $header} { fail "$table: the header is not [join $header {, }]" }
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    set row [split $line \t]
+    lassign $row revision corner clock tolerance reason
+    if {[llength $row] != 5 || ![string is double -strict $tolerance] || $tolerance < 0 || [string trim $reason] eq ""} {
+      fail "$table: unread row: $line"
+    }
+    set key [list $revision $corner $clock]
+    if {[dict exists $rows $key]} { fail "$table: a second row for $revision $corner $clock" }
+    dict set rows $key $tolerance
+  }
+  return $rows
+}
+
 lassign [read_log $committed] references expected_ends label
 lassign [read_log $handoff] - found_ends -
 if {![dict size $references]} { fail "$committed names no reference register" }
@@ -55,6 +80,8 @@ dict for {clock figures} $references {
   puts [format "reference %-8s mean %7.1f ps, early %7.1f, late %7.1f: late - mean %+6.1f, mean - early %+6.1f" \
     $clock $mean $early $late [expr {$late - $mean}] [expr {$mean - $early}]]
 }
+set corner [lindex $label end]
+set tolerances [read_tolerances $tolerance_table]
 
 proc shift {direction check clock referenced} {
   global references
@@ -71,6 +98,7 @@ proc shift {direction check clock referenced} {
 
 set misses {}
 set groups {}
+set worst {}
 dict for {key figures} $expected_ends {
   lassign $key direction check endpoint
   lassign $figures port clock referenced slack
@@ -86,13 +114,22 @@ dict for {key figures} $expected_ends {
   lassign [dict get $groups $group] count - low high worst_committed worst_handoff
   dict set groups $group [list [incr count] $wanted [expr {min($low, $residual)}] [expr {max($high, $residual)}] \
     [expr {min($worst_committed, $slack)}] [expr {min($worst_handoff, $other)}]]
-  if {$other < 0} {
-    lappend misses [list [expr {-$other}] [format "%s %s %s (from %s, %s): hand-off slack %.1f ps is negative" \
-      $direction $check $endpoint $port $clock $other]]
-  }
-  if {abs($residual) > $tolerance} {
+  if {abs($residual) > $match_ps} {
     lappend misses [list [expr {abs($residual)}] [format "%s %s %s (from %s, %s): committed %.1f, hand-off %.1f, expected shift %+.1f, off by %+.1f ps" \
       $direction $check $endpoint $port $clock $slack $other $wanted $residual]]
+  }
+
+  # Tolerance of the neighbour's clock
+  if {![dict exists $tolerances [list $revision $corner $clock]]} {
+    fail "$tolerance_table has no row for $revision $corner $clock ($direction $check $endpoint)"
+  }
+  set tolerance [dict get $tolerances [list $revision $corner $clock]]
+  if {![dict exists $worst $clock] || $other < [lindex [dict get $worst $clock] 0]} {
+    dict set worst $clock [list $other [expr {$direction eq "in" ? "in $check $endpoint from $port" : "out $check $port"}]]
+  }
+  if {$other < $tolerance} {
+    lappend misses [list [expr {$tolerance - $other}] [format "%s %s %s (from %s, %s): hand-off slack %.1f ps, below the tolerance of %s ps" \
+      $direction $check $endpoint $port $clock $other $tolerance]]
   }
 }
 dict for {key figures} $found_ends {
@@ -108,10 +145,15 @@ dict for {group figures} $groups {
   puts [format "%-4s %-6s %-10s %4s %6d %+8.1f %8.1f/%-8.1f %10.1f %10.1f" $direction $check $clock $referenced $count \
     $wanted $low $high $worst_committed $worst_handoff]
 }
+foreach clock [lsort [dict keys $worst]] {
+  lassign [dict get $worst $clock] slack end
+  puts [format "tolerance %s %s %-8s stated %5.1f ps, met %6.1f ps at %s" $revision $corner $clock \
+    [dict get $tolerances [list $revision $corner $clock]] $slack $end]
+}
 foreach miss [lrange [lsort -real -decreasing -index 0 $misses] 0 9] { puts "MISS [lindex $miss 1]" }
 set total [dict size $expected_ends]
 if {[llength $misses]} {
-  puts "FAIL sdc compare $label: [llength $misses] misses over $total ends (off the shift of the reference by more than $tolerance ps, or negative with the hand-off constraints)"
+  puts "FAIL sdc compare $label: [llength $misses] misses over $total ends (off the shift of the reference by more than $match_ps ps, or below the stated tolerance with the hand-off constraints)"
   exit 1
 }
-puts "PASS sdc compare $label: $total ends within $tolerance ps of the shift of the reference, none negative with the hand-off constraints"
+puts "PASS sdc compare $label: $total ends within $match_ps ps of the shift of the reference, and none below its clock's tolerance ([join [lmap clock [lsort [dict keys $worst]] { format "%s %s ps" $clock [dict get $tolerances [list $revision $corner $clock]] }] {, }])"
