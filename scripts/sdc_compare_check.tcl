@@ -152,8 +152,9 @@ foreach clock [lsort [dict keys $worst]] {
 }
 foreach miss [lrange [lsort -real -decreasing -index 0 $misses] 0 9] { puts "MISS [lindex $miss 1]" }
 set total [dict size $expected_ends]
+set missed [llength [lsort -unique [lmap miss $misses { lrange [lindex $miss 1] 0 2 }]]]
 if {[llength $misses]} {
-  puts "FAIL sdc compare $label: [llength $misses] misses over $total ends (off the shift of the reference by more than $match_ps ps, or below the stated tolerance with the hand-off constraints)"
+  puts "FAIL sdc compare $label: [llength $misses] misses at $missed of $total ends (off the shift of the reference by more than $match_ps ps, or below the stated tolerance with the hand-off constraints)"
   exit 1
 }
 puts "PASS sdc compare $label: $total ends within $match_ps ps of the shift of the reference, and none below its clock's tolerance ([join [lmap clock [lsort [dict keys $worst]] { format "%s %s ps" $clock [dict get $tolerances [list $revision $corner $clock]] }] {, }])"
