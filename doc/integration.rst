@@ -153,11 +153,12 @@ counted from the pin edge would leave the launch outputs and rec_ready about
 This makes a requirement on the neighbouring blocks. The fabric's and the
 dispatcher's registers that face a ``rec_``, ``lch_`` or ``sb_`` port must be
 clocked with the block's mean port-register arrival at the same corner, within
-plus or minus 30 ps. A larger difference comes out of the neighbour's own
-share, and its hold margin must cover it. The ``ahb_`` ports follow the same
-rule against the hclk arrival at the AHB registers. The block itself holds
-its port registers within 30 ps of their mean arrival at every corner, and
-sign-off checks that.
+plus or minus 30 ps, or within the smaller tolerance that the table at the end
+of this section states for a revision, corner and clock. A larger difference
+comes out of the neighbour's own share, and its hold margin must cover it. The
+``ahb_`` ports follow the same rule against the hclk arrival at the AHB
+registers. The block itself holds its port registers within 30 ps of their
+mean arrival at every corner, and sign-off checks that.
 
 The port registers are the top's registers that a ``rec_``, ``lch_`` or
 ``sb_`` port feeds or is fed by (886 of them), and for hclk the AHB slave's
@@ -179,8 +180,10 @@ for hold, which is easier. The hand-off constraints below count from the mean
 itself, which is the requirement. ``make handoff-sdc-compare`` times the top
 with both sets of constraints, at every corner in both modes, and checks that
 every port end's slack differs by exactly that gap, within 5 ps, and that no
-port end has negative slack with the hand-off constraints. The figures of that
-comparison for each revision are in the run record "Release 1.0".
+port end has less slack with the hand-off constraints than the tolerance that
+the table at the end of this section states for its revision, corner and
+clock. The figures of that comparison for each revision are in the run records
+"Release 1.0" and "Hand-off port tolerance".
 
 The arrivals below are read from the routed layout of each revision as the
 mean over the port registers, each taken midway between its early and late
@@ -201,6 +204,35 @@ The slice registers arrive earlier than the top's port registers, by about
 flat timing of the base), because the top's tree is balanced to the latest
 slice register as the slice's timing view gives it. This does not concern
 the neighbours, whose paths end and start at the port registers.
+
+A neighbour register clocked off the mean arrival takes exactly that offset
+from the slack of the port ends that face it. Clocked early, it takes it from
+the hold slack of our inputs and the setup slack of our outputs, and clocked
+late, from the setup slack of our inputs and the hold slack of our outputs.
+So the block meets a tolerance of t ps at a corner when every port end of
+that clock keeps at least t ps of slack with the hand-off constraints, in
+both modes. The table below states the tolerance of each revision, corner and
+clock, and the reason gives the worst port end that sets it. The figures come
+from ``make handoff-sdc-compare`` of both revisions on the release 1.0 build
+(run record "Hand-off port tolerance"). They are the same in both
+revisions, because every worst end is a hold check, which the period does not
+move, and the ECO round changed nothing at the top.
+
+.. csv-table:: Tolerance of the neighbours' clock arrival
+   :file: ../constraints/arrival_tolerance.tsv
+   :delim: tab
+   :header-rows: 1
+   :widths: 12 12 12 14 50
+
+Both revisions meet 30 ps for core_clk at every corner and for hclk at the
+slow corner. For hclk at the typical and fast corners they meet 25 and 18 ps,
+because a few AHB-Lite inputs reach the AHB slave's registers through only an
+input buffer and one gate, about 22 ps at the fast corner. For example, an
+interconnect register that launches ahb_hsize clocked 30 ps early at the fast
+corner leaves the hold check at the write lane register 11.4 ps short, and
+the interconnect's own hold margin must then cover that. The released layouts are frozen, so these figures hold for both
+revisions as delivered. The comparison fails for a revision, corner or clock
+that has no row, so every new revision states its own rows.
 
 Resets
 ======
