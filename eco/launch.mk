@@ -17,3 +17,88 @@ $(LAUNCH_SRC)/patched: $(wildcard rtl/*.sv) $(wildcard tb/*) $(LAUNCH_PATCHES) e
 	  patch -d $(LAUNCH_SRC) -p1 --forward --no-backup-if-mismatch --quiet <$$patch || exit 1; \
 	done
 	touch $@
+
+# Synthesis of the patched top by the base's script and register policy, at the ECO period, against the
+# views of the ECO slice. Its netlist is the revision's synthesized netlist: the equivalence reference and
+# the source of the cones that the ECO lays into the routed top.
+LAUNCH_SLICE_ROUND := 1
+LAUNCH_SLICE = $(BUILD_ROOT)/eco/rco_slice/round$(LAUNCH_SLICE_ROUND)
+LAUNCH_SYNTH = $(LAUNCH_ROOT)/riez_rco/1_synth.v
+LAUNCH_RTL = $(addprefix $(LAUNCH_SRC)/,$(TOP_RTL))
+LAUNCH_SYNTH_LIBS = $(SLOW_LIBS) $(LAUNCH_SLICE)/views/rco_slice_slow.lib $(SRAM_LIB)
+
+.PHONY: launch-synth
+launch-synth: $(LAUNCH_SYNTH)
+
+$(LAUNCH_RTL): $(LAUNCH_SRC)/patched ;
+
+$(LAUNCH_SYNTH): $(LAUNCH_RTL) constraints/riez_rco.func.sdc constraints/port_reference.tcl \
+  tools/synth.tcl $(LAUNCH_SLICE)/views/rco_slice_slow.lib
+	$(call guarded,SYNTH_TOP=riez_rco SYNTH_OUT=$(@D) SYNTH_RTL="$(LAUNCH_RTL)" SYNTH_LIBS="$(LAUNCH_SYNTH_LIBS)" \
+	  SYNTH_SDC=constraints/riez_rco.func.sdc SYNTH_BLACKBOXES=rco_slice CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(call synth_run,$(@D)/1_synth.log),$(ECO_PERIOD_PS) $(THREADS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_LATE_DERATE))
+
+# The ECO on the routed top: the base's database before fill, which the 1.15 GHz revision shares since
+# its round changed nothing at the top, with the slice of ECO round 1
+LAUNCH_ECO = $(LAUNCH_ROOT)/riez_rco/eco
+LAUNCH_START = $(BUILD_ROOT)/riez_rco/12_eco.odb
+LAUNCH_SCRIPTS = eco/launch/launch.tcl eco/launch/patch_cones.py eco/eco.tcl tools/eco_settings.tcl flow/open.tcl \
+  flow/report.tcl flow/clock_report.tcl flow/check_supply.tcl flow/settings/riez_rco.tcl constraints/riez_rco.func.sdc \
+  constraints/port_reference.tcl $(ECO_SDC)
+launch_environment = FLOW_LEVEL=riez_rco FLOW_TOP=riez_rco FLOW_BUILD=$(LAUNCH_ECO) CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+  FLOW_SDC=constraints/riez_rco.func.sdc ECO_TOOL_SETTINGS=tools/eco_settings.tcl ECO_BASE_CELLS=$(LAUNCH_ECO)/start.cells \
+  LAUNCH_SYNTH=$(LAUNCH_SYNTH) PYTHON_EXE=$(PYTHON_EXE) \
+  FLOW_LEFS="$(CELL_LEFS) $(LAUNCH_SLICE)/views/rco_slice.lef" \
+  FLOW_LIBS="$(SLOW_LIBS) $(LAUNCH_SLICE)/views/rco_slice_slow.lib $(SRAM_LIB)" \
+  FLOW_SLOW_LIBS="$(SLOW_LIBS) $(LAUNCH_SLICE)/views/rco_slice_slow.lib $(SRAM_LIB)" \
+  FLOW_FAST_LIBS="$(FAST_LIBS) $(LAUNCH_SLICE)/views/rco_slice_fast.lib $(SRAM_LIB)"
+
+.PHONY: launch-eco
+launch-eco: $(LAUNCH_ECO)/final/riez_rco.gds
+
+# The launch targets run at the default level, where the base top's stages have no rules of their own.
+ifneq ($(LEVEL),riez_rco)
+$(LAUNCH_START):
+	$(MAKE) LEVEL=riez_rco eco
+$(LAUNCH_SLICE)/views/rco_slice.lef $(LAUNCH_SLICE)/views/rco_slice_slow.lib $(LAUNCH_SLICE)/views/rco_slice_fast.lib $(LAUNCH_SLICE)/final/rco_slice.gds:
+	$(MAKE) LEVEL=rco_slice ROUND=$(LAUNCH_SLICE_ROUND) eco-round
+endif
+
+$(LAUNCH_ECO)/eco.odb: $(LAUNCH_START) $(LAUNCH_SYNTH) $(LAUNCH_SCRIPTS) $(LAUNCH_SLICE)/views/rco_slice.lef \
+  $(LAUNCH_SLICE)/views/rco_slice_slow.lib $(LAUNCH_SLICE)/views/rco_slice_fast.lib
+	$(call guarded,mkdir -p $(LAUNCH_ECO) && cp $(LAUNCH_START) $(LAUNCH_ECO)/start.odb && \
+	  $(launch_environment) $(call pnr_run,eco/launch/launch.tcl,$(LAUNCH_ECO)/eco.log),$(STAGE_SETTINGS) $(ECO_PERIOD_PS) launch)
+	@grep -E "^eco (patch|sweep|scan|changes)" $(LAUNCH_ECO)/eco.log
+
+$(LAUNCH_ECO)/final/riez_rco.gds: $(LAUNCH_ECO)/eco.odb flow/gds_merge_top.py $(LAUNCH_SLICE)/final/rco_slice.gds
+	$(call guarded,$(PYTHON_EXE) flow/gds_merge_top.py --def $(LAUNCH_ECO)/final/riez_rco.def --top riez_rco \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(LAUNCH_SLICE)/views/rco_slice.lef \
+	  --blocks $(LAUNCH_SLICE)/final/rco_slice.gds --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY)' \
+	  --out $@ >$(LAUNCH_ECO)/final/riez_rco.log 2>&1,$(GDS_EMPTY))
+
+# Equivalence of the launch ECO's netlist with a reference written from the patched RTL, as the base's
+# equivalence target runs it, with the synthesis stages of the revision's synthesis as hints
+.PHONY: launch-equiv
+launch-equiv: BUILD = $(LAUNCH_ROOT)/riez_rco
+launch-equiv: TOP = riez_rco
+launch-equiv: RTL = $(LAUNCH_RTL)
+launch-equiv: SYNTH_LIBS = $(LAUNCH_SYNTH_LIBS)
+launch-equiv: CLOCKS = $(CLOCKS_riez_rco)
+launch-equiv: RESETS = $(RESETS_riez_rco)
+launch-equiv: SCAN_OUTPUTS = $(SCAN_OUTPUTS_riez_rco)
+launch-equiv: EQUIV_NETLIST = $(LAUNCH_ECO)/final/riez_rco.v
+launch-equiv: $(LAUNCH_ECO)/eco.odb
+	$(equiv_run)
+
+# Release 1.0's layouts and views, rebuilt, must equal the release's byte for byte (GDS stream dates
+# aside). The comparison must fail on a table with one wrong sum.
+.PHONY: release-1-0-compare release-1-0-compare-bad
+release-1-0-compare:
+	$(PYTHON_EXE) scripts/release_compare.py runs/release_1_0.sha256
+
+release-1-0-compare-bad:
+	$(call expect_failure,release-1-0-compare-table,RELEASE_TABLE=tests/cases/release_1_0_bad.sha256)
+
+.PHONY: release-1-0-compare-table
+release-1-0-compare-table:
+	$(PYTHON_EXE) scripts/release_compare.py $(RELEASE_TABLE)
