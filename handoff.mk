@@ -15,16 +15,20 @@ ARRIVAL_TOLERANCES := constraints/arrival_tolerance.tsv
 # last round, since a round may leave a level alone, unless ECO_ROUND names one.
 PERIOD_base := 909
 PERIOD_eco := 869.5
+PERIOD_launch := 869.5
 eco_round = $(or $(ECO_ROUND),$(patsubst round%,%,$(lastword $(sort $(notdir $(wildcard $(BUILD_ROOT)/eco/$1/round*))))))
 SOURCE_base = $(BUILD_ROOT)/$1
 SOURCE_eco = $(BUILD_ROOT)/eco/$1/round$(or $(call eco_round,$1),N)
 STAGE_base := $(ABSTRACT_STAGE)
 STAGE_eco := eco
+# The launch revision is the ECO slice under the top of the launch ECO.
+SOURCE_launch = $(if $(filter riez_rco,$1),$(LAUNCH_ECO),$(BUILD_ROOT)/eco/$1/round$(LAUNCH_SLICE_ROUND))
+STAGE_launch := eco
 HANDOFF_STAGE ?= $(STAGE_$(REVISION))
 handoff_source = $(SOURCE_$(REVISION))
 
-ifeq ($(filter $(REVISION),base eco),)
-$(error REVISION is base or eco, not '$(REVISION)')
+ifeq ($(filter $(REVISION),base eco launch),)
+$(error REVISION is base, eco or launch, not '$(REVISION)')
 endif
 
 # Parasitics are handed off as sign-off extracted them, since the arrivals in the notes are read on them
@@ -32,6 +36,7 @@ endif
 # must have run first.
 HANDOFF_SIGNOFF_base = $(BUILD_ROOT)/signoff/$1
 HANDOFF_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1_eco
+HANDOFF_SIGNOFF_launch = $(BUILD_ROOT)/signoff/$1_$(if $(filter riez_rco,$1),launch,eco)
 EXTRACTED_slow := SS
 EXTRACTED_typical := TT
 EXTRACTED_fast := FF
@@ -181,6 +186,7 @@ handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(foreach corner,$(
 # layout that it exported and the parasitics that it extracted, one session for each level and corner
 ARRIVAL_SIGNOFF_base = $(BUILD_ROOT)/signoff/$1
 ARRIVAL_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1_eco
+ARRIVAL_SIGNOFF_launch = $(BUILD_ROOT)/signoff/$1_$(if $(filter riez_rco,$1),launch,eco)
 SIGNOFF_CORNER_slow := SS
 SIGNOFF_CORNER_typical := TT
 SIGNOFF_CORNER_fast := FF

@@ -1,13 +1,16 @@
 # Own sign-off checks, and the whole sign-off of every level (make signoff)
 include tools/own_checks.mk
 
-# The revision that the own checks judge: the base, or the ECO round that the ECO configurations sign off
+# The revision that the own checks judge: the base, the ECO round that the ECO configurations sign off,
+# or the launch revision, which is the ECO slice under the top of the launch ECO. eco_revision holds for
+# both 1.15 GHz revisions.
 REVISION ?= base
 ECO_FINAL_ROUND ?= 1
-eco_revision = $(filter eco,$(REVISION))
-revision_final = $(if $(eco_revision),$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND)/final,$(BUILD_ROOT)/$1/final)
+eco_revision = $(filter eco launch,$(REVISION))
+launch_revision = $(filter launch,$(REVISION))
+revision_final = $(if $(and $(launch_revision),$(filter riez_rco,$1)),$(LAUNCH_ECO)/final,$(if $(eco_revision),$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND)/final,$(BUILD_ROOT)/$1/final))
 
-OWN_DIR = $(BUILD_ROOT)/own$(if $(eco_revision),_eco)
+OWN_DIR = $(BUILD_ROOT)/own$(if $(eco_revision),_$(REVISION))
 # Threads of each own check's sessions; the flow's THREADS is part of every stage's sum and stays as it is.
 OWN_THREADS ?= $(THREADS)
 SIGNOFF_LEVELS := rco_slice riez_rco
@@ -263,7 +266,7 @@ check-clock-tree-bad-case:
 
 # IR drop of both levels summed on each rail, from the sign-off reports
 IR_LIMIT_PCT := 3.0
-IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD_ROOT)/signoff/$(level)$(if $(eco_revision),_eco)/report.json)
+IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD_ROOT)/signoff/$(level)$(if $(eco_revision),_$(if $(and $(launch_revision),$(filter riez_rco,$(level))),launch,eco))/report.json)
 check-ir:
 	@tclsh scripts/ir_sum.tcl $(IR_LIMIT_PCT) $(IR_REPORTS)
 
