@@ -22,6 +22,8 @@ OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree che
 # The ECO leaves the RTL, the floorplan and the reset logic alone, so its own checks are those of timing,
 # thresholds, drop and scan.
 ECO_OWN_CHECKS := check-scan-shift check-slvt check-clock-tree check-ir check-flat-timing
+# The launch ECO changes logic, so its revision also gets the check of known outputs after reset.
+LAUNCH_OWN_CHECKS := $(ECO_OWN_CHECKS) check-reset-known
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-checks-bad check-clock-slew-limit $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
@@ -39,17 +41,21 @@ level_netlist = $(firstword $(wildcard $(call revision_final,$1)/$1.v $(if $(eco
 SCAN_NETLISTS_rco_slice = $(call level_netlist,rco_slice)
 SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco_slice)
 
-# Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the
-# sign-off command on the base's and the ECO's configuration of each level, the own checks of both
-# revisions, and the hand-off of both with its timing reports and the comparison of its constraints with
-# the committed ones. The slice's run comes before its top's, whose levels check reads
-# it, so the base and the ECO run as two chains side by side. Two tops' runs together need more memory
-# than the machine has (each peaks at about 25 GB; the second was stopped for memory even when it started
-# after the first one's equivalence checks), so the ECO's top starts once the base's chain has ended. A
-# configuration with nothing in signoff/pending runs as a release, unless the run records its figures,
-# which a release can't. Everything runs, and the target fails at the end if any step failed.
+# Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the launch
+# ECO and its equivalence with the patched RTL, the sign-off command on each revision's configurations,
+# the own checks of every revision, and the hand-off of each with its timing reports and the comparison
+# of its constraints with the committed ones. SIGNOFF_REVISIONS narrows the run to some revisions: with
+# the launch revision alone it also compares release 1.0's rebuilt layouts with the release's sums. A
+# slice's run comes before its top's, whose levels check reads it, so the base and the 1.15 GHz
+# revisions run as two chains side by side. Two tops' runs together need more memory than the machine has
+# (each peaks at about 25 GB; the second was stopped for memory even when it started after the first
+# one's equivalence checks), so the 1.15 GHz tops start once the base's chain has ended, one after the
+# other. A configuration with nothing in signoff/pending runs as a release, unless the run records its
+# figures, which a release can't. Everything runs, and the target fails at the end if any step failed.
+SIGNOFF_REVISIONS ?= base eco launch
 SIGNOFF_CHAIN_JOBS := 7
 SIGNOFF_OWN_THREADS := 4
+signoff_has = $(filter $1,$(SIGNOFF_REVISIONS))
 signoff:
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@failed=""; \
@@ -62,6 +68,14 @@ signoff:
 	    && echo "PASS equivalence of the ECO round of $$level with the base" \
 	    || { echo "FAIL equivalence of the ECO round of $$level with the base, see $(BUILD_ROOT)/signoff/equiv_eco_$$level.log"; failed="$$failed equiv-eco-$$level"; }; \
 	done; \
+	if [ -n "$(call signoff_has,launch)" ]; then \
+	  $(MAKE) --no-print-directory launch-eco || failed="$$failed launch-eco"; \
+	  $(MAKE) --no-print-directory launch-equiv >$(BUILD_ROOT)/signoff/equiv_launch.log 2>&1 \
+	    && echo "PASS equivalence of the launch ECO's netlist with the patched RTL" \
+	    || { echo "FAIL equivalence of the launch ECO's netlist with the patched RTL, see $(BUILD_ROOT)/signoff/equiv_launch.log"; failed="$$failed launch-equiv"; }; \
+	  $(MAKE) --no-print-directory release-1-0-compare >$(BUILD_ROOT)/signoff/release_1_0_compare.log 2>&1; status=$$?; \
+	  tail -n 1 $(BUILD_ROOT)/signoff/release_1_0_compare.log; [ $$status -eq 0 ] || failed="$$failed release-1-0-compare"; \
+	fi; \
 	run_config() { \
 	  flags="$(SIGNOFF_FLAGS)"; \
 	  case "$$flags" in *--record*) ;; *) grep -q "^$$1:" signoff/pending || flags="$$flags --release";; esac; \
@@ -69,15 +83,21 @@ signoff:
 	    >$(BUILD_ROOT)/signoff/$$1.log 2>&1; status=$$?; \
 	  echo "signoff $$1$$flags: $$(tail -n 1 $(BUILD_ROOT)/signoff/$$1.log)"; return $$status; \
 	}; \
-	( run_config rco_slice && run_config riez_rco ) & base=$$!; \
-	( status=0; run_config rco_slice_eco || status=1; \
-	  while kill -0 $$base 2>/dev/null; do sleep 20; done; \
-	  run_config riez_rco_eco || status=1; exit $$status ) & eco=$$!; \
-	wait $$base || failed="$$failed signoff-base"; \
-	wait $$eco || failed="$$failed signoff-eco"; \
+	base=""; \
+	if [ -n "$(call signoff_has,base)" ]; then ( run_config rco_slice && run_config riez_rco ) & base=$$!; fi; \
+	( status=0; \
+	  if [ -n "$(call signoff_has,eco launch)" ]; then run_config rco_slice_eco || status=1; fi; \
+	  while [ -n "$$base" ] && kill -0 $$base 2>/dev/null; do sleep 20; done; \
+	  if [ -n "$(call signoff_has,eco)" ]; then run_config riez_rco_eco || status=1; fi; \
+	  if [ -n "$(call signoff_has,launch)" ]; then run_config riez_rco_launch || status=1; fi; \
+	  exit $$status ) & fast=$$!; \
+	if [ -n "$$base" ]; then wait $$base || failed="$$failed signoff-base"; fi; \
+	wait $$fast || failed="$$failed signoff-1.15GHz"; \
 	checks=""; \
-	for revision in base eco; do \
-	  ( status=0; names="$(OWN_CHECKS) check-clock-slew-limit"; [ $$revision = eco ] && names="$(ECO_OWN_CHECKS)"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  ( status=0; \
+	    case $$revision in base) names="$(OWN_CHECKS) check-clock-slew-limit";; eco) names="$(ECO_OWN_CHECKS)";; \
+	      *) names="$(LAUNCH_OWN_CHECKS)";; esac; \
 	    for check in $$names; do \
 	      $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) $$check || \
 	        { echo "signoff: $$check of the $$revision revision failed"; status=1; }; \
@@ -89,15 +109,15 @@ signoff:
 	  checks="$$checks $$!"; \
 	done; \
 	for pid in $$checks; do wait $$pid || failed="$$failed own-checks"; done; \
-	for revision in base eco; do \
+	for revision in $(SIGNOFF_REVISIONS); do \
 	  echo "own checks and hand-off, $$revision revision:"; grep -E "^(PASS|FAIL)|^signoff:" $(BUILD_ROOT)/signoff/own_$$revision.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every configuration, every own check and the hand-off of both revisions passed"
+	echo "signoff: every configuration, every own check and the hand-off of the revisions $(SIGNOFF_REVISIONS) passed"
 
 own-checks:
 	@failed=""; \
-	for check in $(if $(eco_revision),$(ECO_OWN_CHECKS),$(OWN_CHECKS)); do \
+	for check in $(if $(launch_revision),$(LAUNCH_OWN_CHECKS),$(if $(eco_revision),$(ECO_OWN_CHECKS),$(OWN_CHECKS))); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -194,12 +214,15 @@ check-buckets-bad:
 
 # Control outputs known after reset, in four states: on the RTL, and on the top's netlist with the
 # slice's and the kit's cell models
-RESET_RTL_FILES = $(TOP_RTL) tb/rco_tb_sram.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv
+# The launch revision's RTL and bench models are the patched copies.
+RESET_SOURCE = $(if $(launch_revision),$(LAUNCH_SRC)/)
+RESET_RTL_FILES = $(if $(launch_revision),$(LAUNCH_RTL),$(TOP_RTL)) \
+  $(addprefix $(RESET_SOURCE),tb/rco_tb_sram.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv)
 RESET_NETLIST_FILES = $(OWN_CELLS)/R_SEQ_RVT_TT_220101.v $(filter-out %/R_SEQ_RVT_TT_220101.v,$(CELL_MODELS)) \
-  tb/rco_tb_sram.sv tb/fakeram_256x64.sv $(SCAN_NETLISTS_riez_rco)
+  $(addprefix $(RESET_SOURCE),tb/rco_tb_sram.sv tb/fakeram_256x64.sv) $(SCAN_NETLISTS_riez_rco)
 check-reset-known: check-reset-known-rtl check-reset-known-netlist
 
-check-reset-known-rtl:
+check-reset-known-rtl: $(if $(launch_revision),launch-src)
 	@mkdir -p $(OWN_DIR)/reset_rtl$(RESET_TAG)
 	@$(call sim_four_state,$(or $(RESET_FILES),$(RESET_RTL_FILES)) scripts/reset_known_tb.sv,reset_known_tb,$(OWN_DIR)/reset_rtl$(RESET_TAG)/sim.log); \
 	status=$$?; grep -E "unknown control|RESET KNOWN" $(OWN_DIR)/reset_rtl$(RESET_TAG)/sim.log | sed -n '1,12p'; \

@@ -56,8 +56,9 @@ launch_environment = FLOW_LEVEL=riez_rco FLOW_TOP=riez_rco FLOW_BUILD=$(LAUNCH_E
 .PHONY: launch-eco
 launch-eco: $(LAUNCH_ECO)/final/riez_rco.gds
 
-# The launch targets run at the default level, where the base top's stages have no rules of their own.
-ifneq ($(LEVEL),riez_rco)
+# The launch targets run at the default level with no round given, where the base top's stages and the
+# slice round's files have no rules of their own.
+ifeq ($(LEVEL)$(ROUND),rco_slice)
 $(LAUNCH_START):
 	$(MAKE) LEVEL=riez_rco eco
 $(LAUNCH_SLICE)/views/rco_slice.lef $(LAUNCH_SLICE)/views/rco_slice_slow.lib $(LAUNCH_SLICE)/views/rco_slice_fast.lib $(LAUNCH_SLICE)/final/rco_slice.gds:

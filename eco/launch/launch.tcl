@@ -281,6 +281,8 @@ proc launch_hold_start {} {
   return $held
 }
 
+eco_print_changes placed [eco_changes $build/start.cells]
+
 # Timing of the changed cones is judged on the routed, extracted layout. Where an end misses the round's
 # margins, repair, legalize with the start cells locked and route again, up to twice.
 # The hclk inputs are repaired for hold as if they arrived 20 ps early, so that a neighbour clocked 30 ps
