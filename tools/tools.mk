@@ -94,3 +94,39 @@ equiv-eco:
 	  "report_json: report.json" \
 	  "log_file: equiv.log" >$(EQUIV_ECO_DIR)/job.yaml
 	cd $(EQUIV_ECO_DIR) && $(EQUIV_TOOL) --config job.yaml
+
+# Equivalence of the launch side's idle flag with and without launch_drained (make equiv-idle-term, in
+# proof.mk): the reference of the wrapper with rco_idle as written against a netlist of the wrapper with the
+# planted fault, both compared from a reset of 20 cycles. The reset stretcher of the wrapper has no reset of
+# its own and needs 16 of them to settle. The exit status goes to a file, as the bad case must tell a
+# difference (1) from no answer (2).
+define idle_equiv_run
+	rm -rf $(IDLE_EQUIV_DIR) && mkdir -p $(IDLE_EQUIV_DIR)/in
+	cd $(IDLE_PROOF_DIR) && $(SYNTH_TOOL) ref --top idle_proof_launch $(IDLE_PROOF_DEFINE_FLAGS) \
+	  --findings $(IDLE_EQUIV_DIR)/in/golden.findings -o $(IDLE_EQUIV_DIR)/in/golden.v \
+	  $(IDLE_PROOF_FILES) src/rtl/rco_idle.sv >$(IDLE_EQUIV_DIR)/golden.log 2>&1
+	cd $(IDLE_PROOF_DIR) && $(SYNTH_TOOL) --top idle_proof_launch $(IDLE_PROOF_DEFINE_FLAGS) \
+	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --period $(IDLE_EQUIV_PERIOD_PS) --same-polarity \
+	  --threads $(IDLE_EQUIV_THREADS) --stages $(IDLE_EQUIV_DIR)/in/stages -o $(IDLE_EQUIV_DIR)/in/candidate.v \
+	  $(IDLE_PROOF_FILES) candidate/rtl/rco_idle.sv >$(IDLE_EQUIV_DIR)/candidate.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/golden.v', 'in/golden.v.boxes']" \
+	  "  - ['in/candidate.v', 'in/golden.v.boxes']" \
+	  "verilog_design1_top: 'idle_proof_launch'" \
+	  "verilog_design2_top: 'idle_proof_launch'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(or $(realpath $(lib)),$(abspath $(lib)))'))]" \
+	  "mode: reset" \
+	  "reset: {core_rst_n: 0}" \
+	  "reset_cycles: 20" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk]" \
+	  "hints: ['in/stages']" \
+	  "threads: $(IDLE_EQUIV_THREADS)" \
+	  "budget_wall_s: $(IDLE_EQUIV_WALL)" \
+	  "report_json: report.json" \
+	  "trace_vcd: trace.vcd" \
+	  "log_file: equiv.log" >$(IDLE_EQUIV_DIR)/job.yaml
+	cd $(IDLE_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml >run.log 2>&1; echo $$? >exit; \
+	  grep "Verdict" equiv.log | sed 's/^.*Verdict/Verdict/'; test "$$(cat exit)" = 0
+endef
