@@ -293,3 +293,6 @@ include signoff.mk
 include handoff.mk
 include eco/eco.mk
 include eco/launch.mk
+
+# Proof that sb_idle needs no launch FIFO term
+include proof.mk
