@@ -1,13 +1,11 @@
 # Proof that sb_idle needs no launch FIFO term (make check-idle-term)
 #
-# The launch side of the top (scripts/idle_proof_launch.sv) is checked twice at once, with rco_idle as
-# written and with the planted fault that drops launch_drained, and the two sb_idle flags must agree in
-# every cycle after the first reset. The slices are reduced to their launch promise
-# (scripts/idle_proof_slice.sv), which a second proof checks on the emitter. The equivalence checker gave
-# no answer on this pair (equiv-idle-term, run record "Idle flag without the launch FIFO term"), so the
-# property checker proves it, by property-directed reachability.
+# The equivalence checker gives no answer on this pair (equiv-idle-term), so the property checker proves
+# it, by property-directed reachability on one launch side that feeds both idle flags.
 
-IDLE_PROOF_ROOT = $(realpath $(BUILD_ROOT))/idle_proof$(IDLE_PROOF_TAG)
+# The build folder by its real path, as the equivalence checker refuses paths through links
+IDLE_BUILD = $(or $(realpath $(BUILD_ROOT)),$(abspath $(BUILD_ROOT)))
+IDLE_PROOF_ROOT = $(IDLE_BUILD)/idle_proof$(IDLE_PROOF_TAG)
 IDLE_PROOF_SRC ?= .
 IDLE_PROOF_DEFINES ?=
 IDLE_PROOF_PATCHES ?=
@@ -99,6 +97,7 @@ check-idle-term-bad:
 # The same pair in the equivalence checker, whose command lines are in tools/tools.mk. On release 1.0 it
 # ends without an answer, which fails. On the launch revision it must find the difference.
 IDLE_EQUIV_DIR = $(IDLE_PROOF_DIR)/run
+# The period only steers the synthesis of the candidate.
 IDLE_EQUIV_PERIOD_PS := 909
 IDLE_EQUIV_THREADS := 2
 IDLE_EQUIV_WALL := 1200
@@ -112,7 +111,7 @@ equiv-idle-term-bad:
 	@$(MAKE) --no-print-directory launch-src >/dev/null
 	-@$(MAKE) --no-print-directory equiv-idle-term IDLE_PROOF_SRC=$(LAUNCH_SRC) IDLE_PROOF_DEFINES=LAUNCH_MASK \
 	  IDLE_PROOF_TAG=_launch
-	@if [ "$$(cat $(realpath $(BUILD_ROOT))/idle_proof_launch/equiv/run/exit)" = 1 ]; then \
+	@if [ "$$(cat $(IDLE_BUILD)/idle_proof_launch/equiv/run/exit)" = 1 ]; then \
 	  echo "equiv-idle-term found the difference on the launch revision, as it must"; \
 	else \
 	  echo "equiv-idle-term gave no difference on the launch revision"; exit 1; \
