@@ -41,6 +41,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `release_1_0`_ (2)         riez_rco  sign-off       +71.8 s    0       +11.7 s     0          0 s       9,628
 `release_1_0`_ (3)         rco_slice ECO sign-off   +11.3 s    0       +10.7 s     0          0 s       4,357
 `release_1_0`_ (4)         riez_rco  ECO sign-off   +51.9 s    0       +11.7 s     0          0 s       9,628
+`idle_launch_term`_        riez_rco  idle proof     n/a        n/a     n/a         n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -63,3 +64,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _eco_round1: eco_round1.rst
 .. _freeze_signoff: freeze_signoff.rst
 .. _release_1_0: release_1_0.rst
+.. _idle_launch_term: idle_launch_term.rst
