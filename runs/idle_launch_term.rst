@@ -103,7 +103,7 @@ Result
 ====================================== ============================== ===================================
 Question                               Before                         After
 ====================================== ============================== ===================================
-launch_drained needed in release 1.0   masked by reasoning, not proved not needed, proved under the
+launch_drained needed in release 1.0   masked by reasoning            not needed, proved under the
                                                                       slice's launch promise
 Slice launch promise                   not stated                     proved on the emitter RTL
 launch_drained needed with the port    not checked                    needed, a wave held by the mask
