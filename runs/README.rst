@@ -44,6 +44,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `own_simulations`_         both      own checks     n/a        n/a     n/a         n/a        n/a       n/a
 `handoff_tolerance`_ (1)   riez_rco  hand-off check +111.5     0       +18.6       n/a        n/a       n/a
 `handoff_tolerance`_ (2)   riez_rco  ECO hand-off   +92.8      0       +18.6       n/a        n/a       n/a
+`idle_launch_term`_        riez_rco  idle proof     n/a        n/a     n/a         n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -68,3 +69,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _release_1_0: release_1_0.rst
 .. _own_simulations: own_simulations.rst
 .. _handoff_tolerance: handoff_tolerance.rst
+.. _idle_launch_term: idle_launch_term.rst
