@@ -3,7 +3,7 @@
 
 CI_DIR := build/ci
 CI_JOBS ?= 8
-CI_STEPS := bench-slice bench-top buckets flow early-slice early-top floorplan floorplan-bad
+CI_STEPS := bench-slice bench-top bench-launch buckets flow early-slice early-top floorplan floorplan-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -26,6 +26,11 @@ ci-bench-slice:
 
 ci-bench-top:
 	signoff run signoff/riez_rco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-top
+
+# The same on the launch revision's patched copy of the RTL and testbench
+ci-bench-launch:
+	$(MAKE) launch-src
+	signoff run signoff/riez_rco_launch.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-launch
 
 # The testbench at 32 and 128 buckets
 ci-buckets:
