@@ -70,6 +70,7 @@ signoff:
 	done; \
 	if [ -n "$(call signoff_has,launch)" ]; then \
 	  $(MAKE) --no-print-directory launch-eco || failed="$$failed launch-eco"; \
+	  $(MAKE) --no-print-directory launch-frozen-check || failed="$$failed launch-frozen-check"; \
 	  $(MAKE) --no-print-directory launch-equiv >$(BUILD_ROOT)/signoff/equiv_launch.log 2>&1 \
 	    && echo "PASS equivalence of the launch ECO's netlist with the patched RTL" \
 	    || { echo "FAIL equivalence of the launch ECO's netlist with the patched RTL, see $(BUILD_ROOT)/signoff/equiv_launch.log"; failed="$$failed launch-equiv"; }; \

@@ -103,3 +103,15 @@ release-1-0-compare-bad:
 .PHONY: release-1-0-compare-table
 release-1-0-compare-table:
 	$(PYTHON_EXE) scripts/release_compare.py $(RELEASE_TABLE)
+
+# The [frozen] table of the launch configuration, generated from the ECO's change report. The committed
+# table must be the one that the ECO gives; launch-frozen-table writes it anew after a change of the ECO.
+.PHONY: launch-frozen-check launch-frozen-table
+launch-frozen-check: $(LAUNCH_ECO)/eco.odb
+	$(PYTHON_EXE) eco/launch/frozen_table.py $(LAUNCH_ECO)/changes.rpt $(LAUNCH_ECO)/frozen.toml
+	@cmp -s signoff/riez_rco_launch_frozen.toml $(LAUNCH_ECO)/frozen.toml \
+	  && echo "PASS the committed [frozen] table is the launch ECO's" \
+	  || { echo "FAIL the committed [frozen] table differs from the launch ECO's ($(LAUNCH_ECO)/frozen.toml)"; exit 1; }
+
+launch-frozen-table: $(LAUNCH_ECO)/eco.odb
+	$(PYTHON_EXE) eco/launch/frozen_table.py $(LAUNCH_ECO)/changes.rpt signoff/riez_rco_launch_frozen.toml
