@@ -22,6 +22,8 @@ export FLOW_TOOL_SETTINGS := tools/router_settings.tcl
 # and reads the libraries by their full paths.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST ?= $(BUILD)/8_detail_place.v
+# Synthesis stages that guide the search: those of the synthesis that the netlist descends from
+EQUIV_STAGES ?= $(BUILD)/1_synth.stages
 EQUIV_WALL := 3600
 
 EQUIV_STRIP = perl -0pe 'for my $$p (qw($(SCAN_OUTPUTS))) { s/,\s*$$p\s*\)/)/; s/\(\s*$$p\s*,/(/; s/\boutput (\[\d+:0\] )?$$p;/wire $$1$$p;/ }'
@@ -36,7 +38,7 @@ define equiv_run
 	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --threads $(THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) >$(EQUIV_DIR)/ref.log 2>&1
 	$(EQUIV_STRIP) $(EQUIV_NETLIST) >$(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/1_synth.stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
