@@ -78,7 +78,9 @@ $(LAUNCH_ECO)/final/riez_rco.gds: $(LAUNCH_ECO)/eco.odb flow/gds_merge_top.py $(
 	  --out $@ >$(LAUNCH_ECO)/final/riez_rco.log 2>&1,$(GDS_EMPTY))
 
 # Equivalence of the launch ECO's netlist with a reference written from the patched RTL, as the base's
-# equivalence target runs it, with the synthesis stages of the revision's synthesis as hints
+# equivalence target runs it. Most of the netlist descends from the base's synthesis, whose stages guide
+# the search: with the patched RTL's own stages the checker paired no clock gate (their numbers differ
+# between the two syntheses) and gave no answer within its hour.
 .PHONY: launch-equiv
 launch-equiv: BUILD = $(LAUNCH_ROOT)/riez_rco
 launch-equiv: TOP = riez_rco
@@ -88,7 +90,9 @@ launch-equiv: CLOCKS = $(CLOCKS_riez_rco)
 launch-equiv: RESETS = $(RESETS_riez_rco)
 launch-equiv: SCAN_OUTPUTS = $(SCAN_OUTPUTS_riez_rco)
 launch-equiv: EQUIV_NETLIST = $(LAUNCH_ECO)/final/riez_rco.v
-launch-equiv: $(LAUNCH_ECO)/eco.odb
+launch-equiv: EQUIV_STAGES = $(BUILD_ROOT)/riez_rco/1_synth.stages
+launch-equiv:
+	@test -f $(EQUIV_NETLIST) || { echo "launch-equiv: $(EQUIV_NETLIST) is missing, run make launch-eco first"; exit 1; }
 	$(equiv_run)
 
 # Release 1.0's layouts and views, rebuilt, must equal the release's byte for byte (GDS stream dates

@@ -429,8 +429,9 @@ def main():
     for net, value in layout_signature.items():
         if net in ("1'b0", "1'b1") or value in (0, ALL):
             continue
+        # A port's own net comes last, so that new gates sit behind the port's buffer like the old ones.
         driver = layout.driver.get(net)
-        rank = 1
+        rank = 3
         if driver and driver[0] in layout.instances:
             function = cells[layout.instances[driver[0]][0]]["pins"][driver[1]][1]
             rank = 2 if function in ("A", "(A)") else 0
@@ -624,7 +625,8 @@ def main():
                 if net is not None:
                     out.write(f"patch_join {quoted(name)} {pin} {quoted(net)}\n")
         for name, master, d_net, qn_net, sibling in flops:
-            instance = register_key(name) + name[len(register_key(name)):]
+            # Bus bits in register names are escaped in the database, as synthesis wrote them.
+            instance = name.replace("[", "\\[").replace("]", "\\]")
             out.write(f"odb::dbInst_create $patch_block [$patch_db findMaster {master}] {quoted(instance)}\n")
             out.write(f"lappend patch_flops [list {quoted(instance)} {quoted(sibling)}]\n")
             out.write(f"patch_join {quoted(instance)} D {quoted(d_net)}\n")
