@@ -287,6 +287,68 @@ bit. The findings below turned it into a launch port mask at its own offset.
      - test=ahb on the patched RTL, and test=masked_flush (a flush with a
        port masked)
 
+Review of release 1.0
+=====================
+
+Release 1.0 was reviewed against the integration notes and the statement of
+work once it had shipped. Each finding is closed by a run or test that can
+fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The integration notes ask the neighbours to clock their port
+       registers within 30 ps of the mean port-register arrival, but the
+       hand-off comparison only asked for positive slack against the mean.
+       At the fast corner an AHB-Lite interconnect register clocked 30 ps
+       early misses hold from ahb_hsize[2] to u_ahb_slave.write_lanes[1] by
+       11.4 ps (hand-off slack +18.6 ps). 36 hclk input holds are below
+       30 ps at the fast corner and 11 at the typical one, in both released
+       revisions.
+     - medium
+     - The comparison holds every port end to the tolerance that a committed
+       table states for each revision, corner and clock, and fails where a
+       row is missing. The released revisions state 25 ps (typical) and
+       18 ps (fast) for hclk and 30 ps elsewhere, since their layouts are
+       frozen. The launch ECO repairs the hclk input holds as if the inputs
+       came 20 ps early, so that revision states 30 ps everywhere.
+     - make handoff-sdc-compare on every revision and
+       make handoff-sdc-compare-bad (run records "Hand-off port tolerance"
+       and "Launch ECO")
+   * - R23
+     - The scan shift and the bucket runs called Verilator directly, and the
+       tool notes listed no simulation step, against the team's choice of
+       simulator.
+     - low
+     - Both build through the simulator's own command with the same options.
+       The tool notes list every simulation step and its tool. Sign-off's
+       testbench stays in Verilator, because the sign-off command runs it.
+     - make check-scan-shift on every revision, make check-buckets, and
+       their bad cases (run record "Own checks, scan shift and bucket runs
+       in the simulator")
+   * - R24
+     - Dropping launch_drained from sb_idle passes every run of release 1.0,
+       and the term was held redundant by reasoning alone. A free slice box
+       can raise sts_empty together with out_valid, so a proof at the top
+       needs an assumption on the slices.
+     - low
+     - With each slice held to its launch promise (no sts_empty while a
+       record is being passed out, in the cycle after, or while a wave is
+       open), itself proved on the emitter RTL, sb_idle with and without
+       the term is proved equal after a legal reset. The equivalence
+       checker left the pair undecided within 20 minutes, and an open
+       property checker stands in. The term stays in the frozen RTL, and
+       the launch revision needs it.
+     - make check-idle-term and make check-idle-term-bad (run record "Idle
+       flag without the launch FIFO term")
+
 Open points
 ===========
 
@@ -312,19 +374,26 @@ These weaknesses are known and not yet fixed.
        lch_ready[0] rises. The launch revision lets software mask a port
        that will stay not ready (R17), but a port that falls not ready
        during a wave still stalls the block in every revision.
-   * - Dropping launch_drained from sb_idle survived as a planted fault in
-       a mutant trial outside CI. With the fault
-       (tests/cases/riez_rco_bad_idle.patch) all twelve runs still pass on
-       seeds 1 to 3, including the waves that test=flush holds in the launch
-       FIFOs with lch_ready at 0.
-     - By reasoning the term is masked in the base and ECO revisions, not
-       proved redundant. A record in a launch FIFO or tap either waits
-       behind a record that a launch port holds, which keeps that port's
-       drained term low, or reaches a free port within two edges, before the
-       slice's empty status reaches the top. The bench cannot tell the two
-       designs apart. In the launch revision a mask of 0 holds a wave in its
-       launch FIFO with every port drained, so the term matters there, and
-       test=mask_change catches the fault.
+   * - The equivalence checker could not decide that launch_drained is
+       redundant in sb_idle of release 1.0 (R24).
+     - The property checker's proof stands in and rests on the slices'
+       launch promise, which is proved on the emitter. The wiring of the
+       proof's wrapper to riez_rco was checked by reading only.
+   * - An AHB reset alone sets LAUNCH_MASK back to 0xF in the launch
+       revision, and the core takes the reset value with the next
+       configuration word.
+     - On a part with a fused-off launch port every port is enabled again,
+       and the first wave that reaches that port stalls the block. The
+       integration notes ask for ahb_hresetn with core_rst_n on such a part,
+       or alone only with the block empty, and for the mask to be written
+       again. The plan keeps the mask under ahb_hresetn.
+   * - The launch revision's bench accepts either mask value for about 64
+       edges after a mask write, and changes the mask only in directed
+       runs.
+     - A fault that shows only inside that window, or only under a mask
+       change at a random time in random traffic, would pass. Sign-off's
+       mutant sample (50 mutants) drew none in the new logic, so ten planted
+       faults stand in for the mutants on the new terms.
    * - The access counts that the SRAM model keeps for the bench are
        totals over every SRAM, because the bench must not reach inside the
        design.
