@@ -27,10 +27,11 @@ ci-bench-slice:
 ci-bench-top:
 	signoff run signoff/riez_rco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-top
 
-# The same on the launch revision's patched copy of the RTL and testbench
+# The same on the launch revision's patched copy of the RTL and testbench, with the faults planted in the
+# mask's new terms, which sign-off's mutant sample does not reach
 ci-bench-launch:
 	$(MAKE) launch-src
-	signoff run signoff/riez_rco_launch.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-launch
+	signoff run signoff/riez_rco_launch.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,faults --out $(CI_DIR)/signoff-launch
 
 # The testbench at 32 and 128 buckets
 ci-buckets:
