@@ -45,7 +45,8 @@ SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco
 # ECO and its equivalence with the patched RTL, the sign-off command on each revision's configurations,
 # the own checks of every revision, and the hand-off of each with its timing reports and the comparison
 # of its constraints with the committed ones. SIGNOFF_REVISIONS narrows the run to some revisions: with
-# the launch revision alone it also compares release 1.0's rebuilt layouts with the release's sums. A
+# the launch revision alone it also compares release 1.0's rebuilt layouts with the release's sums. The
+# launch equivalence runs beside the sign-off runs, since it can take most of an hour. A
 # slice's run comes before its top's, whose levels check reads it, so the base and the 1.15 GHz
 # revisions run as two chains side by side. Two tops' runs together need more memory than the machine has
 # (each peaks at about 25 GB; the second was stopped for memory even when it started after the first
@@ -71,9 +72,7 @@ signoff:
 	if [ -n "$(call signoff_has,launch)" ]; then \
 	  $(MAKE) --no-print-directory launch-eco || failed="$$failed launch-eco"; \
 	  $(MAKE) --no-print-directory launch-frozen-check || failed="$$failed launch-frozen-check"; \
-	  $(MAKE) --no-print-directory launch-equiv >$(BUILD_ROOT)/signoff/equiv_launch.log 2>&1 \
-	    && echo "PASS equivalence of the launch ECO's netlist with the patched RTL" \
-	    || { echo "FAIL equivalence of the launch ECO's netlist with the patched RTL, see $(BUILD_ROOT)/signoff/equiv_launch.log"; failed="$$failed launch-equiv"; }; \
+	  ( $(MAKE) --no-print-directory launch-equiv THREADS=$(SIGNOFF_OWN_THREADS) >$(BUILD_ROOT)/signoff/equiv_launch.log 2>&1 ) & launch_equiv=$$!; \
 	  $(MAKE) --no-print-directory release-1-0-compare >$(BUILD_ROOT)/signoff/release_1_0_compare.log 2>&1; status=$$?; \
 	  tail -n 1 $(BUILD_ROOT)/signoff/release_1_0_compare.log; [ $$status -eq 0 ] || failed="$$failed release-1-0-compare"; \
 	fi; \
@@ -110,6 +109,11 @@ signoff:
 	  checks="$$checks $$!"; \
 	done; \
 	for pid in $$checks; do wait $$pid || failed="$$failed own-checks"; done; \
+	if [ -n "$(call signoff_has,launch)" ]; then \
+	  wait $$launch_equiv \
+	    && echo "PASS equivalence of the launch ECO's netlist with the patched RTL" \
+	    || { echo "FAIL equivalence of the launch ECO's netlist with the patched RTL, see $(BUILD_ROOT)/signoff/equiv_launch.log"; failed="$$failed launch-equiv"; }; \
+	fi; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  echo "own checks and hand-off, $$revision revision:"; grep -E "^(PASS|FAIL)|^signoff:" $(BUILD_ROOT)/signoff/own_$$revision.log; \
 	done; \
