@@ -111,7 +111,7 @@ puts "eco sweep: [llength $dead] cells left without a load"
 
 # New cells go to the middle of the cells that they connect, over nets of up to 32 pins, in passes so
 # that a cell fed only by new cells follows them.
-proc launch_centre {inst placed} {
+proc launch_centre {inst placed {with_registers 0}} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
@@ -119,7 +119,7 @@ proc launch_centre {inst placed} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour eq $inst} continue
+      if {$neighbour eq $inst || (!$with_registers && [dict exists $::new_flop_places [$neighbour getName]])} continue
       if {![dict exists $placed [$neighbour getName]] && [$neighbour getPlacementStatus] eq "NONE"} continue
       set box [$other getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -132,11 +132,35 @@ proc launch_centre {inst placed} {
 set new_cells {}
 foreach name $patch_added { lappend new_cells [$block findInst $name] }
 foreach entry $patch_flops { lappend new_cells [$block findInst [lindex $entry 0]] }
+# New registers go beside the sibling whose clock net they share, so that the clock tree's leaf reaches
+# them as it reaches its other registers. The gates follow their other connections: a mask register
+# changes only under software, and its output reaches the arbiter's late terms well ahead of them, so
+# the gates stay by the arbiter and the long wire is the register's.
 set placed [dict create]
+set new_flop_places [dict create]
+foreach entry $patch_flops {
+  lassign $entry name sibling
+  set inst [$block findInst $name]
+  $inst setLocation {*}[[$block findInst $sibling] getLocation]
+  $inst setPlacementStatus PLACED
+  dict set placed $name 1
+  dict set new_flop_places $name 1
+}
 for {set pass 0} {$pass < 8 && [dict size $placed] < [llength $new_cells]} {incr pass} {
   foreach inst $new_cells {
     if {[dict exists $placed [$inst getName]]} continue
     set centre [launch_centre $inst $placed]
+    if {![llength $centre]} continue
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+}
+# A gate that meets only new registers (the mask's own next-value logic) goes beside them.
+for {set pass 0} {$pass < 4 && [dict size $placed] < [llength $new_cells]} {incr pass} {
+  foreach inst $new_cells {
+    if {[dict exists $placed [$inst getName]]} continue
+    set centre [launch_centre $inst $placed 1]
     if {![llength $centre]} continue
     $inst setLocation {*}$centre
     $inst setPlacementStatus PLACED
