@@ -22,7 +22,7 @@ SOURCE_eco = $(BUILD_ROOT)/eco/$1/round$(or $(call eco_round,$1),N)
 STAGE_base := $(ABSTRACT_STAGE)
 STAGE_eco := eco
 # The launch revision is the ECO slice under the top of the launch ECO.
-SOURCE_launch = $(if $(filter riez_rco,$1),$(LAUNCH_ECO),$(BUILD_ROOT)/eco/$1/round$(LAUNCH_SLICE_ROUND))
+SOURCE_launch = $(if $(filter riez_rco,$1),$(BUILD_ROOT)/launch/riez_rco/eco,$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND))
 STAGE_launch := eco
 HANDOFF_STAGE ?= $(STAGE_$(REVISION))
 handoff_source = $(SOURCE_$(REVISION))
@@ -194,7 +194,8 @@ clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(cal
 	@mkdir -p $(HANDOFF_ROOT)/arrivals
 	@for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in slow) extracted=SS;; fast) extracted=FF;; *) extracted=TT;; esac; \
-	  signoff_dir=$$(echo '$(call ARRIVAL_SIGNOFF_$(REVISION),LEVEL)' | sed "s/LEVEL/$$level/"); \
+	  case $$level in rco_slice) signoff_dir=$(call ARRIVAL_SIGNOFF_$(REVISION),rco_slice);; \
+	    *) signoff_dir=$(call ARRIVAL_SIGNOFF_$(REVISION),riez_rco);; esac; \
 	  case $$corner in slow) libs="$(call corner_lib_list,slow)";; fast) libs="$(call corner_lib_list,fast)";; \
 	    *) libs="$(call corner_lib_list,typical)";; esac; \
 	  blocks=""; [ $$level = riez_rco ] && blocks="$(HANDOFF_ROOT)/rco_slice/rco_slice_$$corner.lib"; \

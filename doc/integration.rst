@@ -191,7 +191,7 @@ propagated clock arrival, on the parasitics that sign-off extracted. For the
 slice, whose own constraints count from all its registers, the table gives
 that mean. The table is the file that the hand-off constraints are generated
 from, so the two cannot differ. Times are in ps, "base" is the 1.10 GHz
-revision and "eco" the 1.15 GHz one.
+revision, "eco" the 1.15 GHz one and "launch" the launch revision.
 
 .. csv-table:: Mean clock arrival at the port registers
    :file: ../constraints/clock_arrival.tsv
@@ -233,6 +233,12 @@ corner leaves the hold check at the write lane register 11.4 ps short, and
 the interconnect's own hold margin must then cover that. The released layouts are frozen, so these figures hold for both
 revisions as delivered. The comparison fails for a revision, corner or clock
 that has no row, so every new revision states its own rows.
+
+The launch revision meets 30 ps everywhere. Its ECO repairs the hclk input
+holds as if the inputs arrived 20 ps early, which is the 30 ps less the 5.1 ps
+between the mean and the reference register's early arrival at the fast corner
+and the repair's own 8 ps margin, rounded up. The figures are in the run record
+"Release 1.1".
 
 Resets
 ======

@@ -95,3 +95,30 @@ riez_rco_eco,setup_slack_ns,0.051865
 riez_rco_eco,synth_cells,38986
 riez_rco_eco,timed_endpoints,70941
 riez_rco_eco,wire_length_um,735312
+riez_rco_launch,bench_arrival_latency_cycles,6
+riez_rco_launch,bench_masked_port_rate_x1000,3000
+riez_rco_launch,bench_roundrobin_launched_x1000,1000
+riez_rco_launch,bench_roundrobin_rate_x1000,1000
+riez_rco_launch,bench_scatter_rows_cycles,445
+riez_rco_launch,bench_scatter_sorted_cycles,461
+riez_rco_launch,bench_single_launched_x1000,998
+riez_rco_launch,bench_single_rate_x1000,1000
+riez_rco_launch,bench_spread_launched_x1000,4000
+riez_rco_launch,bench_spread_rate_x1000,4000
+riez_rco_launch,bench_stalled_port_launched_x1000,2967
+riez_rco_launch,bench_stalled_port_masked_x1000,0
+riez_rco_launch,bench_stalled_port_settled_x1000,58
+riez_rco_launch,cell_area_um2,9663.01
+riez_rco_launch,core_area_um2,228671
+riez_rco_launch,die_area_um2,232149
+riez_rco_launch,excepted_endpoints,471
+riez_rco_launch,exceptions,16
+riez_rco_launch,hold_slack_ns,0.011692
+riez_rco_launch,launch_changes,457
+riez_rco_launch,max_delays_ns,27.989
+riez_rco_launch,period_ns,0.8695
+riez_rco_launch,power_mw,365.774
+riez_rco_launch,setup_slack_ns,0.034446
+riez_rco_launch,synth_cells,38998
+riez_rco_launch,timed_endpoints,71001
+riez_rco_launch,wire_length_um,742519
