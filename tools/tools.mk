@@ -22,7 +22,7 @@ export FLOW_TOOL_SETTINGS := tools/router_settings.tcl
 # and reads the libraries by their full paths.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST ?= $(BUILD)/8_detail_place.v
-# Synthesis stages that guide the search: those of the synthesis that the netlist descends from
+# Synthesis stages that guide the search: those of the synthesis that the netlist descends from, or none
 EQUIV_STAGES ?= $(BUILD)/1_synth.stages
 EQUIV_WALL := 3600
 
@@ -38,7 +38,7 @@ define equiv_run
 	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --threads $(THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) >$(EQUIV_DIR)/ref.log 2>&1
 	$(EQUIV_STRIP) $(EQUIV_NETLIST) >$(EQUIV_DIR)/in/net.v
-	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	$(if $(EQUIV_STAGES),cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages)
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -54,7 +54,7 @@ define equiv_run
 	  "clock: [$(subst $(space),$(comma) ,$(CLOCKS))]" \
 	  $(EQUIV_CONTROL_RULE) \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
+	  "hints: [$(if $(EQUIV_STAGES),'in/stages')]" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL)" \
 	  "report_json: report.json" \
