@@ -78,9 +78,9 @@ $(LAUNCH_ECO)/final/riez_rco.gds: $(LAUNCH_ECO)/eco.odb flow/gds_merge_top.py $(
 	  --out $@ >$(LAUNCH_ECO)/final/riez_rco.log 2>&1,$(GDS_EMPTY))
 
 # Equivalence of the launch ECO's netlist with a reference written from the patched RTL, as the base's
-# equivalence target runs it. Most of the netlist descends from the base's synthesis, whose stages guide
-# the search: with the patched RTL's own stages the checker paired no clock gate (their numbers differ
-# between the two syntheses) and gave no answer within its hour.
+# equivalence target runs it but with no synthesis stages to guide it: the netlist descends from two
+# syntheses, and with either one's stages the checker gave no answer within its hour, while unguided it
+# proves the pair in under a minute.
 .PHONY: launch-equiv
 launch-equiv: BUILD = $(LAUNCH_ROOT)/riez_rco
 launch-equiv: TOP = riez_rco
@@ -90,7 +90,7 @@ launch-equiv: CLOCKS = $(CLOCKS_riez_rco)
 launch-equiv: RESETS = $(RESETS_riez_rco)
 launch-equiv: SCAN_OUTPUTS = $(SCAN_OUTPUTS_riez_rco)
 launch-equiv: EQUIV_NETLIST = $(LAUNCH_ECO)/final/riez_rco.v
-launch-equiv: EQUIV_STAGES = $(BUILD_ROOT)/riez_rco/1_synth.stages
+launch-equiv: EQUIV_STAGES =
 launch-equiv:
 	@test -f $(EQUIV_NETLIST) || { echo "launch-equiv: $(EQUIV_NETLIST) is missing, run make launch-eco first"; exit 1; }
 	$(equiv_run)
@@ -119,3 +119,11 @@ launch-frozen-check: $(LAUNCH_ECO)/eco.odb
 
 launch-frozen-table: $(LAUNCH_ECO)/eco.odb
 	$(PYTHON_EXE) eco/launch/frozen_table.py $(LAUNCH_ECO)/changes.rpt signoff/riez_rco_launch_frozen.toml
+
+# The launch equivalence must fail on the netlist with one added gate changed.
+.PHONY: launch-equiv-bad
+launch-equiv-bad:
+	@test -f $(LAUNCH_ECO)/final/riez_rco.v || { echo "launch-equiv-bad: run make launch-eco first"; exit 1; }
+	sed -f tests/cases/riez_rco_launch_bad.sed $(LAUNCH_ECO)/final/riez_rco.v >$(LAUNCH_ECO)/bad.v
+	@cmp -s $(LAUNCH_ECO)/final/riez_rco.v $(LAUNCH_ECO)/bad.v && { echo "launch-equiv-bad: the bad case changed nothing"; exit 1; } || true
+	$(call expect_failure,launch-equiv,EQUIV_NETLIST=$(LAUNCH_ECO)/bad.v EQUIV_DIR=$(realpath $(LAUNCH_ROOT))/equiv_bad)
