@@ -1159,9 +1159,10 @@ configuration's synthesized netlist, and the base's no longer matches once the
 function changes. The patched RTL is therefore synthesized on a copy with the
 same script. That netlist is the launch revision's synthesized netlist, the
 reference of its equivalence check and the source of the logic that the ECO
-script lays into the routed top. The cells that the ECO removes and adds are
-counted against 1% of the top's cells and are the only exceptions that the
-frozen check allows. The mask adds no port register. Its twelve flops are
+script lays into the routed top. The cells that the ECO adds, removes,
+resizes or moves are counted against 1% of the top's cells. The cells that
+it removes and the registers that it adds are the frozen check's exceptions,
+since the added gates change no kept item. The mask adds no port register. Its twelve flops are
 the register on hclk, the holding register on the hold gate and the core's
 copy on the capture gate, so they join the configuration crossing, and the
 crossing, clock and slack checks of the launch revision cover them with it.
@@ -1187,6 +1188,14 @@ crossing, clock and slack checks of the launch revision cover them with it.
      - Release 1.0's stall run, kept with its figures.
    * - test=ahb
      - The register map of the patched RTL, with LAUNCH_MASK at 0x24.
+
+Sign-off's bench takes at most 12 runs, which release 1.0 already uses, so
+each new run follows one of them in the same simulation (``+test=ahb
++then=masked_port``, ``+test=flush +then=masked_flush`` and
+``+test=backpressure +then=mask_change``). Each also runs alone. The stall
+run prints a third figure, stalled_port_masked_x1000, the launches of ports 1
+to 3 after port 0 is masked while it still holds its wave: it is 0, because
+the mask does not move a wave in flight.
 
 Verification plan
 =================

@@ -45,7 +45,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `handoff_tolerance`_ (1)   riez_rco  hand-off check +111.5     0       +18.6       n/a        n/a       n/a
 `handoff_tolerance`_ (2)   riez_rco  ECO hand-off   +92.8      0       +18.6       n/a        n/a       n/a
 `idle_launch_term`_        riez_rco  idle proof     n/a        n/a     n/a         n/a        n/a       n/a
-`launch_eco`_ (1)          riez_rco  launch ECO     -52.8      n/a     +12.6       n/a        n/a       n/a
+`launch_eco`_ (1)          riez_rco  launch ECO     +6.2       0       +12.6       n/a        n/a       n/a
 `launch_eco`_ (2)          riez_rco  launch ECO     +17.3      0       +12.6       n/a        n/a       9,663
 `launch_eco`_ (3)          riez_rco  sign-off part  +34.4 s    0       +11.7 s     n/a        n/a       9,663
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
