@@ -318,7 +318,8 @@ fail.
        row is missing. The released revisions state 25 ps (typical) and
        18 ps (fast) for hclk and 30 ps elsewhere, since their layouts are
        frozen. The launch ECO repairs the hclk input holds as if the inputs
-       came 20 ps early, so that revision states 30 ps everywhere.
+       came 20 ps early, so that revision states 30 ps everywhere; its
+       comparison had not yet run when it was released.
      - make handoff-sdc-compare on every revision and
        make handoff-sdc-compare-bad (run records "Hand-off port tolerance"
        and "Launch ECO")

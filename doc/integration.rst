@@ -237,8 +237,9 @@ that has no row, so every new revision states its own rows.
 The launch revision meets 30 ps everywhere. Its ECO repairs the hclk input
 holds as if the inputs arrived 20 ps early, which is the 30 ps less the 5.1 ps
 between the mean and the reference register's early arrival at the fast corner
-and the repair's own 8 ps margin, rounded up. The figures are in the run record
-"Release 1.1".
+and the repair's own 8 ps margin, rounded up. The comparison that confirms these
+rows had not run on the launch revision when it was released (run record
+"Release 1.1").
 
 Resets
 ======

@@ -48,6 +48,8 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `launch_eco`_ (1)          riez_rco  launch ECO     +6.2       0       +12.6       n/a        n/a       n/a
 `launch_eco`_ (2)          riez_rco  launch ECO     +17.3      0       +12.6       n/a        n/a       9,663
 `launch_eco`_ (3)          riez_rco  sign-off part  +34.4 s    0       +11.7 s     n/a        n/a       9,663
+`release_1_1`_ (1)         rco_slice ECO sign-off   +11.3 s    0       +10.7 s     0          0 s       4,357
+`release_1_1`_ (2)         riez_rco  sign-off       +34.4 s    0       +11.7 s     0          0 s       9,663
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -74,3 +76,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _handoff_tolerance: handoff_tolerance.rst
 .. _idle_launch_term: idle_launch_term.rst
 .. _launch_eco: launch_eco.rst
+.. _release_1_1: release_1_1.rst
