@@ -118,13 +118,25 @@ define guarded
 	if [ -f $@ ] && [ "$$sum" = "$$(cat $@.sum 2>/dev/null)" ]; then \
 	  echo "$@: inputs unchanged"; touch $@; \
 	else \
-	  rm -f $@.sum; start=$$(date +%s); \
+	  rm -f $@.sum $@.failed; echo $$$$ >$@.running; start=$$(date +%s); \
 	  echo "$@: running"; \
-	  $1 || { echo "$@: failed, see $(basename $@).log"; exit 1; }; \
+	  $1 || { test ! -f $@ || mv -f $@ $@.failed; rm -f $@.running; \
+	    echo "$@: failed, see $(basename $@).log (and $@.failed where the step writes its report there)"; exit 1; }; \
 	  echo "$$(( $$(date +%s) - start )) s" >$(basename $@).time; \
-	  echo $$sum >$@.sum; echo "$@: done in $$(cat $(basename $@).time)"; \
+	  echo $$sum >$@.sum; rm -f $@.running; echo "$@: done in $$(cat $(basename $@).time)"; \
 	fi
 endef
+
+# A guarded step that failed keeps no target (its output moves to TARGET.failed), and one that was stopped
+# leaves TARGET.running, with the process number of its shell, beside a partial target: both would
+# otherwise pass by date at the next run. The targets of stopped steps, whose shell no longer runs, are
+# removed here, before make compares dates.
+STOPPED_STEPS := $(shell for marker in $$(find -L $(BUILD_ROOT) -name '*.running' 2>/dev/null); do \
+  kill -0 "$$(cat $$marker)" 2>/dev/null || echo $$marker; done)
+ifneq ($(STOPPED_STEPS),)
+$(info removing the output of stopped steps: $(STOPPED_STEPS:.running=))
+$(shell rm -f $(STOPPED_STEPS:.running=) $(STOPPED_STEPS))
+endif
 
 STAGE_SETTINGS = $(LEVEL) $(THREADS) $(CORE_PERIOD_PS) $(VT_TAGS) $(FLOW_DONT_USE)
 FLOW_COMMON = flow/open.tcl flow/settings/$(LEVEL).tcl $(SDC_FUNC) $(SDC_SOURCES) $(BLOCK_LEFS_$(LEVEL)) $(BLOCK_LIBS_$(LEVEL))
