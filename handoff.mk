@@ -140,10 +140,13 @@ HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),$($(level)_REPORTS))
 handoff: handoff-revision $(HANDOFF_FILES)
 	@echo "handoff $(REVISION): $(words $(HANDOFF_FILES)) files in $(HANDOFF_ROOT)"
 
-# Reports of every level, mode and corner, and a summary line of each
+# Reports of every level, mode and corner, and a summary line of each. A report without its result line
+# fails the target (the loop's status is the recipe's, so it is not piped).
 timing-reports: handoff-revision $(HANDOFF_REPORTS)
-	@for report in $(HANDOFF_REPORTS); do grep -m1 "^RESULT" $$report || { echo "FAIL no result in $$report"; exit 1; }; done \
-	  | tee $(HANDOFF_ROOT)/timing_summary.txt
+	@rm -f $(HANDOFF_ROOT)/timing_summary.txt; \
+	for report in $(HANDOFF_REPORTS); do \
+	  grep -m1 "^RESULT" $$report >>$(HANDOFF_ROOT)/timing_summary.txt || { echo "FAIL no result in $$report"; exit 1; }; \
+	done; cat $(HANDOFF_ROOT)/timing_summary.txt
 
 # The hand-off SDC against the committed one: the top at every corner in both modes, each SDC in a
 # session of its own on the same netlist and the hand-off's parasitics, end by end over every end that a port starts or
@@ -205,6 +208,7 @@ clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(cal
 	  LEVEL_LIBS="$$libs $$blocks" CORE_PERIOD_PS=$(PERIOD_$(REVISION)) ARRIVAL_CORNER=$$corner \
 	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_arrival.tcl >$$log 2>&1; \
 	  grep -E "^(arrival|FAIL)" $$log || { echo "FAIL clock arrival $$level $$corner: no result, see $$log"; exit 1; }; \
+	  ! grep -q "^FAIL" $$log || exit 1; \
 	done; done
 
 # The comparison must fail on an arrival table whose slow-corner core_clk arrival at the top is 100 ps early,
