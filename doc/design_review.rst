@@ -318,11 +318,12 @@ fail.
        row is missing. The released revisions state 25 ps (typical) and
        18 ps (fast) for hclk and 30 ps elsewhere, since their layouts are
        frozen. The launch ECO repairs the hclk input holds as if the inputs
-       came 20 ps early, so that revision states 30 ps everywhere; its
-       comparison had not yet run when it was released.
+       came 20 ps early, so that revision states 30 ps everywhere, and
+       its comparison meets it (worst end 34.0 ps, an hclk input hold at
+       the fast corner).
      - make handoff-sdc-compare on every revision and
        make handoff-sdc-compare-bad (run records "Hand-off port tolerance"
-       and "Launch ECO")
+       and "Release 1.1")
    * - R23
      - The scan shift and the bucket runs called Verilator directly, and the
        tool notes listed no simulation step, against the team's choice of

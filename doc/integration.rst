@@ -213,10 +213,12 @@ So the block meets a tolerance of t ps at a corner when every port end of
 that clock keeps at least t ps of slack with the hand-off constraints, in
 both modes. The table below states the tolerance of each revision, corner and
 clock, and the reason gives the worst port end that sets it. The figures come
-from ``make handoff-sdc-compare`` of both revisions on the release 1.0 build
-(run record "Hand-off port tolerance"). They are the same in both
-revisions, because every worst end is a hold check, which the period does not
-move, and the ECO round changed nothing at the top.
+from ``make handoff-sdc-compare`` of the base and ECO revisions on the
+release 1.0 build (run record "Hand-off port tolerance") and of the launch
+revision on the release 1.1 build (run record "Release 1.1"). The base and
+ECO revisions have the same figures, because every worst end there is a hold
+check, which the period does not move, and the ECO round changed nothing at
+the top.
 
 .. csv-table:: Tolerance of the neighbours' clock arrival
    :file: ../constraints/arrival_tolerance.tsv
@@ -237,9 +239,9 @@ that has no row, so every new revision states its own rows.
 The launch revision meets 30 ps everywhere. Its ECO repairs the hclk input
 holds as if the inputs arrived 20 ps early, which is the 30 ps less the 5.1 ps
 between the mean and the reference register's early arrival at the fast corner
-and the repair's own 8 ps margin, rounded up. The comparison that confirms these
-rows had not run on the launch revision when it was released (run record
-"Release 1.1").
+and the repair's own 8 ps margin, rounded up. The comparison of the release
+1.1 build confirms these rows: the worst port ends keep 36.7 ps (core_clk) and
+34.0 ps (hclk) at the fast corner, and 48.1 ps for hclk at the typical one.
 
 Resets
 ======

@@ -97,6 +97,6 @@ missing table.
 What was not run
 ----------------
 
-The launch revision is not built yet, so it has no rows and its comparison will fail until it states
-them. The hold padding on the AHB-Lite inputs was not tried. ``make signoff`` was not run again, since
+The launch revision was not built at this commit, so it had no rows. Its rows and its comparison are in
+the run record "Release 1.1". The hold padding on the AHB-Lite inputs was not tried. ``make signoff`` was not run again, since
 no layout, constraint or flow script changed.

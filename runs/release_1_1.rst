@@ -19,8 +19,9 @@ and ran, in order:
 
 A whole run of all five configurations takes about four and a half hours, longer than the session left,
 so release 1.0's configurations were not signed off again. The byte comparison shows that the databases
-they signed off are rebuilt unchanged. The run had not ended when the work was landed: the row below
-marked "running" had not given its result, and the run was stopped with the session.
+they signed off are rebuilt unchanged. The run had not ended when the work was first landed: it was
+stopped with the session while it wrote the launch revision's hand-off timing reports. It was completed
+later on the same build folder and checkout of commit bcad0cc (section "Hand-off, completed").
 
 Results
 =======
@@ -43,7 +44,9 @@ Summed IR drop                             VDD 2.045%, VSS 2.049% (slice 0.75 to
                                            1.30%) (e)
 Flat timing                                PASS at both corners in both modes: func setup +5.1 ps (slow), hold +11.3 ps (fast)
 Known control outputs after reset          PASS on the patched RTL and on the launch netlist (400 core_clk cycles)
-Hand-off and constraint comparison         running when the work was landed (timing reports and comparison)
+Hand-off views, constraints and reports    done; every report has its result (completed later, see below)
+Hand-off constraint comparison             PASS in both modes at every corner, 30 ps tolerance met at every
+                                           corner and clock (worst end 34.0 ps, hclk, fast)
 ========================================== =================================================================
 
 Lines of riez_rco_launch's sign-off report::
@@ -66,10 +69,66 @@ stall run 2,967 and 58 as in release 1.0 and 0 after masking the stalled port, a
 The layout and netlist equal those of the development build of commit d0c9cae, whose partial sign-off
 recorded the figures in ``runs/signoff.csv`` (run record "Launch ECO").
 
+Hand-off, completed
+===================
+
+The stop had cut one timing report (the slice's functional report at the fast corner) in the middle of
+its writing. The launch revision's hand-off was then completed on the same build folder and checkout of
+commit bcad0cc, in three invocations of make, all with ``REVISION=launch OWN_THREADS=4``:
+
+1. ``make handoff timing-reports handoff-sdc-compare`` found the views and constraint files up to date
+   and ran the nine timing reports that the stop had left unrun. Make took the cut report as done by its
+   date, and ``timing-reports`` printed "FAIL no result" for it but did not fail, because its loop was
+   piped into ``tee``, so make went on to the comparison.
+2. With the cut report removed by hand, the same command ran that report and then the comparison, while
+   the first invocation's comparison was still running. The two wrote the same session logs at once: the
+   first failed on mixed logs ("no path with the hand-off constraints"), the second passed.
+3. ``make handoff-sdc-compare`` alone, on an emptied comparison folder, ran the 12 sessions once more in
+   15 minutes and passed with exit status 0. Its six results are byte for byte those of the second
+   invocation. The figures below are this run's.
+
+Since commit 45dfd82 make removes a partial result itself: a step that was stopped leaves a marker with
+its shell's process number, and the next make removes the marked target once that process is gone, and
+a failed step's output moves aside. Since commit 10c1366 ``timing-reports`` fails on a report without
+its result line (seen failing on this report with its result line taken out).
+
+The timing summary (``build/handoff/launch/timing_summary.txt``), worst slack in ps::
+
+    RESULT rco_slice func slow setup 12.5 tns 0.0 in 32.4 out 138.9 hold 25.1 tns 0.0 in 50.0 out 111.3
+    RESULT rco_slice func fast setup 207.5 tns 0.0 in 207.5 out 221.4 hold 10.7 tns 0.0 in 15.5 out 52.9
+    RESULT riez_rco func slow setup 35.6 tns 0.0 in 49.8 out 163.4 hold 30.8 tns 0.0 in 61.1 out 130.1
+    RESULT riez_rco func fast setup 208.7 tns 0.0 in 208.7 out 307.8 hold 11.7 tns 0.0 in 11.7 out 61.8
+    RESULT riez_rco shift fast setup 3761.1 tns 0.0 in 3761.1 out 4461.2 hold 11.7 tns 0.0 in 11.7 out 61.8
+
+The comparison of the hand-off constraints with the committed ones passed at every corner in both modes,
+for example::
+
+    tolerance launch fast core_clk stated  30.0 ps, met   36.7 ps at in hold g_port[2].u_skid.entry_record[0][50]$_DFFE_PP_/D from rec_data[178]
+    tolerance launch fast hclk     stated  30.0 ps, met   34.0 ps at in hold u_ahb_slave.read_select[2]$_DFFE_PP_/D from ahb_haddr[4]
+    PASS sdc compare riez_rco func fast: 2169 ends within 5 ps of the shift of the reference, and none below its clock's tolerance (core_clk 30 ps, hclk 30 ps)
+    PASS sdc compare riez_rco shift fast: 30857 ends within 5 ps of the shift of the reference, and none below its clock's tolerance (core_clk 30 ps, hclk 30 ps)
+
+Worst hand-off slack in ps over both modes for each kind of port end, against the 30 ps that the
+tolerance table states for the launch revision:
+
+======== ========= ========= ======== ========= ======== ======== =========
+corner   clock     in setup  in hold  out setup out hold met      stated
+======== ========= ========= ======== ========= ======== ======== =========
+slow     core_clk  89.5      100.8    123.7     90.3     89.5     30
+typical  core_clk  188.8     59.2     231.7     56.7     56.7     30
+fast     core_clk  233.6     36.7     282.9     37.0     36.7     30
+slow     hclk      490.1     74.0     643.1     126.6    74.0     30
+typical  hclk      636.5     48.1     825.8     81.8     48.1     30
+fast     hclk      690.5     34.0     930.2     56.6     34.0     30
+======== ========= ========= ======== ========= ======== ======== =========
+
+The hclk input holds that the released revisions meet only at 25 ps (typical) and 18.6 ps (fast) now
+keep 48.1 and 34.0 ps, from the launch ECO's hold repair of the AHB-Lite inputs. The tolerance table's
+launch rows now give these worst ends as their reasons; the tolerances are unchanged.
+
 What was not run
 ================
 
 The base and ECO configurations' sign-off and own scripts (their layouts are byte for byte those of
-release 1.0). The launch revision's hand-off, timing reports and constraint comparison did not finish in
-the release run, so its stated tolerance of 30 ps is not yet confirmed. CI (``make ci``, 9 of 9 steps) passed on a clean clone of commit bcad0cc with an empty
+release 1.0). CI (``make ci``, 9 of 9 steps) passed on a clean clone of commit bcad0cc with an empty
 HOME, beside the release run.
