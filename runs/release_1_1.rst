@@ -126,6 +126,32 @@ The hclk input holds that the released revisions meet only at 25 ps (typical) an
 keep 48.1 and 34.0 ps, from the launch ECO's hold repair of the AHB-Lite inputs. The tolerance table's
 launch rows now give these worst ends as their reasons; the tolerances are unchanged.
 
+Confirmation run, commit 8b58c1e
+================================
+
+Commit 8b58c1e has release 1.1's design files, scripts and configurations; after bcad0cc it changes
+only the failure handling of make (commits 45dfd82 and 10c1366), the reasons in the tolerance table and
+documents. One run of ``make signoff SIGNOFF_REVISIONS=launch`` on a clean clone of it, with an empty
+build folder, ran from 06:51 to 09:05 without a stop and exited with status 0. It printed::
+
+    PASS equivalence of the ECO round of rco_slice with the base
+    PASS equivalence of the ECO round of riez_rco with the base
+    PASS the committed [frozen] table is the launch ECO's
+    PASS release compare: 15 files equal the release's
+    signoff rco_slice_eco --release: SIGNOFF PASS rco_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff riez_rco_launch --release: SIGNOFF PASS riez_rco_launch: 32 passed; not applicable: antenna, rebuilt
+    PASS equivalence of the launch ECO's netlist with the patched RTL
+    ...
+    PASS sdc compare riez_rco shift fast: 30857 ends within 5 ps of the shift of the reference, and none below its clock's tolerance (core_clk 30 ps, hclk 30 ps)
+    signoff: every configuration, every own check and the hand-off of the revisions launch passed
+
+Every figure of both sign-off reports equals that of the release run but the simulators' run times. The
+launch revision's synthesized netlist, ECO database and final netlist are byte for byte those of the
+release run (its GDS differs in the stream's date). Every own script gave the same result as in the
+release run (scan shift through 4 and 16 chains, chain 8 at 3,794 and chain 15 at 101 flops; reset
+known on the patched RTL and netlist), and the hand-off's timing summary and its six comparison results
+are byte for byte those of the completed hand-off above.
+
 What was not run
 ================
 
