@@ -86,6 +86,22 @@ Equivalence
 
 Sign-off's rtl check compares the final netlist with the patched RTL, and its equiv check with the
 revision's synthesized netlist. The project's own ``make launch-equiv`` compares the final netlist with
-a reference that synthesis writes from the patched RTL. Its first run, with the patched synthesis's
-stages as hints, paired none of the inferred clock gates and ended INCONCLUSIVE after its hour, so the
-base's stages guide it now.
+a reference that synthesis writes from the patched RTL, and gives the checker no synthesis stages to
+guide it (``EQUIV_STAGES`` is empty in ``eco/launch.mk``). The netlist descends from two syntheses, the
+base's for the start cells and the patched RTL's for the new cones. With the patched synthesis's stages
+as hints the checker paired none of the inferred clock gates, whose numbers differ between the two
+syntheses, and ended INCONCLUSIVE after its hour. With the base's stages it had not answered after
+31 minutes. Unguided it proves the pair EQUIVALENT in well under a minute:
+
+=========================================== ==================== ===============
+Build                                       Verdict              Checker's time
+=========================================== ==================== ===============
+release run, commit bcad0cc                 EQUIVALENT           38.0 s
+confirmation run, commit 8b58c1e            EQUIVALENT           25.6 s
+bad case, on the confirmation run's netlist NOT-EQUIVALENT       44.7 s
+=========================================== ==================== ===============
+
+The times are the wall times in the checker's report, without the reference's synthesis. The bad case
+(``make launch-equiv-bad``) turns the first OR2 that the ECO added into an AND2, and the target passes
+only because the checker then finds a difference, here at ``lch_data[102]``. It was run on a copy of the
+confirmation run's final netlist, with the launch makefile of commit 69e6db7, which is that of bcad0cc.
