@@ -396,6 +396,14 @@ These weaknesses are known and not yet fixed.
        change at a random time in random traffic, would pass. Sign-off's
        mutant sample (50 mutants) drew none in the new logic, so ten planted
        faults stand in for the mutants on the new terms.
+   * - Scan chain 14 passes all four chains of slice 7 and holds 6,722
+       flops, against 3,788 to 3,794 in chains 0 to 13, in every revision.
+     - Every pattern shifts for 6,722 cycles (67.2 us at 100 MHz), 1.69
+       times the 3,985 of a balanced set of 15 core_clk chains. The chains
+       are frozen with the layouts. A derivative with new slice views would
+       cut each slice into eight chains, which balances the top's chains at
+       about 3,985 flops (Riez-RCO specification, section Scan and clock
+       gating).
    * - The access counts that the SRAM model keeps for the bench are
        totals over every SRAM, because the bench must not reach inside the
        design.

@@ -259,6 +259,44 @@ the counters, while the AHB registers keep their values and are sent to the
 core again. An AHB reset alone restores the register defaults and loses no
 record. The details are in the Riez-RCO interface document, section Resets.
 
+Scan
+====
+
+The chip's scan controller drives the 16 chains through ``scan_in`` and
+``scan_out``, with scan_en at 1 and both clock pins on the 100 MHz shift
+clock. Chain 15 holds the hclk flops, and chains 0 to 14 the core_clk flops of
+the top and the slices. A pattern takes as many shift cycles as the longest
+chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - chains
+     - flops, base and ECO
+     - flops, launch
+     - shift at 100 MHz
+   * - 0 to 13
+     - 3,788 to 3,791
+     - 3,788 to 3,794
+     - up to 37.9 us
+   * - 14
+     - 6,722
+     - 6,722
+     - 67.2 us
+   * - 15
+     - 93
+     - 101
+     - 1.0 us
+
+Every pattern therefore shifts for 6,722 cycles (67.2 us) in every revision.
+This is a known weakness: chain 14 passes all four chains of slice 7, and a
+balanced set of 15 core_clk chains would hold 3,985 flops each and shift in
+39.9 us, so the tester spends 1.69 times the shift time that the block needs.
+The chains are frozen with the layouts. The balance that a derivative with new
+slice views would take is given in the Riez-RCO specification, section Scan
+and clock gating.
+
 AHB usage
 =========
 

@@ -844,6 +844,50 @@ the 10 ns shift clock, and both clock ports carry the shift clock. Clock gates
 are ``rco_clock_gate`` (ICGx1 with SE tied to scan_en), instantiated in the
 RTL or inferred by synthesis on register banks with a common enable.
 
+The scan shift simulation traces the chains in each revision's final netlist.
+A slice's four chains hold 1,467, 1,467, 1,467 and 1,465 flops (5,866 in all),
+and the top's strips hold 856 or 857 core_clk flops each (860 in chain 8 of
+the launch revision):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - top chain
+     - carries
+     - base and ECO
+     - launch
+   * - 0 to 13
+     - a strip of top flops and two slice chains
+     - 3,788 to 3,791
+     - 3,788 to 3,794
+   * - 14
+     - a strip of top flops and all four chains of slice 7
+     - 6,722
+     - 6,722
+   * - 15
+     - the hclk flops
+     - 93
+     - 101
+
+Both clocks shift together, so a pattern takes as many shift cycles as the
+longest chain: 6,722 in every revision, which is 67.2 us at the 100 MHz shift
+clock.
+
+This is a known weakness of every revision. Chain 14 is 1.77 times as long as
+chains 0 to 13, and 1.69 times the 3,985 flops that each chain would hold in a
+balanced set (59,775 core_clk flops over 15 chains in the launch revision,
+59,771 in the base), so every pattern shifts 2,737 cycles (27.4 us) more than
+it needs. The 32 slice chains cannot be split evenly over 15 chains, and the
+top's flops were cut into equal strips instead of being spread against the
+slice chains. The chains are part of the frozen layouts and stay as they are.
+With the slice's four chains a new top could do no better than about 4,400
+flops, in the two chains that must carry three slice chains and no top flop.
+A derivative with new slice views should cut each slice into eight chains of
+733 or 734 flops instead. Eleven top chains then carry four slice chains and about 1,052 top
+flops, and four carry five slice chains and about 319 top flops, so every
+chain holds about 3,985 flops and a pattern shifts in 39.9 us.
+
 Timing ECO to 1.15 GHz
 ======================
 

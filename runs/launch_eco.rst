@@ -79,7 +79,8 @@ The [frozen] table (``signoff/riez_rco_launch_frozen.toml``) is generated from t
 sign-off refuses exceptions that match no change, so they are not listed there; the goals count them.
 
 Scan chains: chain 8 (through slices 4 and 5) grows from 3,790 to 3,794 flops with the core copy of the
-mask, and chain 15, the hclk chain, from 93 to 101 flops. The scan shift passes through all 16 chains.
+mask, and chain 15, the hclk chain, from 93 to 101 flops. Chain 14 keeps its 6,722 flops, the longest
+chain of every revision. The scan shift passes through all 16 chains.
 
 Equivalence
 ===========
