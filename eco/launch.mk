@@ -102,11 +102,36 @@ release-1-0-compare:
 	$(PYTHON_EXE) scripts/release_compare.py runs/release_1_0.sha256
 
 release-1-0-compare-bad:
-	$(call expect_failure,release-1-0-compare-table,RELEASE_TABLE=tests/cases/release_1_0_bad.sha256)
+	$(call expect_failure,release-compare-table,RELEASE_TABLE=tests/cases/release_1_0_bad.sha256)
+	$(call release_bad_check,build/rco_slice/final/rco_slice.def)
 
-.PHONY: release-1-0-compare-table
-release-1-0-compare-table:
-	$(PYTHON_EXE) scripts/release_compare.py $(RELEASE_TABLE)
+# Release 1.1's launch databases and hand-off views in the same way. The hand-off views are written from
+# sign-off's extraction, so the launch revision's sign-off and hand-off must have run first.
+.PHONY: release-1-1-compare release-1-1-compare-bad
+release-1-1-compare:
+	$(PYTHON_EXE) scripts/release_compare.py runs/release_1_1.sha256
+
+release-1-1-compare-bad:
+	$(call expect_failure,release-compare-table,RELEASE_TABLE=tests/cases/release_1_1_bad.sha256)
+	$(call release_bad_check,build/launch/riez_rco/eco/final/riez_rco.gds)
+
+.PHONY: release-compare-table
+RELEASE_COMPARE_LOG = $(BUILD_ROOT)/release_compare_table.log
+release-compare-table:
+	@mkdir -p $(BUILD_ROOT)
+	@$(PYTHON_EXE) scripts/release_compare.py $(RELEASE_TABLE) >$(RELEASE_COMPARE_LOG) 2>&1; status=$$?; \
+	  cat $(RELEASE_COMPARE_LOG); exit $$status
+
+# release_bad_check: the bad table's comparison failed on file $1 alone, not on a file that is missing
+define release_bad_check
+	@others=$$(grep "^FAIL release compare: " $(RELEASE_COMPARE_LOG) | grep -v " files differ or are missing$$" \
+	  | grep -vxF "FAIL release compare: $1 differs from the release"); \
+	if grep -qxF "FAIL release compare: $1 differs from the release" $(RELEASE_COMPARE_LOG) && [ -z "$$others" ]; then \
+	  echo "release compare: the bad table failed on the wrong sum of $1 alone"; \
+	else \
+	  echo "release compare: the bad table did not fail on the wrong sum of $1 alone, see $(RELEASE_COMPARE_LOG)"; exit 1; \
+	fi
+endef
 
 # The [frozen] table of the launch configuration, generated from the ECO's change report. The committed
 # table must be the one that the ECO gives; launch-frozen-table writes it anew after a change of the ECO.

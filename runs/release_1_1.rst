@@ -152,6 +152,33 @@ release run (scan shift through 4 and 16 chains, chain 8 at 3,794 and chain 15 a
 known on the patched RTL and netlist), and the hand-off's timing summary and its six comparison results
 are byte for byte those of the completed hand-off above.
 
+Table of sums
+=============
+
+``runs/release_1_1.sha256`` holds the sums of 28 files of the release run's build folder, written by
+``scripts/release_compare.py --write`` from a scratch folder whose ``build`` pointed to it: the launch
+revision's synthesized netlist, its final DEF, netlist and GDS, and every hand-off file of both levels
+but the SPEF (LEF, Liberty of each corner, GDS, netlist and the six stand-alone SDC files). The table was
+then compared with the confirmation run's build folder, an independent build from an empty folder, in
+the same way::
+
+    PASS release compare: 28 files equal the release's
+
+The hand-off SPEF files are left out of the table. Each is a copy of sign-off's extraction, and the two
+builds' copies differ only in their ``*DATE`` line, which holds the time of the extraction. The LEF and
+Liberty views, which are written from that extraction, are equal. ``make release-1-1-compare`` runs the
+comparison, and ``make release-1-1-compare-bad`` gives it the table with the final GDS's sum changed in
+one digit. Against the confirmation build the bad case failed on that file alone, as it must::
+
+    FAIL release compare: build/launch/riez_rco/eco/final/riez_rco.gds differs from the release
+    FAIL release compare: 1 of 28 files differ or are missing
+    release compare: the bad table failed on the wrong sum of build/launch/riez_rco/eco/final/riez_rco.gds alone
+
+The bad target also fails where a file is missing instead (seen with the hand-off folder absent), and
+``make release-1-0-compare-bad`` now checks its own case in the same way. Both comparisons and both bad
+cases passed against the confirmation build. The hand-off views exist only once the launch revision has
+been signed off and handed off, so a release run that compares this table must run both first.
+
 What was not run
 ================
 
