@@ -13,7 +13,9 @@ changed as the fix column says, and the specification describes the design
 after those changes. The last column names the test or check that covers
 each case, not its result, except for R16, where it also gives the run that
 closed it. R17 to R21 come from the review of the launch revision's plan,
-in their own section below.
+R22 to R24 from the review of release 1.0, R25 to R29 from the review of
+the spare and metal revisions' plan, and R30 to R32 from the review of
+release 1.1, each in its own section below.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +352,154 @@ fail.
        the launch revision needs it.
      - make check-idle-term and make check-idle-term-bad (run record "Idle
        flag without the launch FIFO term")
+
+Review of release 1.1
+=====================
+
+Release 1.1 was reviewed against its run records, the README and the
+specification once it had shipped. Each finding is closed by a change that
+can be seen in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30
+     - The run record "Launch ECO", section Equivalence, said that the base's
+       synthesis stages guide the launch equivalence, while make has run it
+       with no stages since commit bcad0cc. A rerun as the record described
+       it, with the base's stages, had given no answer after 31 minutes.
+     - low
+     - The record says that the equivalence runs unguided and gives the
+       checker's times in the release and confirmation runs (38.0 s and
+       25.6 s) and the bad case.
+     - make launch-equiv and make launch-equiv-bad (run record "Launch
+       ECO", section Equivalence)
+   * - R31
+     - The README named releases 1.0 and 1.1 by the tags release-1.0 and
+       release-1.1, but a clone of main holds no tag, so neither name
+       checks out.
+     - low
+     - The README and the records name the releases by their commits alone,
+       cd62d19 and bcad0cc, which a clone of main checks out.
+     - git checkout of both commits on a clone of main, which holds no tag
+   * - R32
+     - Scan chain 14 passes all four chains of slice 7 and holds 6,722
+       flops, against 3,788 to 3,794 in chains 0 to 13, so every pattern
+       shifts for 6,722 cycles (67.2 us at 100 MHz), 1.77 times chains 0 to
+       13 and 1.69 times the 3,985 of a balanced set. The 32 slice chains
+       cannot split evenly over 15 core_clk chains, and the top's flops were
+       cut into equal strips instead of being spread against the slice
+       chains. The specification and the integration notes gave neither the
+       chain lengths nor the shift time.
+     - medium
+     - None in the frozen layouts. The specification and the integration
+       notes give the chain lengths and the shift time of every revision and
+       list the imbalance as a weakness, and the specification gives the
+       balance that a derivative with new slice views would take (eight
+       chains a slice, about 3,985 flops in every top chain).
+     - make check-scan-shift on every revision, which prints each chain's
+       length (run record "Release 1.1")
+
+Spare and metal revisions
+=========================
+
+The plan of release 1.2 adds spare cells to the launch revision's tapeout
+database as revision spare, and makes a metal-only change on them as
+revision metal, which adds STATUS[7:4] LAUNCH_BUSY and PARAMS[15:12]
+REVISION. It was reviewed in the same way against the RTL, the flow
+settings, the makefiles and sign-off's notes, and changed as the fix column
+says. The last column names the test or run that covers each finding. Its
+results are added as the runs are done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - LAUNCH_BUSY taken from the owner registers falls when a wave's last
+       record is pushed into the port's two-entry output stage, not when it
+       transfers. A port masked while lch_ready is low, with its last
+       records waiting there, reads 0, and software takes it as drained. No
+       planned run told the two apart, since the stall run keeps the mask at
+       0xF and the mid-wave mask run has lch_ready high. Tapping the owners'
+       next-state nets instead would load the top's worst setup ends, which
+       a metal-only change cannot resize.
+     - high
+     - Bit p is a core_clk register loaded from the owner registers and the
+       port's output-stage valids, so it stays 1 until the last record has
+       transferred. The latency bound counts that register.
+     - the metal revision's bench run that masks a port while its
+       lch_ready is 0 and its last records wait in the output stage, in
+       which LAUNCH_BUSY must read 1 until the last one transfers, and the
+       planted fault that takes the bit from ownership alone, which that run
+       must catch
+   * - R26
+     - Spare flops left on a clock leaf are new sinks, which a frozen clock
+       tree with no exception refuses, and the metal revision's exceptions
+       would then name flops that were already sinks. The nearest hclk leaf
+       to the AHB slave may be that of the hold or capture gate, on which a
+       synchronizer samples only when a handshake starts. A flop far from
+       its leaf's sinks cannot move in a metal-only change: in the launch
+       ECO's first build a register 130 um from its leaf added 24 ps,
+       against 20.7 ps of skew left under 100 ps.
+     - high
+     - The spare flops' clock, scan-enable and scan-in pins are tied. A new
+       flop joins an ungated leaf of its own clock and a chain of that clock
+       through metal, within a distance derived from the skew left, and the
+       metal revision's clock tree exceptions name exactly the flops that
+       join.
+     - sign-off's frozen and clocks checks on the spare and metal
+       revisions, the own insertion delay and skew script on both, and the
+       scan shift through every chain with the new chain lengths
+   * - R27
+     - The top's floorplan makes no rows in the gaps between slices, which
+       are narrower than twice the row halo, so spares planned there cannot
+       be legalized with every start cell locked. The busy crossing from
+       the south corridor to the north has no row on its way either.
+     - medium
+     - Spares go only in the corridors, densest in the mid-strip spans. The
+       crossing's wire is driven as one net from a corridor and budgeted
+       against the constraint that the other crossings have.
+     - the spare stage's placement, with every spare in a corridor row and
+       no start cell moved, sign-off's slack on the metal revision, and the
+       crossing's path in the metal revision's run record
+   * - R28
+     - The floorplan check reads each level's base detailed placement
+       whatever the revision, so it would print the base's 52.0% for the
+       spare revision (the signed-off slice fills 54.0% of its core after
+       the clock tree and repairs). Its scan item fails on every scan flop
+       outside a chain, which every unused spare flop is.
+     - medium
+     - Utilization is read from each revision's final database and held to
+       52% within 3 points. The check reads that database and exempts
+       unused spare flops by their name prefix. New flops always join a
+       chain, since the design is full scan.
+     - the floorplan check on the spare and metal revisions, seen to fail
+       once on a bad input
+   * - R29
+     - Release 1.1 had no table of sums, so a byte comparison of its launch
+       databases would compare a build with sums written from itself and
+       prove nothing.
+     - medium
+     - Release 1.1's commit is built on a clean clone, its sums are
+       committed beside release 1.0's, and the release run compares both
+       tables.
+     - make release-1-0-compare and make release-1-1-compare in the
+       release run, and make release-1-0-compare-bad and make
+       release-1-1-compare-bad, each of which must fail on its one wrong
+       sum. The table was also compared with a second clean build (run
+       record "Release 1.1", section Table of sums)
 
 Open points
 ===========
