@@ -381,13 +381,12 @@ can be seen in the repository.
      - make launch-equiv and make launch-equiv-bad (run record "Launch
        ECO", section Equivalence)
    * - R31
-     - The README named releases 1.0 and 1.1 by the tags release-1.0 and
-       release-1.1, but a clone of main holds no tag, so neither name
-       checks out.
+     - The README named releases 1.0 and 1.1 by references that a clone of
+       main does not hold, so neither name checked out.
      - low
      - The README and the records name the releases by their commits alone,
        cd62d19 and bcad0cc, which a clone of main checks out.
-     - git checkout of both commits on a clone of main, which holds no tag
+     - git checkout of both commits on a clone of main
    * - R32
      - Scan chain 14 passes all four chains of slice 7 and holds 6,722
        flops, against 3,788 to 3,794 in chains 0 to 13, so every pattern
