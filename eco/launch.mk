@@ -107,9 +107,14 @@ release-1-0-compare-bad:
 
 # Release 1.1's launch databases and hand-off views in the same way. The hand-off views are written from
 # sign-off's extraction, so the launch revision's sign-off and hand-off must have run first.
-.PHONY: release-1-1-compare release-1-1-compare-bad
+.PHONY: release-1-1-compare release-1-1-compare-bad release-1-1-compare-layouts
 release-1-1-compare:
 	$(PYTHON_EXE) scripts/release_compare.py runs/release_1_1.sha256
+
+# The launch revision's synthesized netlist and layouts alone, for runs that do not sign the launch
+# revision off and so build none of its hand-off views
+release-1-1-compare-layouts:
+	$(PYTHON_EXE) scripts/release_compare.py runs/release_1_1.sha256 --only build/launch/
 
 release-1-1-compare-bad:
 	$(call expect_failure,release-compare-table,RELEASE_TABLE=tests/cases/release_1_1_bad.sha256)

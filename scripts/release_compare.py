@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Compare built files with a release's table of SHA-256 sums.
 
-Usage: release_compare.py TABLE [--write]
+Usage: release_compare.py TABLE [--write] [--only PREFIX]
 
 The table has one line per file: the sum and the path. GDS files are summed with the dates of their
 library and structure records set to zero, since streaming stamps the time of the run and nothing else
 differs between identical builds. With --write the table is written from the files as they stand.
+With --only, only the files whose paths start with PREFIX are compared, and the table must name some.
 """
 
 import hashlib
@@ -48,6 +49,12 @@ def main():
         sys.exit("usage: release_compare.py TABLE [--write]")
     table = sys.argv[1]
     lines = [line.split() for line in open(table) if line.strip() and not line.startswith("#")]
+    if "--only" in sys.argv[2:]:
+        position = sys.argv.index("--only")
+        if position + 1 >= len(sys.argv):
+            sys.exit("usage: release_compare.py TABLE [--write] [--only PREFIX]")
+        prefix = sys.argv[position + 1]
+        lines = [entry for entry in lines if len(entry) != 2 or entry[1].startswith(prefix)]
     if "--write" in sys.argv[2:]:
         header = [line for line in open(table) if line.startswith("#")]
         with open(table, "w") as out:
