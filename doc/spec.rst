@@ -1197,6 +1197,179 @@ run prints a third figure, stalled_port_masked_x1000, the launches of ports 1
 to 3 after port 0 is masked while it still holds its wave: it is 0, because
 the mask does not move a wave in flight.
 
+Spare cells
+===========
+
+The launch revision is the next stepping's all-layer database, so any change
+after its base layers are made must be possible in metal alone. The spare
+revision therefore adds unused cells to the slice of ECO round 1 and to the
+launch revision's routed top, with the function unchanged. A later fix is
+built from these cells by rewiring them in metal, without adding, moving or
+resizing a cell.
+
+Spare group
+-----------
+
+Spares come in groups of 18 cells, laid next to each other. The kinds were
+chosen so that a typical fix can be built inside one group: a small decode
+from two-input gates and the AND-OR and OR-AND gates, a compare or parity bit
+from the XOR, a new register or synchronizer stage from the scan flops, a
+long wire from the strong buffer and a hold repair from the hold buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 38
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - inv
+     - INVx1
+     - 2
+     - inversion, a polarity fix
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - decode and gating terms
+   * - and2, or2
+     - AND2x2, OR2x2
+     - 1 each
+     - decode and gating terms
+   * - ao21, oa21
+     - AO21x1, OA21x2
+     - 1 each
+     - a select or a set/hold term of a new register
+   * - xor2
+     - XOR2x1
+     - 1
+     - compare and parity
+   * - buf
+     - BUFx12f
+     - 1
+     - a wire across the strip's height (about 136 um at the top)
+   * - hold
+     - HB1xp67
+     - 1
+     - hold repair
+   * - flop
+     - SDFHx1
+     - 2
+     - a register or a synchronizer stage
+   * - flopx2
+     - SDFHx2
+     - 1
+     - a register with a heavier load
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - the group's constant inputs
+
+Each kind takes the threshold that most of the level's cells of its function
+have. That is RVT for every kind but the tie cells, which the design uses in
+LVT only. The kit's hold buffer is not used by the design, so it takes RVT as
+well.
+
+A spare's inputs are tied to its group's tie cells and its outputs are left
+open. TIELO drives the flops' D, CLK, SE and SI pins and the inputs of the
+inverters, buffers and XOR (18 pins), and TIEHI drives the inputs of the
+other gates (18 pins). A spare flop is therefore no sink of the clock tree
+and is in no scan chain until a fix joins it to both. Every spare cell is
+dont_touch, so that no repair sizes or removes it. Names start with
+``spare_``, then the group and the kind, for example ``spare_g07_nand2_1`` and
+``spare_g07_flop_0``, so that checks can exempt unused spares by the prefix.
+
+Groups in a slice
+-----------------
+
+A slice has 15 groups, 270 cells or 1.03% of its 26,283 cells. The likely
+fixes in a slice lie in the bucket counters (the intake's counts and the
+scatter's write pointers), the intake and the emitter, so the groups are
+placed over those units. The script finds each unit's cells by instance
+name, cuts them into columns of equal cell count and each column into rows
+of equal count, and places a group at the median of each part. The spare
+stage prints each group's place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit (instances)
+     - groups
+     - place
+   * - intake (``u_intake``)
+     - 2 x 2
+     - mid-north, under the in_ pins
+   * - scatter (``u_scatter``)
+     - 3 x 2
+     - the middle band and the SRAM channels
+   * - scan (``u_scan``)
+     - 1
+     - the middle band
+   * - input buffer (``u_input_buffer``)
+     - 1
+     - north-west
+   * - emitter (``u_emitter``)
+     - 3 x 1
+     - mid-south, over the out_ pins
+
+Groups at the top
+-----------------
+
+The top has rows only in its two corridors, since the gaps between slices
+are narrower than twice the row halo, so every top group lies in a corridor.
+The top's likely fixes lie where its control logic sits: the AHB slave, the
+port skids and the ingress queues in the north corridor, and the launch
+arbiter, launch ports and launch FIFOs in the south corridor, all near
+mid-strip. Each corridor's mid-strip span is the range that holds the middle
+90% of those cells, found by instance name. Groups are spaced evenly in the
+span, and more sparsely in the outer spans from its edges to the corridor's
+last logic cells toward the clock taps at the ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 14 26
+
+   * - corridor
+     - mid-strip span (instances)
+     - groups
+     - outer spans
+   * - north
+     - ``u_ahb_slave``, ``g_port*``, ``g_slice*.u_queue``, ``u_config_receive``
+     - 13
+     - 4 west, 3 east
+   * - south
+     - ``u_launch_arbiter``, ``g_launch*``, ``g_slice*.u_launch_fifo``
+     - 7
+     - 2 west, 2 east
+
+That gives 31 groups, 558 cells or 1.00% of the top's 55,948 cells. The first
+metal-only change on this revision needs about 12 flops, four in the south
+corridor by the launch ports and eight in the north by the AHB slave, and 20
+to 30 two-input gates there. The mid-strip groups hold 39 flops and 91
+two-input gates in the north and 21 flops and 49 two-input gates in the
+south.
+
+Spare stage
+-----------
+
+The stage starts from a copy of each level's routed database with fill. It
+takes the fill out, locks every start cell, creates the groups at their
+planned places and legalizes them. It fails if a start cell moved or was
+removed. The tie nets are routed incrementally, and fill is placed again
+after them. The stage then runs the same final checks as the ECO rounds and
+writes the level's hand-off files. The spare slice is a new master whose LEF
+must equal that of ECO round 1, so that the top's wiring over the slices
+stays legal, and the stage fails where it differs. The top reads the spare
+slice's views and GDS.
+
+For the later metal change the stage writes ``spares.rpt`` beside the
+database, with each spare's instance, master, group, place and the tie net
+of each input. It also prints, for each kind, the largest distance from any
+logic cell of the level to the nearest spare of that kind, and the level's
+utilization (cells, taps and macros over the core) taken from its final
+database.
+
 Verification plan
 =================
 
