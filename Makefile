@@ -305,6 +305,7 @@ include signoff.mk
 include handoff.mk
 include eco/eco.mk
 include eco/launch.mk
+include eco/spare.mk
 
 # Proof that sb_idle needs no launch FIFO term
 include proof.mk

@@ -1,0 +1,316 @@
+# Spare cells on a routed level: groups of spares placed where the level's logic lies, with every start
+# cell locked, their inputs tied, the tie nets routed incrementally and fill placed again
+source eco/eco.tcl
+set dbu [$block getDefUnits]
+
+# Group contents: kind, cell function and count. Inputs of the first set are tied low, the rest high.
+set group_kinds {
+  inv INVx1 2  nand2 NAND2x1 2  nor2 NOR2x1 2  and2 AND2x2 1  or2 OR2x2 1  ao21 AO21x1 1  oa21 OA21x2 1
+  xor2 XOR2x1 1  buf BUFx12f 1  hold HB1xp67 1  flop SDFHx1 2  flopx2 SDFHx2 1  tielo TIELOx1 1  tiehi TIEHIx1 1
+}
+set tied_low {inv xor2 buf hold flop flopx2}
+
+# Start: fill out, timing and the start's cells
+remove_fillers
+write_def $build/start.def
+eco_extract
+stage_report spare_before
+eco_snapshot $build/start.cells
+set clock_network [eco_clock_network]
+set macros [eco_macros]
+
+# Logic cells of the level: every counted cell, with its centre and its name without escapes
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set logic {}
+foreach inst [$block getInsts] {
+  if {![eco_counted $inst]} continue
+  lappend logic [string map {\\ {}} [$inst getName]] {*}[cell_centre $inst]
+}
+puts "spare: [expr {[llength $logic] / 3}] logic cells"
+
+# Each kind takes the threshold that most of the level's cells of its function have, RVT where none.
+# Both tie cells count as one function.
+proc cell_family {name} {
+  regexp {^([A-Z]+[0-9]*)x} $name -> family
+  regsub {^TIE(HI|LO)$} $family TIE
+}
+set thresholds [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^([A-Z]+[0-9]*x.*)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> function vt]} {
+    dict incr thresholds "[cell_family $function] $vt"
+  }
+}
+proc kind_master {function} {
+  global thresholds
+  set family [cell_family $function]
+  set best R
+  set most 0
+  foreach vt {R L SL} {
+    set count [expr {[dict exists $thresholds "$family $vt"] ? [dict get $thresholds "$family $vt"] : 0}]
+    if {$count > $most} { set best $vt; set most $count }
+  }
+  return ${function}_ASAP7_75t_$best
+}
+
+# Cells whose name matches one of the patterns, inside a box {xmin ymin xmax ymax}
+proc matching_cells {patterns {box {-1e12 -1e12 1e12 1e12}}} {
+  global logic
+  lassign $box xmin ymin xmax ymax
+  set cells {}
+  foreach {name x y} $logic {
+    if {$x < $xmin || $x > $xmax || $y < $ymin || $y > $ymax} continue
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} { lappend cells [list $x $y]; break }
+    }
+  }
+  return $cells
+}
+
+# Box of the macros whose names match a pattern
+proc macro_box {pattern} {
+  global block
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Slice: a unit's registers cut into columns of equal count and each column into rows, a group at the
+# median of each part
+proc unit_groups {patterns columns rows {box {-1e12 -1e12 1e12 1e12}}} {
+  set cells [lsort -integer -index 0 [matching_cells $patterns $box]]
+  if {[llength $cells] < $columns * $rows} { error "spare: [llength $cells] cells match $patterns" }
+  set places {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * [llength $cells] / $columns}]
+    set last [expr {($column + 1) * [llength $cells] / $columns - 1}]
+    set part [lsort -integer -index 1 [lrange $cells $first $last]]
+    for {set row 0} {$row < $rows} {incr row} {
+      set piece [lrange $part [expr {$row * [llength $part] / $rows}] [expr {($row + 1) * [llength $part] / $rows - 1}]]
+      lappend places [list [median [lmap cell $piece { lindex $cell 0 }]] [median [lmap cell $piece { lindex $cell 1 }]]]
+    }
+  }
+  return $places
+}
+
+# Top: groups spaced evenly along a span of a corridor, on the corridor's middle row
+proc span_groups {from to count y} {
+  set places {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend places [list [expr {int($from + ($index + 0.5) * ($to - $from) / $count)}] $y]
+  }
+  return $places
+}
+
+proc percentile {values share} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
+}
+
+set places {}
+if {$level eq "rco_slice"} {
+  # The SRAM channels hold the interface flops and hold buffers of each side, and the band between the
+  # sides the bucket counters, scan and pointer muxes.
+  set west [macro_box $arrival_pattern]
+  set east [macro_box $sorted_pattern]
+  set band [list [lindex $west 2] -1e12 [lindex $east 0] 1e12]
+  lappend places {*}[unit_groups {{^u_intake\.}} 2 2]
+  lappend places {*}[unit_groups {{^u_scatter\.}} 2 2 $band]
+  lappend places {*}[unit_groups {{^u_input_buffer\.}} 1 1]
+  lappend places {*}[unit_groups {{^u_emitter\.}} 2 1]
+  lappend places {*}[unit_groups {{.}} 1 2 $west]
+  lappend places {*}[unit_groups {{.}} 1 2 $east]
+} else {
+  # Corridors from the rows: below and above the slices
+  set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set corridors [dict create north {} south {}]
+  foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    dict lappend corridors [expr {$y > $die_middle ? "north" : "south"}] $y [[$row getBBox] yMax]
+  }
+  # corridor: span patterns, groups in the span, groups west and east of it
+  set corridor_plan {
+    north {{^u_ahb_slave\.} {^g_port\[\d+\]\.} {^g_slice\[\d+\]\.u_queue\.} {^u_config_receive\.}} 13 4 3
+    south {{^u_launch_arbiter\.} {^g_launch\[\d+\]\.} {^g_slice\[\d+\]\.u_launch_fifo\.}} 7 2 2
+  }
+  foreach {corridor patterns middle west east} $corridor_plan {
+    set ys [dict get $corridors $corridor]
+    set ymin [tcl::mathfunc::min {*}$ys]
+    set ymax [tcl::mathfunc::max {*}$ys]
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+    set y [expr {($ymin + $ymax) / 2 / $row_height * $row_height}]
+    set box [list -1e12 $ymin 1e12 $ymax]
+    set xs [lmap cell [matching_cells $patterns $box] { lindex $cell 0 }]
+    set span_from [percentile $xs 0.05]
+    set span_to [percentile $xs 0.95]
+    set all [lmap cell [matching_cells {{.}} $box] { lindex $cell 0 }]
+    set corridor_from [tcl::mathfunc::min {*}$all]
+    set corridor_to [tcl::mathfunc::max {*}$all]
+    puts [format "spare: %s corridor, logic %.1f to %.1f um, mid-strip span %.1f to %.1f um" $corridor \
+      [expr {double($corridor_from) / $dbu}] [expr {double($corridor_to) / $dbu}] \
+      [expr {double($span_from) / $dbu}] [expr {double($span_to) / $dbu}]]
+    lappend places {*}[span_groups $corridor_from $span_from $west $y]
+    lappend places {*}[span_groups $span_from $span_to $middle $y]
+    lappend places {*}[span_groups $span_to $corridor_to $east $y]
+  }
+}
+
+# Lock every start cell, so that legalization places the spares around them
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+
+# Groups: cells side by side in three rows about the group's place, so that legalization moves them little
+set db [ord::get_db]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set spares {}
+set group 0
+foreach place $places {
+  set tag [format g%02d $group]
+  lassign $place x y
+  set column 0
+  set offsets {0 0 0}
+  set lo [odb::dbNet_create $block spare_${tag}_lo]
+  set hi [odb::dbNet_create $block spare_${tag}_hi]
+  foreach {kind function count} $group_kinds {
+    set master [$db findMaster [kind_master $function]]
+    if {$master eq "NULL"} { error "spare: no cell [kind_master $function]" }
+    for {set index 0} {$index < $count} {incr index} {
+      set name [expr {$kind in {tielo tiehi} ? "spare_${tag}_$kind" : "spare_${tag}_${kind}_$index"}]
+      set inst [odb::dbInst_create $block $master $name]
+      set row [expr {$column % 3}]
+      $inst setLocation [expr {$x + [lindex $offsets $row]}] [expr {$y + ($row - 1) * $row_height}]
+      lset offsets $row [expr {[lindex $offsets $row] + [$master getWidth]}]
+      incr column
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {$kind eq "tielo"} { $iterm connect $lo }
+          if {$kind eq "tiehi"} { $iterm connect $hi }
+        } elseif {$kind in $tied_low} {
+          $iterm connect $lo
+        } else {
+          $iterm connect $hi
+        }
+      }
+      $inst setDoNotTouch 1
+      lappend spares [list $inst $tag $kind]
+    }
+  }
+  $lo setDoNotTouch 1
+  $hi setDoNotTouch 1
+  puts [format "spare: group %s at %.2f %.2f um" $tag [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr group
+}
+puts "spare: [llength $spares] spare cells in $group groups"
+
+# Legalize the spares alone, then give the start cells their own status back
+detailed_placement
+foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+set changes [eco_changes $build/start.cells]
+eco_print_changes spare $changes
+foreach kind {moved removed resized vt_swapped} {
+  if {[dict get $changes $kind]} { error "spare: [dict get $changes $kind] start cells $kind" }
+}
+if {[dict get $changes added] != [llength $spares]} { error "spare: [dict get $changes added] cells added, not [llength $spares]" }
+
+# Tie nets
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $build/spare.drc.rpt -droute_end_iter $route_iterations -verbose 1
+eco_check_wiring
+
+# Finish: fill, checks, and the start's clock network and macros
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+source flow/check_supply.tcl
+drt::check_drc -output_file $build/spare.drc.rpt
+eco_check_wiring
+if {[file size $build/spare.drc.rpt] > 0} { error "spare: DRC violations in $build/spare.drc.rpt" }
+if {[eco_clock_network] ne $clock_network} { error "spare: the clock network changed" }
+if {[eco_macros] ne $macros} { error "spare: a macro moved" }
+
+# Hand-off files
+write_db $build/spare.odb
+write_def $final/$level.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final/$level.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow typical fast} {
+  write_spef $final/${level}_$corner.spef
+}
+write_sdc $final/$level.sdc
+
+# Spare list for the metal change
+set report [open $build/spares.rpt w]
+puts $report [format "%-28s %-22s %-5s %9s %9s  %s" instance master group x_um y_um ties]
+foreach entry $spares {
+  lassign $entry inst tag kind
+  lassign [$inst getLocation] x y
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "OUTPUT"} continue
+    lappend ties "[$mterm getName]=[[$iterm getNet] getName]"
+  }
+  puts $report [format "%-28s %-22s %-5s %9.3f %9.3f  %s" [$inst getName] [[$inst getMaster] getName] $tag \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [join $ties " "]]
+}
+close $report
+
+# Largest distance from a logic cell to the nearest spare of each kind, along x and y
+set kind_places [dict create]
+foreach entry $spares {
+  lassign $entry inst tag kind
+  dict lappend kind_places $kind {*}[cell_centre $inst]
+}
+dict for {kind points} $kind_places {
+  set worst 0
+  set worst_cell {}
+  foreach {name x y} $logic {
+    set nearest inf
+    foreach {sx sy} $points {
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $worst} { set worst $nearest; set worst_cell $name }
+  }
+  puts [format "spare distance %s: %.1f um, at %s" $kind [expr {double($worst) / $dbu}] $worst_cell]
+}
+
+# Utilization of the final database: cells, taps and macros over the core
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [regexp {^(DECAP|FILLER)} [$master getName]]} continue
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+puts [format "spare utilization: %.1f%% (%.1f of %.1f um2)" [expr {100.0 * $used / ([$core dx] * double([$core dy]))}] \
+  [expr {$used / $dbu / $dbu}] [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+
+# Timing after, at both corners
+eco_extract
+set stage spare
+stage_report spare
+uplevel #0 source flow/clock_report.tcl
