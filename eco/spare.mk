@@ -73,3 +73,60 @@ $(SPARE_TOP)/final/riez_rco.gds: $(SPARE_TOP)/spare.odb flow/gds_merge_top.py $(
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(SPARE_SLICE)/views/rco_slice.lef \
 	  --blocks $(SPARE_SLICE)/final/rco_slice.gds --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY)' \
 	  --out $@ >$(@D)/riez_rco.log 2>&1,$(GDS_EMPTY))
+
+# Equivalence of the spare netlists with the RTL that they implement, as the base's and the launch
+# revision's equivalence targets run it: the slice's with the frozen RTL, guided by the base slice's
+# synthesis stages, from which its netlist descends, and the top's with the launch-patched RTL, unguided.
+# The patched RTL is a copy of its own under build/spare/src, so that the released launch copy is only read.
+SPARE_SRC = $(SPARE_ROOT)/src
+SPARE_TOP_RTL = $(addprefix $(SPARE_SRC)/,$(TOP_RTL))
+
+$(SPARE_SRC)/patched: $(wildcard rtl/*.sv) $(wildcard tb/*) $(LAUNCH_PATCHES)
+	rm -rf $(SPARE_SRC) && mkdir -p $(SPARE_SRC)
+	cp -r rtl tb $(SPARE_SRC)/
+	for patch in $(LAUNCH_PATCHES); do \
+	  patch -d $(SPARE_SRC) -p1 --forward --no-backup-if-mismatch --quiet <$$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: spare-equiv-slice spare-equiv-top spare-equiv-slice-bad spare-equiv-top-bad
+spare-equiv-slice: BUILD = $(SPARE_SLICE)
+spare-equiv-slice: TOP = rco_slice
+spare-equiv-slice: RTL = $(SLICE_RTL)
+spare-equiv-slice: SYNTH_LIBS = $(SLOW_LIBS) $(SRAM_LIB)
+spare-equiv-slice: CLOCKS = $(CLOCKS_rco_slice)
+spare-equiv-slice: RESETS = $(RESETS_rco_slice)
+spare-equiv-slice: SCAN_OUTPUTS = $(SCAN_OUTPUTS_rco_slice)
+spare-equiv-slice: EQUIV_NETLIST = $(SPARE_SLICE)/final/rco_slice.v
+spare-equiv-slice: EQUIV_STAGES = $(BUILD_ROOT)/rco_slice/1_synth.stages
+spare-equiv-slice: THREADS = 4
+spare-equiv-slice:
+	@test -f $(EQUIV_NETLIST) || { echo "spare-equiv-slice: $(EQUIV_NETLIST) is missing, run make spare-slice first"; exit 1; }
+	$(equiv_run)
+
+spare-equiv-top: BUILD = $(SPARE_TOP)
+spare-equiv-top: TOP = riez_rco
+spare-equiv-top: RTL = $(SPARE_TOP_RTL)
+spare-equiv-top: SYNTH_LIBS = $(SLOW_LIBS) $(SPARE_SLICE)/views/rco_slice_slow.lib $(SRAM_LIB)
+spare-equiv-top: CLOCKS = $(CLOCKS_riez_rco)
+spare-equiv-top: RESETS = $(RESETS_riez_rco)
+spare-equiv-top: SCAN_OUTPUTS = $(SCAN_OUTPUTS_riez_rco)
+spare-equiv-top: EQUIV_NETLIST = $(SPARE_TOP)/final/riez_rco.v
+spare-equiv-top: EQUIV_STAGES =
+spare-equiv-top: THREADS = 4
+spare-equiv-top: $(SPARE_SRC)/patched
+	@test -f $(EQUIV_NETLIST) || { echo "spare-equiv-top: $(EQUIV_NETLIST) is missing, run make spare-top first"; exit 1; }
+	$(equiv_run)
+
+# Each must fail on its netlist with a spare wired into the logic.
+spare-equiv-slice-bad:
+	@test -f $(SPARE_SLICE)/final/rco_slice.v || { echo "spare-equiv-slice-bad: run make spare-slice first"; exit 1; }
+	sed -f tests/cases/rco_slice_spare_bad.sed $(SPARE_SLICE)/final/rco_slice.v >$(SPARE_SLICE)/bad.v
+	@! cmp -s $(SPARE_SLICE)/final/rco_slice.v $(SPARE_SLICE)/bad.v || { echo "spare-equiv-slice-bad: the bad case changed nothing"; exit 1; }
+	$(call expect_failure,spare-equiv-slice,EQUIV_NETLIST=$(SPARE_SLICE)/bad.v EQUIV_DIR=$(realpath $(SPARE_SLICE))/equiv_bad)
+
+spare-equiv-top-bad:
+	@test -f $(SPARE_TOP)/final/riez_rco.v || { echo "spare-equiv-top-bad: run make spare-top first"; exit 1; }
+	sed -f tests/cases/riez_rco_spare_bad.sed $(SPARE_TOP)/final/riez_rco.v >$(SPARE_TOP)/bad.v
+	@! cmp -s $(SPARE_TOP)/final/riez_rco.v $(SPARE_TOP)/bad.v || { echo "spare-equiv-top-bad: the bad case changed nothing"; exit 1; }
+	$(call expect_failure,spare-equiv-top,EQUIV_NETLIST=$(SPARE_TOP)/bad.v EQUIV_DIR=$(realpath $(SPARE_TOP))/equiv_bad)
