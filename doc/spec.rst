@@ -1284,34 +1284,40 @@ Groups in a slice
 
 A slice has 15 groups, 270 cells or 1.03% of its 26,283 cells. The likely
 fixes in a slice lie in the bucket counters (the intake's counts and the
-scatter's write pointers), the intake and the emitter, so the groups are
-placed over those units. The script finds each unit's cells by instance
-name, cuts them into columns of equal cell count and each column into rows
-of equal count, and places a group at the median of each part. The spare
-stage prints each group's place.
+scatter's write pointers), the intake and the emitter, so most groups are
+placed over those units. The gates of the flattened netlist carry no unit
+name, so the script finds each unit by its registers, cuts them into columns
+of equal count and each column into rows of equal count, and places a group
+at the median of each part. The scatter's part is taken between the two SRAM
+sides. The SRAM channels hold the interface flops and hold buffers, and get
+groups of their own placed the same way over every cell in the channel. The
+spare stage prints each group's place.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 16 50
 
-   * - unit (instances)
+   * - unit (registers) or area
      - groups
      - place
    * - intake (``u_intake``)
      - 2 x 2
-     - mid-north, under the in_ pins
-   * - scatter (``u_scatter``)
-     - 3 x 2
-     - the middle band and the SRAM channels
-   * - scan (``u_scan``)
-     - 1
-     - the middle band
+     - middle band, mid-north under the in_ pins
+   * - scatter (``u_scatter``), between the SRAM sides
+     - 2 x 2
+     - middle band
    * - input buffer (``u_input_buffer``)
      - 1
      - north-west
    * - emitter (``u_emitter``)
-     - 3 x 1
+     - 2 x 1
      - mid-south, over the out_ pins
+   * - channel of the arrival SRAMs
+     - 1 x 2
+     - west
+   * - channel of the sorted SRAMs
+     - 1 x 2
+     - east
 
 Groups at the top
 -----------------
@@ -1322,7 +1328,7 @@ The top's likely fixes lie where its control logic sits: the AHB slave, the
 port skids and the ingress queues in the north corridor, and the launch
 arbiter, launch ports and launch FIFOs in the south corridor, all near
 mid-strip. Each corridor's mid-strip span is the range that holds the middle
-90% of those cells, found by instance name. Groups are spaced evenly in the
+90% of those units' registers, found by instance name. Groups are spaced evenly in the
 span, and more sparsely in the outer spans from its edges to the corridor's
 last logic cells toward the clock taps at the ends.
 
@@ -1336,18 +1342,18 @@ last logic cells toward the clock taps at the ends.
      - outer spans
    * - north
      - ``u_ahb_slave``, ``g_port*``, ``g_slice*.u_queue``, ``u_config_receive``
-     - 13
+     - 12
      - 4 west, 3 east
    * - south
      - ``u_launch_arbiter``, ``g_launch*``, ``g_slice*.u_launch_fifo``
-     - 7
-     - 2 west, 2 east
+     - 6
+     - 3 west, 3 east
 
 That gives 31 groups, 558 cells or 1.00% of the top's 55,948 cells. The first
 metal-only change on this revision needs about 12 flops, four in the south
 corridor by the launch ports and eight in the north by the AHB slave, and 20
-to 30 two-input gates there. The mid-strip groups hold 39 flops and 91
-two-input gates in the north and 21 flops and 49 two-input gates in the
+to 30 two-input gates there. The mid-strip groups hold 36 flops and 84
+two-input gates in the north and 18 flops and 42 two-input gates in the
 south.
 
 Spare stage

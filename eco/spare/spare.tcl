@@ -142,8 +142,8 @@ if {$level eq "rco_slice"} {
   }
   # corridor: span patterns, groups in the span, groups west and east of it
   set corridor_plan {
-    north {{^u_ahb_slave\.} {^g_port\[\d+\]\.} {^g_slice\[\d+\]\.u_queue\.} {^u_config_receive\.}} 13 4 3
-    south {{^u_launch_arbiter\.} {^g_launch\[\d+\]\.} {^g_slice\[\d+\]\.u_launch_fifo\.}} 7 2 2
+    north {{^u_ahb_slave\.} {^g_port\[\d+\]\.} {^g_slice\[\d+\]\.u_queue\.} {^u_config_receive\.}} 12 4 3
+    south {{^u_launch_arbiter\.} {^g_launch\[\d+\]\.} {^g_slice\[\d+\]\.u_launch_fifo\.}} 6 3 3
   }
   foreach {corridor patterns middle west east} $corridor_plan {
     set ys [dict get $corridors $corridor]
