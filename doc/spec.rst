@@ -1420,6 +1420,64 @@ logic cell of the level to the nearest spare of that kind, and the level's
 utilization (cells, taps and macros over the core) taken from its final
 database.
 
+Metal-only change
+=================
+
+The metal revision is the first change on the spare revision's tapeout
+database. It adds the launch busy flags and the revision field with no cell
+added, removed, resized or moved and with fill unchanged, so only the metal
+and via masks differ.
+
+Cones from spare cells
+----------------------
+
+The patched RTL is synthesized with the same script and register policy, and
+that netlist is the revision's reference. The changed cones are written as
+next-state expressions over existing registers and input ports in a cone file
+beside the patch script, one line per register: the busy flag of each port,
+both stages of each synchronizer, and read data bits 4 to 7 and 12, which
+take their old next state ORed with the STATUS or PARAMS read term. The
+script checks each expression against the synthesized netlist on random
+values before it lays anything out, so a wrong line stops the change.
+
+Where the layout already has a net with the value of a term, or of its
+complement, the term takes that net. The rest is mapped onto the spare kinds
+as two-input gates, with the polarity of every net chosen for the fewest
+cells (a register gives only QN, so a flag read positive needs an inverter,
+and an XOR with one input tied high serves as one). The AND-OR and OR-AND
+gates stand in for AND and OR gates with their third input tied. Each cell
+is laid onto the free spare of a fitting kind nearest to its loads, from the
+registers back to the leaves. The strong buffer of each busy flag sits beside
+the flag's register in the south corridor and drives the flag's wire across
+the strip's height to the first synchronizer stage in the north as one net.
+That crossing is bounded by the one core_clk period that the constraints give
+every crossing between the clocks. The patched layout is simulated against
+the synthesized netlist on a second seed, and the equivalence checker and
+sign-off then prove it.
+
+Clock and scan joins
+--------------------
+
+A new register joins an ungated leaf net of its own clock (core_clk for the
+busy flags, hclk for the synchronizers), that is a leaf that only buffers
+connect to the clock port. The leaf of a configuration hold gate or any other
+clock gate never takes one. Skew through the hierarchy is 79.3 ps in the
+launch revision against the 100 ps limit, so 20.7 ps are left. The launch
+ECO's first build showed that a register 130 um from the other sinks of its
+leaf added 24 ps, about 0.18 ps per um. We allow half of what is left, so
+every new register must lie within 50 um of every other sink of the leaf that
+it joins (about 9 ps), and the patch chooses the leaf whose farthest sink is
+nearest. The spare flops for the new registers are chosen next to the
+existing registers that they stand beside, the launch ports' output stages
+and the AHB slave's synchronizers, so that such a leaf exists.
+
+The design is full scan, so each new register also joins a chain of its own
+clock. It goes in behind the nearest register of that clock whose scan output
+feeds the next scan input directly, with that register's scan enable. A
+core_clk register never joins chain 14, which is already the longest. The
+chains are rewired in metal like the cones, and the run record gives their
+lengths before and after.
+
 Verification plan
 =================
 

@@ -36,3 +36,34 @@ $(METAL_SYNTH): $(METAL_RTL) constraints/riez_rco.func.sdc constraints/port_refe
 	$(call guarded,SYNTH_TOP=riez_rco SYNTH_OUT=$(@D) SYNTH_RTL="$(METAL_RTL)" SYNTH_LIBS="$(METAL_SYNTH_LIBS)" \
 	  SYNTH_SDC=constraints/riez_rco.func.sdc SYNTH_BLACKBOXES=rco_slice CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
 	  $(call synth_run,$(@D)/1_synth.log),$(ECO_PERIOD_PS) $(THREADS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_LATE_DERATE))
+
+# The metal-only change on the spare revision's final top, with the spare slice under it
+METAL_ECO = $(METAL_ROOT)/riez_rco/eco
+METAL_START = $(BUILD_ROOT)/spare/riez_rco/spare.odb
+METAL_SLICE = $(BUILD_ROOT)/spare/rco_slice
+METAL_SCRIPTS = eco/metal/metal.tcl eco/metal/spare_cones.py eco/metal/cones.txt eco/launch/patch_cones.py eco/eco.tcl \
+  tools/eco_settings.tcl flow/open.tcl flow/report.tcl flow/clock_report.tcl flow/check_supply.tcl \
+  flow/settings/riez_rco.tcl constraints/riez_rco.func.sdc constraints/port_reference.tcl $(ECO_SDC)
+metal_environment = FLOW_LEVEL=riez_rco FLOW_TOP=riez_rco FLOW_BUILD=$(METAL_ECO) CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+  FLOW_SDC=constraints/riez_rco.func.sdc ECO_TOOL_SETTINGS=tools/eco_settings.tcl \
+  METAL_SYNTH=$(METAL_SYNTH) PYTHON_EXE=$(PYTHON_EXE) \
+  FLOW_LEFS="$(CELL_LEFS) $(METAL_SLICE)/views/rco_slice.lef" \
+  FLOW_LIBS="$(SLOW_LIBS) $(METAL_SLICE)/views/rco_slice_slow.lib $(SRAM_LIB)" \
+  FLOW_SLOW_LIBS="$(SLOW_LIBS) $(METAL_SLICE)/views/rco_slice_slow.lib $(SRAM_LIB)" \
+  FLOW_FAST_LIBS="$(FAST_LIBS) $(METAL_SLICE)/views/rco_slice_fast.lib $(SRAM_LIB)"
+
+.PHONY: metal-eco
+metal-eco: $(METAL_ECO)/final/riez_rco.gds
+
+$(METAL_ECO)/eco.odb: THREADS = 4
+$(METAL_ECO)/eco.odb: $(METAL_START) $(METAL_SYNTH) $(METAL_SCRIPTS) $(METAL_SLICE)/views/rco_slice.lef \
+  $(METAL_SLICE)/views/rco_slice_slow.lib $(METAL_SLICE)/views/rco_slice_fast.lib
+	$(call guarded,mkdir -p $(METAL_ECO)/final && cp $(METAL_START) $(METAL_ECO)/start.odb && \
+	  $(metal_environment) $(call pnr_run,eco/metal/metal.tcl,$(METAL_ECO)/eco.log),$(STAGE_SETTINGS) $(ECO_PERIOD_PS) metal)
+	@grep -E "^(metal|eco (before|after))" $(METAL_ECO)/eco.log
+
+$(METAL_ECO)/final/riez_rco.gds: $(METAL_ECO)/eco.odb flow/gds_merge_top.py $(METAL_SLICE)/final/rco_slice.gds
+	$(call guarded,$(PYTHON_EXE) flow/gds_merge_top.py --def $(METAL_ECO)/final/riez_rco.def --top riez_rco \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(METAL_SLICE)/views/rco_slice.lef \
+	  --blocks $(METAL_SLICE)/final/rco_slice.gds --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY)' \
+	  --out $@ >$(METAL_ECO)/final/riez_rco.log 2>&1,$(GDS_EMPTY))
