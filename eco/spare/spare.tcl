@@ -140,12 +140,18 @@ if {$level eq "rco_slice"} {
     set y [[$row getBBox] yMin]
     dict lappend corridors [expr {$y > $die_middle ? "north" : "south"}] $y [[$row getBBox] yMax]
   }
-  # corridor: span patterns, groups in the span, groups west and east of it
+  # corridor: span patterns, groups in the span, groups west and east of it, and the control units that
+  # get groups of their own over them, with their counts. The queues and launch FIFOs, which are most of
+  # a span's cells, spread the span's groups evenly, so the AHB slave, the launch ports and the launch
+  # arbiter's owner registers, where control fixes are likeliest, get groups of their own. A fix that
+  # reads an owner register then adds little wire to its output, which lies on the top's worst paths.
   set corridor_plan {
-    north {{^u_ahb_slave\.} {^g_port\[\d+\]\.} {^g_slice\[\d+\]\.u_queue\.} {^u_config_receive\.}} 12 4 3
-    south {{^u_launch_arbiter\.} {^g_launch\[\d+\]\.} {^g_slice\[\d+\]\.u_launch_fifo\.}} 6 3 3
+    north {{^u_ahb_slave\.} {^g_port\[\d+\]\.} {^g_slice\[\d+\]\.u_queue\.} {^u_config_receive\.}} 10 4 3
+      {{{^u_ahb_slave\.} {^u_config_receive\.}} 2}
+    south {{^u_launch_arbiter\.} {^g_launch\[\d+\]\.} {^g_slice\[\d+\]\.u_launch_fifo\.}} 4 3 3
+      {{{^u_launch_arbiter\.} {^g_launch\[\d+\]\.}} 2 {{^u_launch_arbiter\.owner}} 2}
   }
-  foreach {corridor patterns middle west east} $corridor_plan {
+  foreach {corridor patterns middle west east focus} $corridor_plan {
     set ys [dict get $corridors $corridor]
     set ymin [tcl::mathfunc::min {*}$ys]
     set ymax [tcl::mathfunc::max {*}$ys]
@@ -164,6 +170,9 @@ if {$level eq "rco_slice"} {
     lappend places {*}[span_groups $corridor_from $span_from $west $y]
     lappend places {*}[span_groups $span_from $span_to $middle $y]
     lappend places {*}[span_groups $span_to $corridor_to $east $y]
+    foreach {units count} $focus {
+      lappend places {*}[unit_groups $units $count 1 $box]
+    }
   }
 }
 
