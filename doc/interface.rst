@@ -14,11 +14,13 @@ Clocks and transfers
 ====================
 
 core_clk runs at 1.10 GHz (909 ps) in the base revision and at 1.15 GHz
-(870 ps) in the ECO and launch revisions. The launch revision is the ECO
-revision with a launch port mask (register LAUNCH_MASK). This page holds for
-all three revisions except where it names the launch revision, and with
-LAUNCH_MASK at 0xF the launch revision behaves exactly as the ECO revision at
-every port other than the AHB-Lite slave. hclk runs at 400 MHz (2.5 ns) and is
+(870 ps) in the ECO, launch and metal revisions. The launch revision is the
+ECO revision with a launch port mask (register LAUNCH_MASK). The metal
+revision is the launch revision with two read-only fields added, the launch
+busy flags STATUS.LAUNCH_BUSY and PARAMS.REVISION, and behaves exactly as the
+launch revision everywhere else. This page holds for every revision except
+where it names one, and with LAUNCH_MASK at 0xF the launch revision behaves
+exactly as the ECO revision at every port other than the AHB-Lite slave. hclk runs at 400 MHz (2.5 ns) and is
 asynchronous to core_clk. Both run at 10 ns in scan shift. Every port belongs
 to one of the two clocks, as the tables below say.
 
@@ -346,6 +348,42 @@ port that is known to stay not ready, whose bit must be cleared before any
 wave starts there. LAUNCH_MASK returns to 0xF with ahb_hresetn, which enables every
 port again (see Resets).
 
+Launch busy flags (metal revision)
+----------------------------------
+
+STATUS[7:4] (LAUNCH_BUSY) shows which launch ports hold a wave. Bit p is 1
+while port p owns a wave, that is from the arbiter's grant until the wave's
+last record has left the launch FIFO, and while any record of a wave is still
+in port p's output stage, offered at the ``lch_`` pins or waiting behind
+them. It is 0 once the last record of the port's last wave has transferred
+and no new wave has been granted. A port that carries waves back to back
+therefore reads 1 throughout, and a masked port reads 0 only once its last
+record has transferred.
+
+Each bit is a core_clk level that reaches STATUS through a synchronizer of
+its own, so the four bits of one read may come from different core_clk
+edges, and a read shows a change of the port's state only after a delay.
+A port's state after core_clk edge t is seen by every STATUS read whose
+address phase ends at an hclk edge at or after t + 2 x Tcore + 4 x Thclk,
+and by no read whose address phase ends before t + Tcore + 2 x Thclk. In
+between, a read may return the old or the new state. At 1.15 GHz these bounds
+are 11.739 ns and 5.870 ns. A read whose address phase ends at hclk edge T
+thus returns for each port the state that it had after some core_clk edge
+between T - 11.739 ns and T - 5.870 ns.
+
+With LAUNCH_MASK, the flags tell software when a masked port has drained and
+which port holds a stalled wave:
+
+* Software clears bit p of LAUNCH_MASK and reads STATUS until LAUNCH_BUSY[p]
+  reads 0. A read of 0 that starts 66 ns or more after the write's data
+  phase (the configuration latency, 53.9 ns at 1.15 GHz, plus the busy
+  bound) shows that the port has drained: its last record has transferred,
+  and it carries no record until bit p is set again.
+* When the block has stopped (STATUS.IDLE at 0, no counter moving), a port
+  whose bit reads 1 holds a wave that its lch_ready keeps back, and the
+  ports whose bits read 0 wait for work. For example, with lch_ready[0] held
+  at 0 under spread traffic, the block stops with LAUNCH_BUSY reading 0x1.
+
 Orders kept and free
 --------------------
 
@@ -466,12 +504,15 @@ Register map
      - ro
      - see fields
      - [0] IDLE (sb_idle through a synchronizer), [1] CORE_RESET (the core
-       is in reset or not configured yet)
+       is in reset or not configured yet), [7:4] LAUNCH_BUSY (bit p: launch
+       port p holds a wave, see Launch busy flags). Metal revision only. The
+       other revisions read 0 in bits 7:4
    * - 0x0C
      - PARAMS
      - ro
-     - 0x0000_0740
-     - [7:0] BUCKETS, [11:8] number of slices less one (7)
+     - 0x0000_0740, metal revision 0x0000_1740
+     - [7:0] BUCKETS, [11:8] number of slices less one (7), [15:12]
+       REVISION, 1 in the metal revision and 0 in every other revision
    * - 0x10
      - ACCEPTED
      - ro
@@ -558,7 +599,8 @@ Both clocks must run during every reset.
        launched before then counts as launched, and one accepted before then
        is lost. The counters clear. The AHB slave keeps working, CTRL,
        TIMEOUT and LAUNCH_MASK keep their values, and STATUS.CORE_RESET
-       reads 1. After the release the registers are resent, and rec_ready
+       reads 1. In the metal revision every port's state is idle from the
+       sixth edge, so LAUNCH_BUSY reads 0 from the busy bound after it. After the release the registers are resent, and rec_ready
        may rise once the core has taken them (configuration latency).
    * - ahb_hresetn alone
      - 4 hclk cycles
@@ -569,8 +611,8 @@ Both clocks must run during every reset.
        running, loses no record, keeps its counters, and uses the old values
        until the reset values arrive (configuration latency after the
        release). In the launch revision every launch port is then enabled
-       again. A transfer in the first hclk cycle after ahb_hresetn rises
-       is served.
+       again. LAUNCH_BUSY is not reset and keeps following the ports. A
+       transfer in the first hclk cycle after ahb_hresetn rises is served.
    * - both, in any order or overlap
      - each as above
      - The effects of both. After both have ended, from any start state, the
@@ -646,6 +688,12 @@ Where requests meet
      - Ignored.
    * - a core reset while a launch port holds a record
      - lch_valid falls without a transfer and the record is lost.
+   * - a STATUS read while a port's state changes (metal revision)
+     - Bit p of LAUNCH_BUSY returns the old or the new state, as the bounds
+       in Launch busy flags give. Each bit is taken at its own edge.
+   * - a wave's last record transfers on port p as the next wave is granted
+       to it (metal revision)
+     - LAUNCH_BUSY[p] stays 1 and shows no 0 in between.
    * - a reset in any cycle of a configuration handshake
      - After both resets have ended, the core runs with the values that read
        back, within the configuration latency.

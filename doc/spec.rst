@@ -21,7 +21,9 @@ explains how the block works and why it is sized as it is.
 Release 1.0 ships the base and ECO revisions, and this document describes
 them. A third revision, the launch revision, is a functional ECO of the
 1.15 GHz revision that lets software mask launch ports. It shares everything
-here except what section Launch revision changes.
+here except what section Launch revision changes. The metal revision adds to
+it the status of each launch port and a revision field, as section Metal
+revision describes.
 
 ::
 
@@ -1196,6 +1198,215 @@ each new run follows one of them in the same simulation (``+test=ahb
 run prints a third figure, stalled_port_masked_x1000, the launches of ports 1
 to 3 after port 0 is masked while it still holds its wave: it is 0, because
 the mask does not move a wave in flight.
+
+Metal revision
+==============
+
+In the launch revision a wave in flight completes on its port even after
+software masks the port, and a port that falls not ready in the middle of a
+wave stops the block. Software sees neither, so it cannot tell when a masked
+port has drained or which port holds a stalled wave. The metal revision
+adds a read-only field that shows it, STATUS[7:4] LAUNCH_BUSY, and a field
+that tells the revision apart, PARAMS[15:12] REVISION. Everything else
+behaves exactly as in the launch revision. The change is the first
+metal-only change on the spare revision's database, so it is kept to what
+spare cells can build: twelve flops, an OR per port and five bits of the AHB
+read mux. Its RTL is the launch revision's with ``eco/metal/rtl.patch``
+applied after the launch patches, on a copy (``make metal-src``).
+
+Launch busy flags
+-----------------
+
+Port p is busy while it owns a wave or still holds one of its records in its
+output stage. Ownership runs from the grant to the cycle that pops the wave's
+last record from the launch FIFO, and the output stage then holds that record
+in lch_data (lch_valid) or in the skid behind it (skid_valid) until it
+transfers. So each port gets one flop beside its output stage in
+``rco_launch_port``::
+
+    launch_busy <= (|owner) | lch_valid | skid_valid
+
+Ownership alone is not enough. With lch_ready low, the arbiter releases a
+port once it has pushed the last record into the two-entry stage, and a port
+masked at that point would read idle with two records still waiting
+(Riez-RCO design review, R25).
+
+The flag is loaded only from flop outputs: the port's owner register in the
+arbiter and the stage's two valid flops. The crossing then starts at a flop,
+never at gates. At a hand-over from one wave to the next, one owner bit falls
+as another rises at the same edge, and an OR of gates could pulse low for
+the first synchronizer stage to catch. The owner registers' next-state nets
+are not used either, because they lie on the top's worst setup ends, which a
+metal-only change cannot resize. The cost is one core_clk edge of latency.
+
+The flag has no reset term. Its inputs are all reset (the owners by reset_n,
+the valids by the port reset), so it is 0 from the edge after they are, and
+the revision needs no spare gate for it. The check of known outputs after
+reset does not look at ahb_hrdata, and the equivalence checker matches the
+flop by name from matching start states.
+
+Each bit crosses on its own through a two-flop synchronizer (``rco_sync``) in
+the AHB slave, and the STATUS read mux takes bits 7:4 from the second stages.
+The four bits are independent levels, so no bit needs to agree with another
+in one read. REVISION is a constant 1 in the PARAMS read mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - register (p = 0 to 3)
+     - clock
+     - next state
+   * - ``g_launch[p].u_port.launch_busy``
+     - core_clk
+     - ``|owner[p] | lch_valid[p] | skid_valid[p]`` of port p
+   * - ``u_ahb_slave.g_launch_busy[p].u_launch_busy_sync.meta``
+     - hclk
+     - ``g_launch[p].u_port.launch_busy``
+   * - ``u_ahb_slave.g_launch_busy[p].u_launch_busy_sync.q``
+     - hclk
+     - ``meta`` of the same synchronizer
+   * - ``u_ahb_slave.ahb_hrdata[4 + p]`` (existing)
+     - hclk
+     - the STATUS read loads ``q`` of synchronizer p
+   * - ``u_ahb_slave.ahb_hrdata[12]`` (existing)
+     - hclk
+     - the PARAMS read loads 1
+
+The busy flags sit with the launch ports in the south corridor and the
+synchronizers with the AHB slave in the north corridor, so each flag's wire
+crosses the strip's height with no row in between. It is driven as one net
+from its corridor and has the constraint of every other crossing,
+set_max_delay of one core_clk period with -ignore_clock_latency. The
+constraints already apply it to every path between the two clocks, so they
+do not change.
+
+Busy latency
+------------
+
+A port's state changes at a core_clk edge t. The latest read to miss the
+change is bounded by these steps, at 1.15 GHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - step
+     - bound
+     - at 1.15 GHz
+   * - the busy flop loads the new state
+     - 1 core_clk period
+     - 0.870 ns
+   * - its wire reaches the first stage (crossing constraint)
+     - 1 core_clk period
+     - 0.870 ns
+   * - the first stage samples it, at the next hclk edge, or at the one
+       after when it resolves a metastable sample to the old value
+     - 2 hclk periods
+     - 5.000 ns
+   * - the second stage
+     - 1 hclk period
+     - 2.500 ns
+   * - the read data register, at the hclk edge that ends the read's
+       address phase
+     - 1 hclk period
+     - 2.500 ns
+   * - every read whose address phase ends at or after
+     - 2 Tcore + 4 Thclk
+     - 11.739 ns
+
+The other way round, the flop loads at t + Tcore, the first stage samples at
+an hclk edge after that, and two more hclk edges pass before the read data
+register. No read whose address phase ends before t + Tcore + 2 Thclk
+(5.870 ns) can show the change. The interface document gives both bounds,
+and the testbench checks every STATUS read against the window between them.
+
+Software that clears a port's mask bit waits for the configuration latency
+(53.9 ns) for the core to take it, and then for the busy bound. A read of 0
+after that shows a drained port, because a masked port that is idle takes no
+new wave.
+
+Sign-off of the metal revision
+------------------------------
+
+``signoff/riez_rco_metal.toml`` signs off the metal revision with the same
+locked limits, modes and constraints as the launch revision at 869.5 ps. Its
+design is the metal copy (``eco/metal/design.json``), its synthesized netlist
+is that of the metal copy by the same script and register policy
+(``make metal-synth``), and its slice is the spare slice. The busy flags
+join the crossings as synchronizer crossings.
+
+Sign-off's bench takes twelve runs, which the launch revision already fills,
+so the new runs follow short runs of release 1.0 in one simulation, as the
+launch revision's do. Each also runs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it checks
+   * - test=handover, then=busy_spread
+     - Spread traffic at changing rates, lch_ready and batch timeouts, with
+       1,200 STATUS reads at random hclk edges. Every bit of every read must
+       equal its port's state after some edge within the read's latency
+       window, and each port must read both 0 and 1 at least 20 times.
+   * - test=drop, then=busy_mask
+     - Each port in turn carries a wave alone at lch_ready 10% and is masked
+       once the wave shows. LAUNCH_BUSY[p] reads 1 until the wave's last
+       transfer could show, 0 from the busy bound on, and stays 0 while other
+       ports carry the traffic that follows.
+   * - test=reset_counter, then=busy_held
+     - Each port in turn, alone enabled and with lch_ready at 0, takes a
+       wave of two or three records and is masked once its last records
+       wait in its output stage. LAUNCH_BUSY[p] reads 1 through each single
+       transfer until the last one, and then falls as in busy_mask. It fails
+       when the flag comes from ownership alone.
+   * - test=backpressure, then=mask_change
+     - Release 1.0's stall run, kept with its figures. Once the block has
+       stopped behind lch_ready[0] at 0, and again after port 0 is masked,
+       LAUNCH_BUSY reads 0x1 in every read over 200 edges.
+   * - test=ahb, then=masked_port
+     - The register map with PARAMS at 0x0000_1740 (REVISION 1).
+
+The runs that a testbench check defines judge what the pins show. A port's
+state at the pins is busy after an edge when lch_valid is 1 or its wave is
+open (some record of it launched, not yet the last). A grant can come up to
+three edges before its first record shows at lch_valid, so those edges may
+read either way, as may the edges of a core reset and the four after it.
+Every STATUS read of the metal bench draws no random number, so that the
+stall run's traffic, and its figures, stay those of the launch revision.
+
+The new terms get planted faults, because sign-off's sample of mutants may
+draw none in them. Each is a patch in ``tests/cases/`` on the metal copy and
+must fail the run named beside it in the configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - caught by
+   * - the flag from ownership alone
+     - test=reset_counter, then=busy_held
+   * - the flag without the lch_valid term
+     - test=reset_counter, then=busy_held
+   * - the flag taken from gates, not a flop
+     - test=reset_counter, then=busy_held
+   * - the first synchronizer stage bypassed
+     - test=drop, then=busy_mask
+   * - STATUS taken from the first stage
+     - test=drop, then=busy_mask
+   * - the first stage stuck at 1
+     - test=drop, then=busy_mask
+   * - the second stage stuck at 0
+     - test=reset_counter, then=busy_held
+   * - STATUS bits 4 and 5 swapped
+     - test=reset_counter, then=busy_held
+   * - STATUS bit 7 stuck at 0
+     - test=reset_counter, then=busy_held
+   * - REVISION reads 0, REVISION reads 2
+     - test=ahb, then=masked_port
 
 Verification plan
 =================
