@@ -75,12 +75,12 @@
       "+test=roundrobin",
       "+test=backpressure +then=mask_change",
       "+test=flush +then=masked_flush",
-      "+test=handover",
-      "+test=drop",
+      "+test=handover +then=busy_spread",
+      "+test=drop +then=busy_mask",
       "+test=ahb +then=masked_port",
       "+test=reset_traffic",
       "+test=reset_config",
-      "+test=reset_counter",
+      "+test=reset_counter +then=busy_held",
       "+test=slices"
     ],
     "timescale": "1ns/1ps"
