@@ -3,7 +3,7 @@
 
 CI_DIR := build/ci
 CI_JOBS ?= 8
-CI_STEPS := bench-slice bench-top bench-launch buckets flow early-slice early-top floorplan floorplan-bad
+CI_STEPS := bench-slice bench-top bench-launch bench-metal buckets flow early-slice early-top floorplan floorplan-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -32,6 +32,12 @@ ci-bench-top:
 ci-bench-launch:
 	$(MAKE) launch-src
 	signoff run signoff/riez_rco_launch.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,faults --out $(CI_DIR)/signoff-launch
+
+# The same on the metal revision's copy, patched after the launch revision, with the launch faults and
+# those planted in the busy flags, their synchronizers, the STATUS read mux and the revision field
+ci-bench-metal:
+	$(MAKE) metal-src
+	signoff run signoff/riez_rco_metal.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,faults --out $(CI_DIR)/signoff-metal
 
 # The testbench at 32 and 128 buckets
 ci-buckets:
