@@ -375,10 +375,11 @@ With LAUNCH_MASK, the flags tell software when a masked port has drained and
 which port holds a stalled wave:
 
 * Software clears bit p of LAUNCH_MASK and reads STATUS until LAUNCH_BUSY[p]
-  reads 0. A read of 0 that starts 66 ns or more after the write's data
-  phase (the configuration latency, 53.9 ns at 1.15 GHz, plus the busy
-  bound) shows that the port has drained: its last record has transferred,
-  and it carries no record until bit p is set again.
+  reads 0. A read of 0 that starts 67 ns or more after the write's data
+  phase shows that the port has drained: its last record has transferred,
+  and it carries no record until bit p is set again. The 67 ns are the
+  configuration latency (53.9 ns at 1.15 GHz), one core_clk period in which
+  the arbiter takes the new mask, and the busy bound.
 * When the block has stopped (STATUS.IDLE at 0, no counter moving), a port
   whose bit reads 1 holds a wave that its lch_ready keeps back, and the
   ports whose bits read 0 wait for work. For example, with lch_ready[0] held

@@ -1322,7 +1322,8 @@ register. No read whose address phase ends before t + Tcore + 2 Thclk
 and the testbench checks every STATUS read against the window between them.
 
 Software that clears a port's mask bit waits for the configuration latency
-(53.9 ns) for the core to take it, and then for the busy bound. A read of 0
+(53.9 ns) for the core to take it, one core_clk period for the arbiter's
+first grant with it, and then the busy bound, 67 ns in all. A read of 0
 after that shows a drained port, because a masked port that is idle takes no
 new wave.
 
