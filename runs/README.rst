@@ -50,6 +50,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `launch_eco`_ (3)          riez_rco  sign-off part  +34.4 s    0       +11.7 s     n/a        n/a       9,663
 `release_1_1`_ (1)         rco_slice ECO sign-off   +11.3 s    0       +10.7 s     0          0 s       4,357
 `release_1_1`_ (2)         riez_rco  sign-off       +34.4 s    0       +11.7 s     0          0 s       9,663
+`metal_function`_          riez_rco  function       n/a        n/a     n/a         n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -77,3 +78,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _idle_launch_term: idle_launch_term.rst
 .. _launch_eco: launch_eco.rst
 .. _release_1_1: release_1_1.rst
+.. _metal_function: metal_function.rst
