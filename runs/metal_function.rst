@@ -40,6 +40,12 @@ bench_arrival_latency_cycles         6                6
 The spread run read each port's flag as 0 between 388 and 893 times and as 1 between 307 and 812 times
 in 1,200 reads, and judged all 4,800 port readings against the latency window.
 
+Beyond sign-off's runs at 909 ps, the three busy runs passed alone at seeds 1 to 11, and after their
+base runs and with the stall run at 869.5 ps at seeds 1 to 3. At 869.5 ps in four states, with the
+simulator of the own checks, the runs test=handover then busy_spread, test=drop then busy_mask,
+test=reset_counter then busy_held and test=ahb then masked_port passed, and ``make
+check-reset-known-rtl`` on the metal copy gave ``RESET KNOWN PASS``, so the flag needs no reset term.
+
 Planted faults
 ==============
 
