@@ -44,7 +44,8 @@ Beyond sign-off's runs at 909 ps, the three busy runs passed alone at seeds 1 to
 base runs and with the stall run at 869.5 ps at seeds 1 to 3. At 869.5 ps in four states, with the
 simulator of the own checks, the runs test=handover then busy_spread, test=drop then busy_mask,
 test=reset_counter then busy_held and test=ahb then masked_port passed, and ``make
-check-reset-known-rtl`` on the metal copy gave ``RESET KNOWN PASS``, so the flag needs no reset term.
+check-reset-known-rtl`` with RESET_FILES naming the metal copy gave ``RESET KNOWN PASS``, so the flag
+needs no reset term.
 
 Planted faults
 ==============
