@@ -96,5 +96,14 @@ The register lists differ by exactly the twelve new flops, four ``g_launch[p].u_
 (hclk). Each flag's D cone is 13 gates (an OR5, an OR4 and an OR3 with inverters) that read only the
 port's eight owner flops and its lch_valid and skid_valid flops.
 
-Not checked here: gate-level simulation, equivalence, crossings, timing and everything of the layout,
-which need the metal ECO's database.
+Sign-off's gate-level simulation was run on this netlist with a copy of the configuration whose slice
+entries named round 1's views and report (``--only gatesim``, not committed). Every run passed on the
+synthesized netlist from three random starts and from all ones, the busy runs among them, so the flags
+need no reset term at gate level either. The check itself failed, as it must, on the missing final
+DEF::
+
+    ERROR gatesim      12 of 13 items passed, 319 s
+            error final/build: files.def: there is no file build/metal/riez_rco/eco/final/riez_rco.def
+
+Not checked here: the final netlist's simulation, equivalence, crossings, timing and everything of the
+layout, which need the metal ECO's database.
