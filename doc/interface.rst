@@ -16,13 +16,14 @@ Clocks and transfers
 core_clk runs at 1.10 GHz (909 ps) in the base revision and at 1.15 GHz
 (870 ps) in the ECO, launch and metal revisions. The launch revision is the
 ECO revision with a launch port mask (register LAUNCH_MASK). The metal
-revision is the launch revision with two read-only fields added, the launch
-busy flags STATUS.LAUNCH_BUSY and PARAMS.REVISION, and behaves exactly as the
-launch revision everywhere else. This page holds for every revision except
-where it names one, and with LAUNCH_MASK at 0xF the launch revision behaves
-exactly as the ECO revision at every port other than the AHB-Lite slave. hclk runs at 400 MHz (2.5 ns) and is
-asynchronous to core_clk. Both run at 10 ns in scan shift. Every port belongs
-to one of the two clocks, as the tables below say.
+revision is the launch revision with two read-only fields added,
+STATUS.LAUNCH_BUSY and PARAMS.REVISION, and behaves exactly as the launch
+revision everywhere else. This page holds for every revision except where it
+names one, and what it says of the launch revision holds for the metal
+revision too. With LAUNCH_MASK at 0xF the launch revision behaves exactly as
+the ECO revision at every port other than the AHB-Lite slave. hclk runs at
+400 MHz (2.5 ns) and is asynchronous to core_clk. Both run at 10 ns in scan
+shift. Every port belongs to one of the two clocks, as the tables below say.
 
 An *edge* is a rising edge of core_clk unless hclk is named. A transfer on a
 valid/ready port happens at an edge where valid and ready are both 1. Record
@@ -543,8 +544,9 @@ Register map
      - LAUNCH_MASK
      - rw
      - 0x0000_000F
-     - [3:0] bit p at 1 lets launch port p take new waves. Launch revision
-       only. The base and ECO revisions read 0 here and ignore writes
+     - [3:0] bit p at 1 lets launch port p take new waves. Launch and metal
+       revisions only. The base and ECO revisions read 0 here and ignore
+       writes
 
 Unlisted bits read 0 and ignore writes. The PARAMS reset value is for
 BUCKETS = 64. CTRL, TIMEOUT and LAUNCH_MASK are reset by ahb_hresetn. A
@@ -601,8 +603,9 @@ Both clocks must run during every reset.
        is lost. The counters clear. The AHB slave keeps working, CTRL,
        TIMEOUT and LAUNCH_MASK keep their values, and STATUS.CORE_RESET
        reads 1. In the metal revision every port's state is idle from the
-       sixth edge, so LAUNCH_BUSY reads 0 from the busy bound after it. After the release the registers are resent, and rec_ready
-       may rise once the core has taken them (configuration latency).
+       sixth edge, so LAUNCH_BUSY reads 0 from the busy bound after it.
+       After the release the registers are resent, and rec_ready may rise
+       once the core has taken them (configuration latency).
    * - ahb_hresetn alone
      - 4 hclk cycles
      - CTRL, TIMEOUT and LAUNCH_MASK return to their reset values at the
