@@ -67,3 +67,37 @@ $(METAL_ECO)/final/riez_rco.gds: $(METAL_ECO)/eco.odb flow/gds_merge_top.py $(ME
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(METAL_SLICE)/views/rco_slice.lef \
 	  --blocks $(METAL_SLICE)/final/rco_slice.gds --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY)' \
 	  --out $@ >$(METAL_ECO)/final/riez_rco.log 2>&1,$(GDS_EMPTY))
+
+# Equivalence of the metal change's netlist with a reference written from the metal copy of the RTL,
+# unguided as for the launch revision
+.PHONY: metal-equiv metal-equiv-bad
+metal-equiv: BUILD = $(METAL_ROOT)/riez_rco
+metal-equiv: TOP = riez_rco
+metal-equiv: RTL = $(METAL_RTL)
+metal-equiv: SYNTH_LIBS = $(METAL_SYNTH_LIBS)
+metal-equiv: CLOCKS = $(CLOCKS_riez_rco)
+metal-equiv: RESETS = $(RESETS_riez_rco)
+metal-equiv: SCAN_OUTPUTS = $(SCAN_OUTPUTS_riez_rco)
+metal-equiv: EQUIV_NETLIST = $(METAL_ECO)/final/riez_rco.v
+metal-equiv: EQUIV_STAGES =
+metal-equiv:
+	@test -f $(EQUIV_NETLIST) || { echo "metal-equiv: $(EQUIV_NETLIST) is missing, run make metal-eco first"; exit 1; }
+	$(equiv_run)
+
+# The metal equivalence must fail on the netlist with the revision bit's spare gate tied off.
+metal-equiv-bad:
+	@test -f $(METAL_ECO)/final/riez_rco.v || { echo "metal-equiv-bad: run make metal-eco first"; exit 1; }
+	sed -f tests/cases/riez_rco_metal_bad.sed $(METAL_ECO)/final/riez_rco.v >$(METAL_ECO)/bad.v
+	@cmp -s $(METAL_ECO)/final/riez_rco.v $(METAL_ECO)/bad.v && { echo "metal-equiv-bad: the bad case changed nothing"; exit 1; } || true
+	$(call expect_failure,metal-equiv,EQUIV_NETLIST=$(METAL_ECO)/bad.v EQUIV_DIR=$(realpath $(METAL_ROOT))/equiv_bad)
+
+# The metal configuration's generated [frozen] table and busy-flag crossings must be the metal change's.
+.PHONY: metal-frozen-check metal-frozen-table
+metal-frozen-check: $(METAL_ECO)/eco.odb
+	$(PYTHON_EXE) eco/metal/frozen_table.py $(METAL_ECO)/joins.rpt $(METAL_ECO)/frozen.toml
+	@cmp -s signoff/riez_rco_metal_frozen.toml $(METAL_ECO)/frozen.toml \
+	  && echo "PASS the committed [frozen] table is the metal change's" \
+	  || { echo "FAIL the committed [frozen] table differs from the metal change's ($(METAL_ECO)/frozen.toml)"; exit 1; }
+
+metal-frozen-table: $(METAL_ECO)/eco.odb
+	$(PYTHON_EXE) eco/metal/frozen_table.py $(METAL_ECO)/joins.rpt signoff/riez_rco_metal_frozen.toml

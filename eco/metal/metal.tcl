@@ -240,13 +240,17 @@ proc metal_leaf {flop clock} {
 
 # A new register goes into a chain of its own clock behind the nearest register of that chain whose scan
 # output feeds the next scan input directly. core_clk's chain 14 is already the longest and takes none.
-proc metal_stitch {flop clock chains} {
+# A synchronizer's first stage feeds nothing but its second stage, in the chain too, so no register goes
+# in behind one, and a new second stage goes in right behind its own first stage.
+proc metal_stitch {flop clock chains {after {}}} {
   global block
   lassign [metal_centre $flop] x y
   set best {}
   dict for {name registers} $chains {
     if {$name eq "scan_out\[14\]"} continue
     foreach register $registers {
+      if {$after ne "" && $register ne $after} continue
+      if {$after eq "" && ([string match *sync.meta* $register] || $register in $::new_first_stages)} continue
       set other [$block findInst $register]
       set clock_net [[$other findITerm CLK] getNet]
       if {$clock_net eq "NULL"} continue
@@ -276,14 +280,19 @@ foreach clock {core_clk hclk} {
 }
 set joins [open $build/joins.rpt w]
 set new_flops {}
+set flop_of_register [dict create]
+set new_first_stages [lmap entry $patch_flops { expr {[string match *sync.meta [lindex $entry 1]] ? [lindex $entry 0] : [continue]} }]
 foreach entry $patch_flops {
   lassign $entry name register clock
   set flop [$block findInst $name]
   lappend new_flops $name
+  dict set flop_of_register $register $name
   lassign [metal_leaf $flop $clock] farthest leaf
   metal_connect [$flop findITerm CLK] $leaf
   dict set leaf_clock [$leaf getName] $clock
-  set chain [metal_stitch $flop $clock $chains_before]
+  set first_stage [regsub {\.q$} $register .meta]
+  set after [expr {$first_stage ne $register && [dict exists $flop_of_register $first_stage] ? [dict get $flop_of_register $first_stage] : ""}]
+  set chain [metal_stitch $flop $clock $chains_before $after]
   set chains_before [metal_scan_chains]
   puts $joins [format "%s %s %s leaf %s farthest sink %.1f um chain %s" $register $name $clock [$leaf getName] $farthest $chain]
 }
