@@ -130,3 +130,11 @@ spare-equiv-top-bad:
 	sed -f tests/cases/riez_rco_spare_bad.sed $(SPARE_TOP)/final/riez_rco.v >$(SPARE_TOP)/bad.v
 	@! cmp -s $(SPARE_TOP)/final/riez_rco.v $(SPARE_TOP)/bad.v || { echo "spare-equiv-top-bad: the bad case changed nothing"; exit 1; }
 	$(call expect_failure,spare-equiv-top,EQUIV_NETLIST=$(SPARE_TOP)/bad.v EQUIV_DIR=$(realpath $(SPARE_TOP))/equiv_bad)
+
+# Layout picture of the spare top with its groups framed, drawn by KLayout from the final DEF
+.PHONY: spare-picture
+spare-picture: $(SPARE_TOP)/riez_rco_spare.png
+$(SPARE_TOP)/riez_rco_spare.png: $(SPARE_TOP)/spare.odb flow/picture_spare.py
+	$(PYTHON_EXE) flow/picture_spare.py --def $(SPARE_TOP)/final/riez_rco.def --top riez_rco \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(SPARE_SLICE)/views/rco_slice.lef \
+	  --out $@ >$(SPARE_TOP)/picture.log 2>&1 || { tail $(SPARE_TOP)/picture.log; exit 1; }
