@@ -1302,7 +1302,7 @@ spare stage prints each group's place.
      - place
    * - intake (``u_intake``)
      - 2 x 2
-     - middle band, mid-north under the in_ pins
+     - middle band, mid-north under the ``in_`` pins
    * - scatter (``u_scatter``), between the SRAM sides
      - 2 x 2
      - middle band
@@ -1311,7 +1311,7 @@ spare stage prints each group's place.
      - north-west
    * - emitter (``u_emitter``)
      - 2 x 1
-     - mid-south, over the out_ pins
+     - mid-south, over the ``out_`` pins
    * - channel of the arrival SRAMs
      - 1 x 2
      - west
@@ -1375,6 +1375,125 @@ of each input. It also prints, for each kind, the largest distance from any
 logic cell of the level to the nearest spare of that kind, and the level's
 utilization (cells, taps and macros over the core) taken from its final
 database.
+
+Sign-off of the spare revision
+------------------------------
+
+Each level has its own configuration with the locked limits, the modes and
+constraints of the launch revision at 869.5 ps and its own [frozen] table.
+The frozen start is the database that the stage begins from, as the released
+revision wrote it with fill: sign-off leaves fill out of its placement
+check, so the fill that the stage takes out and places again is not counted
+as moved. The table keeps ports, pins, pin order, outline, placement and
+the clock tree. Sign-off counts every flop as a sink of the clock tree,
+whatever drives its clock pin, so it reports the spare flops as added sinks
+(45 in the slice, 93 at the top). They are the table's only exception. The
+stage itself compares every clock net and its pins with the start's and
+fails on a difference, so no real sink was added. The goals are a period of
+at most 0.8695 ns and no start cell removed, resized or moved.
+
+The spare cells leave the function unchanged, so the slice's netlist is
+proved equal to the frozen RTL and the top's to the launch-patched RTL, by
+the equivalence checker (make spare-equiv-slice and spare-equiv-top) and by
+sign-off's equiv and rtl checks. Each equivalence target must fail on its
+netlist with a spare inverter wired to a port's output buffer
+(spare-equiv-slice-bad and spare-equiv-top-bad).
+
+Figures of the spare revision
+-----------------------------
+
+The figures below come from the spare stage's run on release 1.1's slice of
+ECO round 1 and launch top. Distances are measured along x plus y, from the
+centre of every logic cell of the level (fill, taps and macros left out) to
+the centre of the nearest spare of the kind. At the top the largest distances
+are those of the launch buses' repeaters toward the ends of the south
+corridor, and in the slice those of the clock and port buffers at the
+corners of the middle band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - kind
+     - slice, largest distance (um)
+     - top, largest distance (um)
+   * - inv
+     - 39.5
+     - 98.7
+   * - nand2
+     - 38.9
+     - 98.3
+   * - nor2
+     - 39.9
+     - 98.0
+   * - and2
+     - 39.0
+     - 98.6
+   * - or2
+     - 38.3
+     - 98.3
+   * - ao21
+     - 38.8
+     - 97.9
+   * - oa21
+     - 39.1
+     - 98.3
+   * - xor2
+     - 38.8
+     - 97.8
+   * - buf
+     - 40.6
+     - 97.3
+   * - hold
+     - 39.0
+     - 98.0
+   * - flop
+     - 38.7
+     - 97.6
+   * - flopx2
+     - 40.0
+     - 97.8
+   * - tielo
+     - 39.5
+     - 98.4
+   * - tiehi
+     - 40.3
+     - 97.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slice
+     - top
+   * - spare cells (groups)
+     - 270 (15)
+     - 558 (31)
+   * - start cells moved, resized or removed
+     - 0
+     - 0
+   * - utilization, cells, taps and macros over the core
+     - 54.2% (54.0% at the start)
+     - 71.5%, the slices counted as macros
+   * - worst setup, slow corner, before and after (ps)
+     - +5.3, +5.1
+     - +17.4, +17.3
+   * - worst hold, slow corner (ps)
+     - +26.3, +26.4
+     - +31.4, +31.4
+   * - worst setup, fast corner (ps)
+     - +202.8, +202.6
+     - +208.5, +208.5
+   * - worst hold, fast corner (ps)
+     - +11.3, +11.3
+     - +12.6, +12.6
+
+Timing is the stage's own, at 869.5 ps on extracted parasitics, before the
+spares are added and after the final fill. Both levels' timing after the
+stage equals the start's within 0.2 ps. The top is timed on the spare
+slice's views in both cases. The slice's utilization lies within 3 points of
+the 52% that the statement of work sets for the partition.
 
 Verification plan
 =================
