@@ -50,6 +50,9 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `launch_eco`_ (3)          riez_rco  sign-off part  +34.4 s    0       +11.7 s     n/a        n/a       9,663
 `release_1_1`_ (1)         rco_slice ECO sign-off   +11.3 s    0       +10.7 s     0          0 s       4,357
 `release_1_1`_ (2)         riez_rco  sign-off       +34.4 s    0       +11.7 s     0          0 s       9,663
+`spare_stage`_ (1)         rco_slice spare stage    +5.1       0       +11.3       n/a        0         4,394
+`spare_stage`_ (2)         riez_rco  spare stage    +17.3      0       +12.6       n/a        0         9,740
+`spare_stage`_ (3)         rco_slice sign-off       +11.3 s    0       +10.7 s     n/a        0 s       4,394
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -77,3 +80,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _idle_launch_term: idle_launch_term.rst
 .. _launch_eco: launch_eco.rst
 .. _release_1_1: release_1_1.rst
+.. _spare_stage: spare_stage.rst
