@@ -46,6 +46,30 @@ rco_slice_eco,setup_slack_ns,0.011291
 rco_slice_eco,synth_cells,22014
 rco_slice_eco,timed_endpoints,32466
 rco_slice_eco,wire_length_um,163336
+rco_slice_spare,bench_arrival_latency_cycles,6
+rco_slice_spare,bench_roundrobin_launched_x1000,1000
+rco_slice_spare,bench_roundrobin_rate_x1000,1000
+rco_slice_spare,bench_scatter_rows_cycles,445
+rco_slice_spare,bench_scatter_sorted_cycles,461
+rco_slice_spare,bench_single_launched_x1000,998
+rco_slice_spare,bench_single_rate_x1000,1000
+rco_slice_spare,bench_spread_launched_x1000,4000
+rco_slice_spare,bench_spread_rate_x1000,4000
+rco_slice_spare,bench_stalled_port_launched_x1000,2967
+rco_slice_spare,bench_stalled_port_settled_x1000,58
+rco_slice_spare,cell_area_um2,4394.13
+rco_slice_spare,core_area_um2,18607.3
+rco_slice_spare,die_area_um2,19214.8
+rco_slice_spare,excepted_endpoints,0
+rco_slice_spare,exceptions,1
+rco_slice_spare,hold_slack_ns,0.010742
+rco_slice_spare,period_ns,0.8695
+rco_slice_spare,power_mw,42.3641
+rco_slice_spare,setup_slack_ns,0.011291
+rco_slice_spare,spare_changes,0
+rco_slice_spare,synth_cells,22014
+rco_slice_spare,timed_endpoints,32466
+rco_slice_spare,wire_length_um,163572
 riez_rco,bench_arrival_latency_cycles,6
 riez_rco,bench_roundrobin_launched_x1000,1000
 riez_rco,bench_roundrobin_rate_x1000,1000
