@@ -246,8 +246,27 @@ proc metal_stitch {flop clock chains {after {}}} {
   global block
   lassign [metal_centre $flop] x y
   set best {}
+  # The chains of the clock that hold the fewest of the top's registers, or one more, take the new one.
+  set shortest {}
+  set lengths {}
+  dict for {name registers} $chains {
+    if {$name eq "scan_out\[14\]" || ![llength $registers]} continue
+    set chain_clock ""
+    foreach register $registers {
+      set net [[[$block findInst $register] findITerm CLK] getNet]
+      if {$net ne "NULL" && [dict exists $::leaf_clock [$net getName]]} { set chain_clock [dict get $::leaf_clock [$net getName]]; break }
+    }
+    if {$chain_clock ne $clock} continue
+    set length [llength $registers]
+    lappend lengths $name $length
+  }
+  if {[llength $lengths]} {
+    set fewest [tcl::mathfunc::min {*}[dict values $lengths]]
+    set shortest [list $fewest [dict keys [dict filter $lengths script {name length} { expr {$length <= $fewest + 1} }]]]
+  }
   dict for {name registers} $chains {
     if {$name eq "scan_out\[14\]"} continue
+    if {$after eq "" && [llength $shortest] && $name ni [lindex $shortest 1]} continue
     foreach register $registers {
       if {$after ne "" && $register ne $after} continue
       if {$after eq "" && ([string match *sync.meta* $register] || $register in $::new_first_stages)} continue
