@@ -53,6 +53,7 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `spare_stage`_ (1)         rco_slice spare stage    +5.1       0       +11.3       n/a        0         4,394
 `spare_stage`_ (2)         riez_rco  spare stage    +17.3      0       +12.6       n/a        0         9,740
 `spare_stage`_ (3)         rco_slice sign-off       +11.3 s    0       +10.7 s     n/a        0 s       4,394
+`spare_stage`_ (4)         rco_slice release        +11.3 s    0       +10.7 s     n/a        0 s       4,394
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst

@@ -59,7 +59,11 @@ pins are tied low, and the stage itself fails on any change of a clock net or of
 were made the frozen table's only exception on both levels (45 in the slice, 93 at the top).
 
 The slice's whole sign-off then passed every check but the record, which wanted a row in
-``runs/signoff.csv``: setup +11.3 ps and hold +10.7 ps, as round 1's. At the top, frozen, equiv and rtl
+``runs/signoff.csv``: setup +11.3 ps and hold +10.7 ps, as round 1's. A run with ``--record`` wrote the
+row, and a run with ``--release`` on the committed row then gave::
+
+  SIGNOFF PASS rco_slice_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+ At the top, frozen, equiv and rtl
 pass on their own run. The top's whole sign-off was not run here.
 
 The equivalence checker proves the spare slice's netlist equal to the frozen RTL and the spare top's to
