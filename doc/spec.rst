@@ -1376,31 +1376,40 @@ arbiter, launch ports and launch FIFOs in the south corridor, all near
 mid-strip. Each corridor's mid-strip span is the range that holds the middle
 90% of those units' registers, found by instance name. Groups are spaced evenly in the
 span, and more sparsely in the outer spans from its edges to the corridor's
-last logic cells toward the clock taps at the ends.
+last logic cells toward the clock taps at the ends. The queues and launch
+FIFOs are most of the spans' cells and spread the span groups evenly, so the
+control units where a fix is likeliest get groups of their own, placed like a
+slice's at the medians of equal parts of their cells: two over the AHB slave
+and configuration receiver, two over the launch arbiter and launch ports, and
+two over the arbiter's owner registers. The owner registers' outputs lie on
+the top's worst setup paths, so a fix that reads them must find its first
+gates beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 14 26
+   :widths: 18 38 10 18 16
 
    * - corridor
      - mid-strip span (instances)
      - groups
      - outer spans
+     - own groups
    * - north
      - ``u_ahb_slave``, ``g_port*``, ``g_slice*.u_queue``, ``u_config_receive``
-     - 12
+     - 10
      - 4 west, 3 east
+     - 2
    * - south
      - ``u_launch_arbiter``, ``g_launch*``, ``g_slice*.u_launch_fifo``
-     - 6
+     - 4
      - 3 west, 3 east
+     - 2 + 2
 
-That gives 31 groups, 558 cells or 1.00% of the top's 55,948 cells. The first
-metal-only change on this revision needs about 12 flops, four in the south
-corridor by the launch ports and eight in the north by the AHB slave, and 20
-to 30 two-input gates there. The mid-strip groups hold 36 flops and 84
-two-input gates in the north and 18 flops and 42 two-input gates in the
-south.
+That gives 33 groups, 594 cells or 1.06% of the top's 55,948 cells. The first
+metal-only change on this revision needs 12 flops, four in the south corridor
+by the launch ports and eight in the north by the AHB slave, and about 80
+gates, half of them in the south within 70 um of the launch ports, where the
+four busy flags' OR trees read 40 register outputs.
 
 Spare stage
 -----------
@@ -1515,7 +1524,7 @@ corners of the middle band.
      - top
    * - spare cells (groups)
      - 270 (15)
-     - 558 (31)
+     - 594 (33)
    * - start cells moved, resized or removed
      - 0
      - 0
@@ -1524,7 +1533,7 @@ corners of the middle band.
      - 71.5%, the slices counted as macros
    * - worst setup, slow corner, before and after (ps)
      - +5.3, +5.1
-     - +17.4, +17.3
+     - +17.4, +14.8
    * - worst hold, slow corner (ps)
      - +26.3, +26.4
      - +31.4, +31.4
@@ -1536,8 +1545,10 @@ corners of the middle band.
      - +12.6, +12.6
 
 Timing is the stage's own, at 869.5 ps on extracted parasitics, before the
-spares are added and after the final fill. Both levels' timing after the
-stage equals the start's within 0.2 ps. The top is timed on the spare
+spares are added and after the final fill. The slice's timing after the
+stage equals the start's within 0.2 ps. At the top, the tie nets of the
+groups beside the owner registers cost the slow corner's worst setup 2.6 ps,
+and the rest is unchanged. The top is timed on the spare
 slice's views in both cases. The slice's utilization lies within 3 points of
 the 52% that the statement of work sets for the partition.
 

@@ -4,7 +4,8 @@ Spare stage
 
 The spare revision adds spare groups to the slice of ECO round 1 (``make spare-slice``) and to the launch
 revision's routed top (``make spare-top``), on copies of release 1.1's databases. Each level's run takes
-about a minute. The figures below are from the runs of commit 93c6c9d on release 1.1's shared build.
+about a minute. The figures below are from the runs of commit 93c6c9d on release 1.1's shared build, and
+for the final top plan from commit cf2dfb1's run in the development build.
 
 Group places
 ============
@@ -28,7 +29,17 @@ units only                  rco_slice     270             59.8 um
 units and SRAM channels     rco_slice     270             40.6 um
 13/4/3 north, 7/2/2 south   riez_rco      558             142.4 um
 12/4/3 north, 6/3/3 south   riez_rco      558             98.7 um
+10/4/3+2 north, 4/3/3+4     riez_rco      594             98.7 um
 =========================== ============= =============== ================
+
+The metal change then showed that the south mid-strip groups, 46 um apart over the launch FIFOs, could
+not hold the busy flags' OR trees within 70 um of the launch ports, and that wires from the owner registers
+to spares 20 to 30 um away slowed the owner next-state paths by up to 70 ps (run record "Metal-only
+change"). The final plan takes two span groups from each corridor and gives the AHB slave two groups of
+its own, the launch arbiter and ports two, and the owner registers two, placed at the medians of those
+units' cells. The largest distance is unchanged, and the top's timing after the stage is +14.8 ps at the
+slow corner, 2.5 ps below the start's, from the tie nets' routes beside the owner registers; hold is
+unchanged.
 
 The stage's log gives, for the final slice::
 
@@ -46,7 +57,7 @@ Level    run                     setup, slow  hold, slow   setup, fast  hold, fa
 slice    start, fill taken out   +5.3 ps      +26.3 ps     +202.8 ps    +11.3 ps
 slice    spare stage, final      +5.1 ps      +26.4 ps     +202.6 ps    +11.3 ps
 top      start, fill taken out   +17.4 ps     +31.4 ps     +208.5 ps    +12.6 ps
-top      spare stage, final      +17.3 ps     +31.4 ps     +208.5 ps    +12.6 ps
+top      spare stage, final      +14.8 ps     +31.4 ps     +208.5 ps    +12.6 ps
 ======== ======================= ============ ============ ============ ============
 
 Sign-off
