@@ -138,3 +138,12 @@ $(SPARE_TOP)/riez_rco_spare.png: $(SPARE_TOP)/spare.odb flow/picture_spare.py
 	$(PYTHON_EXE) flow/picture_spare.py --def $(SPARE_TOP)/final/riez_rco.def --top riez_rco \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(SPARE_SLICE)/views/rco_slice.lef \
 	  --out $@ >$(SPARE_TOP)/picture.log 2>&1 || { tail $(SPARE_TOP)/picture.log; exit 1; }
+
+# The starts are the released revisions' databases, built by their own targets where a checkout has none.
+# The rules run at the default level with no round given, where those targets have no rules of their own.
+ifeq ($(LEVEL)$(ROUND),rco_slice)
+$(SPARE_SLICE_START) $(SPARE_SLICE_LEF_BEFORE):
+	$(MAKE) LEVEL=rco_slice ROUND=1 eco-round
+$(SPARE_TOP_START):
+	$(MAKE) launch-eco
+endif
