@@ -15,7 +15,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan tapcell pdn scan-swap global-place scan-stitch place-global place picture \
         cts route-global route eco finish slice-final \
-        check-floorplan check-floorplan-bad check-constraints equiv ci-flow abstract run-script
+        check-floorplan check-floorplan-bad check-floorplan-final-bad check-constraints equiv ci-flow abstract run-script
 
 all: place
 
@@ -240,10 +240,11 @@ $(BUILD)/%.png: $(PICTURE_DB_$(LEVEL)) flow/picture.tcl
 	  PICTURE_AREA="$(if $(findstring middle,$*),$(MIDDLE_AREA))" \
 	  openroad -no_splash -exit flow/picture.tcl >$(BUILD)/$*.picture.log 2>&1 || { tail $(BUILD)/$*.picture.log; exit 1; }
 
-# Floorplan and scan targets of the placed level
+# Floorplan and scan targets of the placed level, or of the DEF and LEFs that CHECK_DEF and CHECK_LEFS name
 CHECK_DEF ?= $(BUILD)/8_detail_place.def
+CHECK_LEFS ?= $(FLOW_LEFS)
 check-floorplan: $(if $(filter $(BUILD)/8_detail_place.def,$(CHECK_DEF)),$(BUILD)/8_detail_place.odb)
-	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CHECK_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CHECK_DEF) FLOW_LEFS="$(CHECK_LEFS)" openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a slice whose pins, macros, chains and size break the targets.
 check-floorplan-bad:
@@ -252,6 +253,23 @@ check-floorplan-bad:
 	  echo "check-floorplan passed a bad floorplan"; exit 1; \
 	else \
 	  echo "check-floorplan failed on the bad floorplan, as it must"; \
+	fi
+
+# The check must fail on a final slice layout, read with its wires and fill, that is too full, is routed
+# above its layer and holds a clocked spare flop outside every chain, and on those three items.
+check-floorplan-final-bad:
+	@mkdir -p $(BUILD_ROOT)/ci
+	@log=$(BUILD_ROOT)/ci/floorplan_final_bad.log; \
+	if CHECK_LEVEL=rco_slice CHECK_DEF=tests/cases/rco_slice_bad_final.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl >$$log 2>&1; then \
+	  echo "check-floorplan passed a bad final slice"; exit 1; \
+	fi; \
+	grep -E "^FAIL (utilization|wire_layers|scan_chains)" $$log; \
+	if grep -q "^FAIL utilization" $$log && grep -q "^FAIL wire_layers.*scan_out" $$log \
+	    && grep -q "^FAIL scan_chains.* 1 not stitched, 1 unused spare flops exempt" $$log; then \
+	  echo "check-floorplan failed on the bad final slice's utilization, wires and clocked spare flop, as it must"; \
+	else \
+	  echo "check-floorplan did not fail on the bad final slice's utilization, wires and spare flop, see $$log"; exit 1; \
 	fi
 
 # Equivalence of the placed, scan-stitched netlist with the RTL

@@ -55,3 +55,4 @@ ci-floorplan:
 
 ci-floorplan-bad:
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-final-bad

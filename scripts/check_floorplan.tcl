@@ -1,4 +1,4 @@
-# Holds a placed level and its flow settings to the floorplan and scan targets
+# Holds a level's placed or final layout and its flow settings to the floorplan and scan targets
 set level $::env(CHECK_LEVEL)
 source flow/settings/$level.tcl
 foreach lef [concat $::env(FLOW_TECH_LEF) $::env(FLOW_LEFS)] { read_lef $lef }
@@ -49,28 +49,56 @@ result pin_layers [expr {[llength $high_pins] == 0}] "[llength $high_pins] signa
 set supply_layers [lsort -unique $supply_layers]
 result supply_pins [expr {$supply_layers eq $grid_pin_layer}] "supply pins on $supply_layers, planned $grid_pin_layer"
 
-set high_wires 0
+# Routed wires are walked with OpenROAD's wire decoder, since the shape iterator that the router's own
+# Tcl offers is missing from OpenROAD. A net counts once any segment, rectangle or via of it reaches above
+# the limit.
+set high_nets {}
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
+set drawn [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::dbWireShapeItr_getShapes $wire] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} { incr high_wires }
+  incr routed_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode in $drawn} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $limit_level} {
+      lappend high_nets [$net getName]
+      break
+    }
   }
 }
-result wire_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $layer_limit"
+result wire_layers [expr {[llength $high_nets] == 0}] \
+  "[llength $high_nets] of $routed_nets routed signal nets reach above $layer_limit [lrange $high_nets 0 4]"
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core. Fill is left out of a final layout, since it takes
+# every gap in the rows.
 set cell_area 0.0
+set fill_count 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getName] in $fill_cells} {
+    incr fill_count
+    continue
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} { lappend macros $inst }
 }
 if {$level eq "rco_slice"} {
   set used [expr {100.0 * $cell_area / $core_area}]
-  result utilization [expr {abs($used - $utilization) <= 3.0}] [format "%.1f%% of the core, target %s%% within 3 points" $used $utilization]
+  result utilization [expr {abs($used - $utilization) <= 3.0}] \
+    [format "%.1f%% of the core, target %s%% within 3 points (%d fill cells left out)" $used $utilization $fill_count]
 }
 
 # Port patterns name bus bits as in get_ports, so their brackets are literal here.
@@ -225,9 +253,18 @@ proc clock_port {iterm} {
   return ""
 }
 
+# A spare flop whose clock pin is still tied is unused and belongs to no chain. Once a metal change gives
+# it a clock, it must be stitched like any other flop.
+set spare_prefix spare_
 set scan_flops {}
+set unused_spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops [$inst getName] }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]] && [clock_port [$inst findITerm CLK]] eq ""} {
+    incr unused_spares
+    continue
+  }
+  lappend scan_flops [$inst getName]
 }
 set stitched {}
 set lengths {}
@@ -293,7 +330,7 @@ if {[info exists scan_apart_clock]} {
 }
 set balanced [expr {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$balanced_lengths 0] - [tcl::mathfunc::min {*}$balanced_lengths] <= 2}]
 result scan_chains [expr {[llength $chain_faults] == 0 && $missing == 0 && [llength $scan_flops] > 0 && $balanced}] \
-  "lengths $lengths, clocks [lsort -unique $domains], [llength $scan_flops] scan flops, $missing not stitched, faults: [lrange $chain_faults 0 3]"
+  "lengths $lengths, clocks [lsort -unique $domains], [llength $scan_flops] scan flops, $missing not stitched, $unused_spares unused spare flops exempt, faults: [lrange $chain_faults 0 3]"
 
 # Every flop is a scan flop
 set plain {}
