@@ -172,7 +172,7 @@ check-scan-shift-%: $(CELL_MODELS)
 	echo "scan shift $*: $$netlists"; \
 	SCAN_TOP=$* SCAN_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" SCAN_LEFS="$(OWN_LEFS)" SCAN_NETLISTS="$$netlists" \
 	  SCAN_HEADER=$$dir/scan_chains.svh openroad -threads $(OWN_THREADS) -no_splash -exit scripts/scan_chains.tcl >$$dir/chains.log 2>&1; \
-	grep -E "^(chain|FAIL)" $$dir/chains.log | sed -n '1,20p'; \
+	grep -E "^(chain|FAIL|scan flops)" $$dir/chains.log | sed -n '1,24p'; \
 	test -s $$dir/scan_chains.svh || { echo "FAIL scan shift $*: chains not traced, see $$dir/chains.log"; exit 1; }; \
 	$(call sim_build,scan_shift_tb,$$dir/obj,--binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -I$$dir \
@@ -182,8 +182,14 @@ check-scan-shift-%: $(CELL_MODELS)
 	grep -E "^(chain [0-9]+: bit|SCAN SHIFT)" $$dir/sim.log; \
 	grep -q "^SCAN SHIFT PASS" $$dir/sim.log
 
+# The second case must fail on its clocked spare flop outside every chain, and pass its unused one.
 check-scan-shift-bad:
 	$(call expect_failure,check-scan-shift-rco_slice,SCAN_NETLISTS=tests/cases/rco_slice_bad_scan.v SCAN_TAG=_bad)
+	$(call expect_failure,check-scan-shift-rco_slice,SCAN_NETLISTS=tests/cases/rco_slice_bad_spare_scan.v SCAN_TAG=_bad_spare)
+	@grep -q "^FAIL scan_chains: 1 scan flops on no chain spare_sdfh_used" $(OWN_DIR)/scan_rco_slice_bad_spare/chains.log \
+	  && grep -q "1 unused spare flops" $(OWN_DIR)/scan_rco_slice_bad_spare/chains.log \
+	  && echo "check-scan-shift-bad: the spare case failed on its clocked spare flop alone" \
+	  || { echo "check-scan-shift-bad: the spare case did not fail on its clocked spare flop alone"; exit 1; }
 
 # The testbench at the ends of the accepted BUCKETS range, on a copy of the RTL whose package sets
 # BUCKETS, since the sign-off's bench takes the package as it stands. Every run must pass, the

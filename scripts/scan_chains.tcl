@@ -75,6 +75,7 @@ if {$chains == 0} {
 set lengths {}
 set inverts {}
 set faults 0
+set on_chain [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -101,6 +102,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       break
     }
     incr length
+    dict set on_chain [$item getName] 1
     if {$length > 100000} {
       puts "FAIL chain $chain: loops"
       incr faults
@@ -113,6 +115,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "chain $chain: $length flops, [expr {$inversions % 2 ? "inverting" : "in phase"}]"
   lappend lengths $length
   lappend inverts [expr {$inversions % 2}]
+}
+
+# Every scan flop must lie on a chain, except a spare flop whose clock pin is still tied (driven by a cell
+# without inputs). A spare flop that a metal change clocked and stitched counts in its chain's length.
+proc tied {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 1 }
+  foreach pin [[$iterm getNet] getITerms] {
+    if {![$pin isOutputSignal]} continue
+    foreach input [[$pin getInst] getITerms] {
+      if {[$input isInputSignal]} { return 0 }
+    }
+    return 1
+  }
+  return 0
+}
+set scan_flops 0
+set unused_spares 0
+set off_chain {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  incr scan_flops
+  if {[dict exists $on_chain [$inst getName]]} continue
+  if {[string match spare_* [lindex [split [$inst getName] /] end]] && [tied [$inst findITerm CLK]]} {
+    incr unused_spares
+  } else {
+    lappend off_chain [$inst getName]
+  }
+}
+puts "scan flops: $scan_flops, [dict size $on_chain] on the chains, $unused_spares unused spare flops with their clock tied"
+if {[llength $off_chain] > 0} {
+  puts "FAIL scan_chains: [llength $off_chain] scan flops on no chain [lrange $off_chain 0 4]"
+  incr faults
 }
 if {$faults > 0} { exit 1 }
 
