@@ -16,6 +16,8 @@ ARRIVAL_TOLERANCES := constraints/arrival_tolerance.tsv
 PERIOD_base := 909
 PERIOD_eco := 869.5
 PERIOD_launch := 869.5
+PERIOD_spare := 869.5
+PERIOD_metal := 869.5
 eco_round = $(or $(ECO_ROUND),$(patsubst round%,%,$(lastword $(sort $(notdir $(wildcard $(BUILD_ROOT)/eco/$1/round*))))))
 SOURCE_base = $(BUILD_ROOT)/$1
 SOURCE_eco = $(BUILD_ROOT)/eco/$1/round$(or $(call eco_round,$1),N)
@@ -24,28 +26,31 @@ STAGE_eco := eco
 # The launch revision is the ECO slice under the top of the launch ECO.
 SOURCE_launch = $(if $(filter riez_rco,$1),$(BUILD_ROOT)/launch/riez_rco/eco,$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND))
 STAGE_launch := eco
-HANDOFF_STAGE ?= $(STAGE_$(REVISION))
+# The spare revision's levels keep their finished databases as spare.odb beside final/. The metal revision
+# is the spare slice under the top of the metal-only ECO.
+SOURCE_spare = $(BUILD_ROOT)/spare/$1
+STAGE_spare := spare
+SOURCE_metal = $(if $(filter riez_rco,$1),$(BUILD_ROOT)/metal/riez_rco/eco,$(BUILD_ROOT)/spare/$1)
+STAGE_metal = $(if $(filter riez_rco,$1),eco,spare)
+handoff_stage = $(or $(HANDOFF_STAGE),$(call STAGE_$(REVISION),$1))
 handoff_source = $(SOURCE_$(REVISION))
 
-ifeq ($(filter $(REVISION),base eco launch),)
-$(error REVISION is base, eco or launch, not '$(REVISION)')
+ifeq ($(filter $(REVISION),$(REVISIONS)),)
+$(error REVISION is one of $(REVISIONS), not '$(REVISION)')
 endif
 
 # Parasitics are handed off as sign-off extracted them, since the arrivals in the notes are read on them
 # and the flow's own extraction puts the top's clock arrival about 24 ps earlier. A revision's sign-off
 # must have run first.
-HANDOFF_SIGNOFF_base = $(BUILD_ROOT)/signoff/$1
-HANDOFF_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1_eco
-HANDOFF_SIGNOFF_launch = $(BUILD_ROOT)/signoff/$1_$(if $(filter riez_rco,$1),launch,eco)
 EXTRACTED_slow := SS
 EXTRACTED_typical := TT
 EXTRACTED_fast := FF
-handoff_spef = $(call HANDOFF_SIGNOFF_$(REVISION),$1)/parasitics/$(EXTRACTED_$2).spef
+handoff_spef = $(BUILD_ROOT)/signoff/$(call revision_config,$1)/parasitics/$(EXTRACTED_$2).spef
 
 corner_lib_list = $(if $(filter slow,$1),$(SLOW_LIBS),$(if $(filter fast,$1),$(FAST_LIBS),$(TYPICAL_LIBS))) $(SRAM_LIB)
 
 # Files each level takes from its revision's layout
-source_files = $(call handoff_source,$1)/$(HANDOFF_STAGE).odb $(call handoff_source,$1)/final/$1.gds \
+source_files = $(call handoff_source,$1)/$(call handoff_stage,$1).odb $(call handoff_source,$1)/final/$1.gds \
   $(call handoff_source,$1)/final/$1.v $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$1,$(corner)))
 
 # The revision must exist before anything is built from it. The base's layouts are brought up to date
@@ -91,7 +96,7 @@ $(HANDOFF_ROOT)/$1/$1_fast.spef: $(call handoff_spef,$1,fast) | handoff-revision
 # functional constraints without driving cells
 $(HANDOFF_ROOT)/$1/$1.lef: $(call source_files,$1) $$($1_SPEFS) flow/abstract.tcl constraints/$1.func.sdc $$($1_BLOCK_LEFS) \
     $(foreach corner,$(HANDOFF_CORNERS),$$(call $1_BLOCK_LIBS,$(corner))) | handoff-revision
-	$$(call guarded,$$(call handoff_views,$1),$(REVISION) $(PERIOD_$(REVISION)) $(HANDOFF_STAGE))
+	$$(call guarded,$$(call handoff_views,$1),$(REVISION) $(PERIOD_$(REVISION)) $(call handoff_stage,$1))
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).lib): $(HANDOFF_ROOT)/$1/$1.lef
 	@test -f $$@
 
@@ -118,7 +123,7 @@ handoff_views = grep -v set_driving_cell constraints/$1.func.sdc >$(HANDOFF_ROOT
     FLOW_LEVEL=$1 FLOW_BUILD=$(call handoff_source,$1) FLOW_LEFS="$(CELL_LEFS) $($1_BLOCK_LEFS)" \
     CORE_PERIOD_PS=$(PERIOD_$(REVISION)) ABSTRACT_OUT=$(HANDOFF_ROOT)/$1 ABSTRACT_CORNER=$$corner \
     ABSTRACT_LIBS="$$libs $(if $($1_BLOCK_LIBS),$(HANDOFF_ROOT)/rco_slice/rco_slice_$$corner.lib)" \
-    ABSTRACT_STAGE=$(HANDOFF_STAGE) ABSTRACT_SDC=$(HANDOFF_ROOT)/$1/$1.views.sdc \
+    ABSTRACT_STAGE=$(call handoff_stage,$1) ABSTRACT_SDC=$(HANDOFF_ROOT)/$1/$1.views.sdc \
     ABSTRACT_SPEF=$(HANDOFF_ROOT)/$1/$1_$$corner.spef \
       $(call pnr_run,flow/abstract.tcl,$(HANDOFF_ROOT)/$1/views_$$corner.log) || exit 1; \
   done
@@ -187,18 +192,12 @@ handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(foreach corner,$(
 
 # Mean clock arrivals of the revision for the arrival table, measured as sign-off sees them: on the
 # layout that it exported and the parasitics that it extracted, one session for each level and corner
-ARRIVAL_SIGNOFF_base = $(BUILD_ROOT)/signoff/$1
-ARRIVAL_SIGNOFF_eco = $(BUILD_ROOT)/signoff/$1_eco
-ARRIVAL_SIGNOFF_launch = $(BUILD_ROOT)/signoff/$1_$(if $(filter riez_rco,$1),launch,eco)
-SIGNOFF_CORNER_slow := SS
-SIGNOFF_CORNER_typical := TT
-SIGNOFF_CORNER_fast := FF
 clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(call riez_rco_BLOCK_LIBS,$(corner)))
 	@mkdir -p $(HANDOFF_ROOT)/arrivals
 	@for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in slow) extracted=SS;; fast) extracted=FF;; *) extracted=TT;; esac; \
-	  case $$level in rco_slice) signoff_dir=$(call ARRIVAL_SIGNOFF_$(REVISION),rco_slice);; \
-	    *) signoff_dir=$(call ARRIVAL_SIGNOFF_$(REVISION),riez_rco);; esac; \
+	  case $$level in rco_slice) signoff_dir=$(BUILD_ROOT)/signoff/$(call revision_config,rco_slice);; \
+	    *) signoff_dir=$(BUILD_ROOT)/signoff/$(call revision_config,riez_rco);; esac; \
 	  case $$corner in slow) libs="$(call corner_lib_list,slow)";; fast) libs="$(call corner_lib_list,fast)";; \
 	    *) libs="$(call corner_lib_list,typical)";; esac; \
 	  blocks=""; [ $$level = riez_rco ] && blocks="$(HANDOFF_ROOT)/rco_slice/rco_slice_$$corner.lib"; \

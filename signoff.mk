@@ -2,13 +2,38 @@
 include tools/own_checks.mk
 
 # The revision that the own checks judge: the base, the ECO round that the ECO configurations sign off,
-# or the launch revision, which is the ECO slice under the top of the launch ECO. eco_revision holds for
-# both 1.15 GHz revisions.
+# the launch revision (the ECO slice under the top of the launch ECO), the spare revision (both levels
+# with their spare cells) or the metal revision (the spare slice under the top of the metal-only ECO).
+# eco_revision holds for every 1.15 GHz revision.
 REVISION ?= base
 ECO_FINAL_ROUND ?= 1
-eco_revision = $(filter eco launch,$(REVISION))
-launch_revision = $(filter launch,$(REVISION))
-revision_final = $(if $(and $(launch_revision),$(filter riez_rco,$1)),$(LAUNCH_ECO)/final,$(if $(eco_revision),$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND)/final,$(BUILD_ROOT)/$1/final))
+REVISIONS := base eco launch spare metal
+eco_revision = $(filter eco launch spare metal,$(REVISION))
+
+# Final layout folder of level $1 in each revision
+final_base = $(BUILD_ROOT)/$1/final
+final_eco = $(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND)/final
+final_launch = $(if $(filter riez_rco,$1),$(LAUNCH_ECO)/final,$(call final_eco,$1))
+final_spare = $(BUILD_ROOT)/spare/$1/final
+final_metal = $(if $(filter riez_rco,$1),$(BUILD_ROOT)/metal/riez_rco/eco/final,$(call final_spare,$1))
+revision_final = $(call final_$(REVISION),$1)
+
+# Sign-off configuration of level $1 in each revision. The metal revision keeps the spare slice.
+config_base = $1
+config_eco = $1_eco
+config_launch = $1_$(if $(filter riez_rco,$1),launch,eco)
+config_spare = $1_spare
+config_metal = $1_$(if $(filter riez_rco,$1),metal,spare)
+revision_config = $(call config_$(REVISION),$1)
+
+# Patched copy of the RTL and bench of the revisions that changed logic, and the target that makes it.
+# The spare revision implements the launch revision's RTL.
+SOURCE_DIR_launch = $(LAUNCH_SRC)
+SOURCE_DIR_spare = $(LAUNCH_SRC)
+SOURCE_DIR_metal = $(BUILD_ROOT)/metal/src
+SOURCE_TARGET_launch := launch-src
+SOURCE_TARGET_spare := launch-src
+SOURCE_TARGET_metal := metal-src
 
 OWN_DIR = $(BUILD_ROOT)/own$(if $(eco_revision),_$(REVISION))
 # Threads of each own check's sessions; the flow's THREADS is part of every stage's sum and stays as it is.
@@ -24,6 +49,14 @@ OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree che
 ECO_OWN_CHECKS := check-scan-shift check-slvt check-clock-tree check-ir check-flat-timing
 # The launch ECO changes logic, so its revision also gets the check of known outputs after reset.
 LAUNCH_OWN_CHECKS := $(ECO_OWN_CHECKS) check-reset-known
+# Spare cells change both levels' layouts, and the metal ECO their wiring and chains, so those revisions
+# also get the floorplan check on their final layouts.
+SPARE_OWN_CHECKS := $(LAUNCH_OWN_CHECKS) check-partition
+own_checks_base := $(OWN_CHECKS)
+own_checks_eco := $(ECO_OWN_CHECKS)
+own_checks_launch := $(LAUNCH_OWN_CHECKS)
+own_checks_spare := $(SPARE_OWN_CHECKS)
+own_checks_metal := $(SPARE_OWN_CHECKS)
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-checks-bad check-clock-slew-limit $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
@@ -42,21 +75,31 @@ SCAN_NETLISTS_rco_slice = $(call level_netlist,rco_slice)
 SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco_slice)
 
 # Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the launch
-# ECO and its equivalence with the patched RTL, the sign-off command on each revision's configurations,
-# the own checks of every revision, and the hand-off of each with its timing reports and the comparison
-# of its constraints with the committed ones. SIGNOFF_REVISIONS narrows the run to some revisions: with
-# the launch revision alone it also compares release 1.0's rebuilt layouts with the release's sums. The
-# launch equivalence runs beside the sign-off runs, since it can take most of an hour. A
-# slice's run comes before its top's, whose levels check reads it, so the base and the 1.15 GHz
-# revisions run as two chains side by side. Two tops' runs together need more memory than the machine has
-# (each peaks at about 25 GB; the second was stopped for memory even when it started after the first
-# one's equivalence checks), so the 1.15 GHz tops start once the base's chain has ended, one after the
-# other. A configuration with nothing in signoff/pending runs as a release, unless the run records its
+# ECO, the spare revision and the metal-only ECO on it, the equivalence of each with its RTL, the sign-off
+# command on each revision's configurations, the own checks of every revision, and the hand-off of each
+# with its timing reports and the comparison of its constraints with the committed ones.
+# SIGNOFF_REVISIONS narrows the run to some revisions. Every revision after the ECO round is built on the
+# launch ECO, so such a run rebuilds it and compares release 1.0's and release 1.1's rebuilt layouts with
+# the tables of sums of those releases. The equivalences after the ECO round run one after the other beside
+# the sign-off runs, since each can take most of an hour. A slice's run comes before its top's, whose
+# levels check reads it, so the base and the 1.15 GHz revisions run as two chains side by side. Two tops'
+# runs together need more memory than the machine has (each peaks at about 25 GB; the second was stopped
+# for memory even when it started after the first one's equivalence checks), so the 1.15 GHz tops start
+# once the base's chain has ended, one after the other. The revisions' own checks run side by side, but
+# flat timing and the clock tree of the hierarchy take a lock, one session at a time, for the same
+# reason. A configuration with nothing in signoff/pending runs as a release, unless the run records its
 # figures, which a release can't. Everything runs, and the target fails at the end if any step failed.
-SIGNOFF_REVISIONS ?= base eco launch
+SIGNOFF_REVISIONS ?= $(REVISIONS)
 SIGNOFF_CHAIN_JOBS := 7
 SIGNOFF_OWN_THREADS := 4
+SIGNOFF_LOCK = $(abspath $(BUILD_ROOT))/signoff/flat.lock
 signoff_has = $(filter $1,$(SIGNOFF_REVISIONS))
+# Equivalence targets of the revisions after the ECO round, and their configurations at each level
+EQUIVALENCES_launch := launch-equiv
+EQUIVALENCES_spare := spare-equiv-slice spare-equiv-top
+EQUIVALENCES_metal := metal-equiv
+SLICE_CONFIGS := $(sort $(foreach revision,$(filter-out base,$(SIGNOFF_REVISIONS)),$(call config_$(revision),rco_slice)))
+TOP_CONFIGS := $(foreach revision,$(filter-out base,$(SIGNOFF_REVISIONS)),$(call config_$(revision),riez_rco))
 signoff:
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@failed=""; \
@@ -69,13 +112,28 @@ signoff:
 	    && echo "PASS equivalence of the ECO round of $$level with the base" \
 	    || { echo "FAIL equivalence of the ECO round of $$level with the base, see $(BUILD_ROOT)/signoff/equiv_eco_$$level.log"; failed="$$failed equiv-eco-$$level"; }; \
 	done; \
-	if [ -n "$(call signoff_has,launch)" ]; then \
+	if [ -n "$(call signoff_has,launch spare metal)" ]; then \
 	  $(MAKE) --no-print-directory launch-eco || failed="$$failed launch-eco"; \
-	  $(MAKE) --no-print-directory launch-frozen-check || failed="$$failed launch-frozen-check"; \
-	  ( $(MAKE) --no-print-directory launch-equiv THREADS=$(SIGNOFF_OWN_THREADS) >$(BUILD_ROOT)/signoff/equiv_launch.log 2>&1 ) & launch_equiv=$$!; \
-	  $(MAKE) --no-print-directory release-1-0-compare >$(BUILD_ROOT)/signoff/release_1_0_compare.log 2>&1; status=$$?; \
-	  tail -n 1 $(BUILD_ROOT)/signoff/release_1_0_compare.log; [ $$status -eq 0 ] || failed="$$failed release-1-0-compare"; \
+	  for release in 1-0 1-1; do \
+	    $(MAKE) --no-print-directory release-$$release-compare >$(BUILD_ROOT)/signoff/release_$${release}_compare.log 2>&1; status=$$?; \
+	    tail -n 1 $(BUILD_ROOT)/signoff/release_$${release}_compare.log; [ $$status -eq 0 ] || failed="$$failed release-$$release-compare"; \
+	  done; \
 	fi; \
+	if [ -n "$(call signoff_has,launch)" ]; then \
+	  $(MAKE) --no-print-directory launch-frozen-check || failed="$$failed launch-frozen-check"; \
+	fi; \
+	if [ -n "$(call signoff_has,spare metal)" ]; then \
+	  $(MAKE) --no-print-directory spare || failed="$$failed spare"; \
+	fi; \
+	if [ -n "$(call signoff_has,metal)" ]; then \
+	  $(MAKE) --no-print-directory metal-eco || failed="$$failed metal-eco"; \
+	fi; \
+	equivalences="$(foreach revision,$(SIGNOFF_REVISIONS),$(EQUIVALENCES_$(revision)))"; \
+	( status=0; for target in $$equivalences; do \
+	    threads=""; [ $$target = launch-equiv ] && threads="THREADS=$(SIGNOFF_OWN_THREADS)"; \
+	    $(MAKE) --no-print-directory $$target $$threads >$(BUILD_ROOT)/signoff/$$target.log 2>&1 \
+	      && echo "PASS $$target" || { echo "FAIL $$target, see $(BUILD_ROOT)/signoff/$$target.log"; status=1; }; \
+	  done; exit $$status ) >$(BUILD_ROOT)/signoff/equivalences.log 2>&1 & equivalence_run=$$!; \
 	run_config() { \
 	  flags="$(SIGNOFF_FLAGS)"; \
 	  case "$$flags" in *--record*) ;; *) grep -q "^$$1:" signoff/pending || flags="$$flags --release";; esac; \
@@ -86,22 +144,18 @@ signoff:
 	base=""; \
 	if [ -n "$(call signoff_has,base)" ]; then ( run_config rco_slice && run_config riez_rco ) & base=$$!; fi; \
 	( status=0; \
-	  if [ -n "$(call signoff_has,eco launch)" ]; then run_config rco_slice_eco || status=1; fi; \
+	  for config in $(SLICE_CONFIGS); do run_config $$config || status=1; done; \
 	  while [ -n "$$base" ] && kill -0 $$base 2>/dev/null; do sleep 20; done; \
-	  if [ -n "$(call signoff_has,eco)" ]; then run_config riez_rco_eco || status=1; fi; \
-	  if [ -n "$(call signoff_has,launch)" ]; then run_config riez_rco_launch || status=1; fi; \
+	  for config in $(TOP_CONFIGS); do run_config $$config || status=1; done; \
 	  exit $$status ) & fast=$$!; \
 	if [ -n "$$base" ]; then wait $$base || failed="$$failed signoff-base"; fi; \
 	wait $$fast || failed="$$failed signoff-1.15GHz"; \
 	checks=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  ( status=0; \
-	    case $$revision in base) names="$(OWN_CHECKS) check-clock-slew-limit";; eco) names="$(ECO_OWN_CHECKS)";; \
-	      *) names="$(LAUNCH_OWN_CHECKS)";; esac; \
-	    for check in $$names; do \
-	      $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) $$check || \
-	        { echo "signoff: $$check of the $$revision revision failed"; status=1; }; \
-	    done; \
+	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) OWN_LOCK=$(SIGNOFF_LOCK) own-checks \
+	      || status=1; \
+	    if [ $$revision = base ]; then $(MAKE) --no-print-directory check-clock-slew-limit || status=1; fi; \
 	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) handoff timing-reports \
 	      handoff-sdc-compare || \
 	      { echo "signoff: hand-off of the $$revision revision failed"; status=1; }; \
@@ -109,23 +163,25 @@ signoff:
 	  checks="$$checks $$!"; \
 	done; \
 	for pid in $$checks; do wait $$pid || failed="$$failed own-checks"; done; \
-	if [ -n "$(call signoff_has,launch)" ]; then \
-	  wait $$launch_equiv \
-	    && echo "PASS equivalence of the launch ECO's netlist with the patched RTL" \
-	    || { echo "FAIL equivalence of the launch ECO's netlist with the patched RTL, see $(BUILD_ROOT)/signoff/equiv_launch.log"; failed="$$failed launch-equiv"; }; \
-	fi; \
+	wait $$equivalence_run || failed="$$failed equivalence"; \
+	cat $(BUILD_ROOT)/signoff/equivalences.log; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  echo "own checks and hand-off, $$revision revision:"; grep -E "^(PASS|FAIL)|^signoff:" $(BUILD_ROOT)/signoff/own_$$revision.log; \
+	  echo "own checks and hand-off, $$revision revision:"; \
+	  grep -E "^(PASS|FAIL)|^signoff:|^own checks" $(BUILD_ROOT)/signoff/own_$$revision.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration, every own check and the hand-off of the revisions $(SIGNOFF_REVISIONS) passed"
 
+# Own checks of one revision. With OWN_LOCK, the checks that time the whole hierarchy wait for that lock.
+OWN_LOCKED_CHECKS := check-flat-timing check-clock-tree
 own-checks:
 	@failed=""; \
-	for check in $(if $(launch_revision),$(LAUNCH_OWN_CHECKS),$(if $(eco_revision),$(ECO_OWN_CHECKS),$(OWN_CHECKS))); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(own_checks_$(REVISION)); do \
+	  lock=""; \
+	  if [ -n "$(OWN_LOCK)" ] && echo " $(OWN_LOCKED_CHECKS) " | grep -q " $$check "; then lock="flock $(OWN_LOCK)"; fi; \
+	  $$lock $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "own checks of the $(REVISION) revision failed:$$failed"; exit 1; fi
 
 # Each own check must fail on its bad case in tests/cases.
 own-checks-bad:
@@ -224,16 +280,16 @@ check-buckets-bad:
 	$(call expect_failure,check-buckets-32,BUCKETS_PATCHES=tests/cases/rco_slice_bad_skid.patch BUCKETS_TAG=_bad BUCKETS_RUNS=roundrobin)
 
 # Control outputs known after reset, in four states: on the RTL, and on the top's netlist with the
-# slice's and the kit's cell models
-# The launch revision's RTL and bench models are the patched copies.
-RESET_SOURCE = $(if $(launch_revision),$(LAUNCH_SRC)/)
-RESET_RTL_FILES = $(if $(launch_revision),$(LAUNCH_RTL),$(TOP_RTL)) \
+# slice's and the kit's cell models. A revision that changed logic takes its patched copy of the RTL and
+# bench models, whose files are listed when the check runs, since a patch may add one.
+RESET_SOURCE = $(if $(SOURCE_DIR_$(REVISION)),$(SOURCE_DIR_$(REVISION))/)
+RESET_RTL_FILES = $(if $(RESET_SOURCE),$(RESET_SOURCE)$(RTL_PACKAGE) $$(LC_ALL=C ls $(RESET_SOURCE)rtl/*.sv | grep -v /rco_pkg.sv),$(TOP_RTL)) \
   $(addprefix $(RESET_SOURCE),tb/rco_tb_sram.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv)
 RESET_NETLIST_FILES = $(OWN_CELLS)/R_SEQ_RVT_TT_220101.v $(filter-out %/R_SEQ_RVT_TT_220101.v,$(CELL_MODELS)) \
   $(addprefix $(RESET_SOURCE),tb/rco_tb_sram.sv tb/fakeram_256x64.sv) $(SCAN_NETLISTS_riez_rco)
 check-reset-known: check-reset-known-rtl check-reset-known-netlist
 
-check-reset-known-rtl: $(if $(launch_revision),launch-src)
+check-reset-known-rtl: $(SOURCE_TARGET_$(REVISION))
 	@mkdir -p $(OWN_DIR)/reset_rtl$(RESET_TAG)
 	@$(call sim_four_state,$(or $(RESET_FILES),$(RESET_RTL_FILES)) scripts/reset_known_tb.sv,reset_known_tb,$(OWN_DIR)/reset_rtl$(RESET_TAG)/sim.log); \
 	status=$$?; grep -E "unknown control|RESET KNOWN" $(OWN_DIR)/reset_rtl$(RESET_TAG)/sim.log | sed -n '1,12p'; \
@@ -300,7 +356,7 @@ check-clock-tree-bad-case:
 
 # IR drop of both levels summed on each rail, from the sign-off reports
 IR_LIMIT_PCT := 3.0
-IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD_ROOT)/signoff/$(level)$(if $(eco_revision),_$(if $(and $(launch_revision),$(filter riez_rco,$(level))),launch,eco))/report.json)
+IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD_ROOT)/signoff/$(call revision_config,$(level))/report.json)
 check-ir:
 	@tclsh scripts/ir_sum.tcl $(IR_LIMIT_PCT) $(IR_REPORTS)
 
@@ -336,18 +392,29 @@ check-flat-timing-bad:
 	$(call expect_failure,check-flat-timing,FLAT_NETLISTS=tests/cases/riez_rco_bad_clock.v FLAT_SPEFS= \
 	  FLAT_SDC=tests/cases/riez_rco_bad_clock.sdc FLAT_MODES=func FLAT_TAG=_bad)
 
-# Partition utilization (52% within 3 points) and the gaps between slices (12 um) are held by the
-# floorplan check. It reads placed layouts only (OpenROAD lacks the routed wire iterator that it uses),
-# so it runs on each level's detailed placement.
+# Floorplan and scan targets on each level's final layout of the revision: partition utilization (52%
+# within 3 points), the gaps between slices (12 um), wire and pin layers, pins, macros and chains. The top
+# reads the slice through the revision's own slice LEF.
+partition_def = $(call revision_final,$1)/$1.def
+partition_lefs = $(CELL_LEFS) $(if $(filter riez_rco,$1),$(patsubst %/final,%/views,$(SLICE_FINAL))/rco_slice.lef)
+PARTITION_ITEMS := utilization|wire_layers|slice_gaps|slice_row|scan_chains
 check-partition:
-	@failed=0; for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level CHECK_DEF=$(BUILD_ROOT)/$$level/8_detail_place.def \
-	    >$(OWN_DIR)/partition_$$level.log 2>&1 || failed=1; \
-	  grep -E "^(PASS|FAIL) (utilization|slice_gaps|slice_row)|^check_floorplan" $(OWN_DIR)/partition_$$level.log \
-	    || { echo "FAIL partition $$level: no result, see $(OWN_DIR)/partition_$$level.log"; failed=1; }; \
-	done; test $$failed -eq 0
+	@mkdir -p $(OWN_DIR)
+	@failed=0; \
+	$(foreach level,$(SIGNOFF_LEVELS),\
+	  if [ ! -f $(call partition_def,$(level)) ]; then \
+	    echo "FAIL partition $(level): $(call partition_def,$(level)) missing"; failed=1; \
+	  else \
+	    $(MAKE) --no-print-directory check-floorplan LEVEL=$(level) CHECK_DEF=$(call partition_def,$(level)) \
+	      CHECK_LEFS="$(call partition_lefs,$(level))" >$(OWN_DIR)/partition_$(level).log 2>&1 || failed=1; \
+	    grep -E "^FAIL|^PASS ($(PARTITION_ITEMS))|^check_floorplan" $(OWN_DIR)/partition_$(level).log \
+	      || { echo "FAIL partition $(level): no result, see $(OWN_DIR)/partition_$(level).log"; failed=1; }; \
+	  fi;) \
+	test $$failed -eq 0
 
-check-partition-bad: check-floorplan-bad
+# The check must fail on slices too far apart, and on the bad cases of the floorplan check itself.
+check-partition-bad: check-floorplan-bad check-floorplan-final-bad
+	@mkdir -p $(OWN_DIR)
 	@if $(MAKE) --no-print-directory check-floorplan LEVEL=riez_rco CHECK_DEF=tests/cases/riez_rco_bad_gaps.def \
 	    >$(OWN_DIR)/partition_bad.log 2>&1; then \
 	  echo "check-floorplan passed slices too far apart"; exit 1; \

@@ -197,7 +197,7 @@ revision, "eco" the 1.15 GHz one and "launch" the launch revision.
    :file: ../constraints/clock_arrival.tsv
    :delim: tab
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 12 12 12 12 12 12 12
 
 The slice registers arrive earlier than the top's port registers, by about
 40 ps at the slow corner and 26 ps at the fast one (mean against mean, in
