@@ -86,13 +86,13 @@ SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco
 # runs together need more memory than the machine has (each peaks at about 25 GB; the second was stopped
 # for memory even when it started after the first one's equivalence checks), so the 1.15 GHz tops start
 # once the base's chain has ended, one after the other. The revisions' own checks run side by side, but
-# flat timing and the clock tree of the hierarchy take a lock, one session at a time, for the same
-# reason. A configuration with nothing in signoff/pending runs as a release, unless the run records its
+# flat timing and the clock tree of the hierarchy (about 4 GB a session) take one of two locks, so that
+# no more than two of them run at once. A configuration with nothing in signoff/pending runs as a release, unless the run records its
 # figures, which a release can't. Everything runs, and the target fails at the end if any step failed.
 SIGNOFF_REVISIONS ?= $(REVISIONS)
 SIGNOFF_CHAIN_JOBS := 7
 SIGNOFF_OWN_THREADS := 4
-SIGNOFF_LOCK = $(abspath $(BUILD_ROOT))/signoff/flat.lock
+SIGNOFF_LOCKS := 2
 signoff_has = $(filter $1,$(SIGNOFF_REVISIONS))
 # Equivalence targets of the revisions after the ECO round, and their configurations at each level
 EQUIVALENCES_launch := launch-equiv
@@ -150,10 +150,11 @@ signoff:
 	  exit $$status ) & fast=$$!; \
 	if [ -n "$$base" ]; then wait $$base || failed="$$failed signoff-base"; fi; \
 	wait $$fast || failed="$$failed signoff-1.15GHz"; \
-	checks=""; \
+	checks=""; slot=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
+	  lock=$(abspath $(BUILD_ROOT))/signoff/flat_$$slot.lock; slot=$$(( (slot + 1) % $(SIGNOFF_LOCKS) )); \
 	  ( status=0; \
-	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) OWN_LOCK=$(SIGNOFF_LOCK) own-checks \
+	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) OWN_LOCK=$$lock own-checks \
 	      || status=1; \
 	    if [ $$revision = base ]; then $(MAKE) --no-print-directory check-clock-slew-limit || status=1; fi; \
 	    $(MAKE) --no-print-directory REVISION=$$revision OWN_THREADS=$(SIGNOFF_OWN_THREADS) handoff timing-reports \
