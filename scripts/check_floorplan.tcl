@@ -49,9 +49,9 @@ result pin_layers [expr {[llength $high_pins] == 0}] "[llength $high_pins] signa
 set supply_layers [lsort -unique $supply_layers]
 result supply_pins [expr {$supply_layers eq $grid_pin_layer}] "supply pins on $supply_layers, planned $grid_pin_layer"
 
-# Routed wires are walked with OpenROAD's wire decoder, since the shape iterator that the router's own
-# Tcl offers is missing from OpenROAD. A net counts once any segment, rectangle or via of it reaches above
-# the limit.
+# A final DEF is read whole, wires included. OpenROAD has no shape iterator over a routed wire, so the
+# wires are walked with its wire decoder, and a net counts once any segment, rectangle or via of it
+# reaches above the limit.
 set high_nets {}
 set routed_nets 0
 set decoder [odb::dbWireDecoder]
