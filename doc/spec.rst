@@ -21,7 +21,9 @@ explains how the block works and why it is sized as it is.
 Release 1.0 ships the base and ECO revisions, and this document describes
 them. A third revision, the launch revision, is a functional ECO of the
 1.15 GHz revision that lets software mask launch ports. It shares everything
-here except what section Launch revision changes.
+here except what section Launch revision changes. The metal revision adds to
+it the status of each launch port and a revision field, as section Metal
+revision describes.
 
 ::
 
@@ -844,6 +846,50 @@ the 10 ns shift clock, and both clock ports carry the shift clock. Clock gates
 are ``rco_clock_gate`` (ICGx1 with SE tied to scan_en), instantiated in the
 RTL or inferred by synthesis on register banks with a common enable.
 
+The scan shift simulation traces the chains in each revision's final netlist.
+A slice's four chains hold 1,467, 1,467, 1,467 and 1,465 flops (5,866 in all),
+and the top's strips hold 856 or 857 core_clk flops each (860 in chain 8 of
+the launch revision):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - top chain
+     - carries
+     - base and ECO
+     - launch
+   * - 0 to 13
+     - a strip of top flops and two slice chains
+     - 3,788 to 3,791
+     - 3,788 to 3,794
+   * - 14
+     - a strip of top flops and all four chains of slice 7
+     - 6,722
+     - 6,722
+   * - 15
+     - the hclk flops
+     - 93
+     - 101
+
+Both clocks shift together, so a pattern takes as many shift cycles as the
+longest chain: 6,722 in every revision, which is 67.2 us at the 100 MHz shift
+clock.
+
+This is a known weakness of every revision. Chain 14 is 1.77 times as long as
+chains 0 to 13, and 1.69 times the 3,985 flops that each chain would hold in a
+balanced set (59,775 core_clk flops over 15 chains in the launch revision,
+59,771 in the base), so every pattern shifts 2,737 cycles (27.4 us) more than
+it needs. The 32 slice chains cannot be split evenly over 15 chains, and the
+top's flops were cut into equal strips instead of being spread against the
+slice chains. The chains are part of the frozen layouts and stay as they are.
+With the slice's four chains a new top could do no better than about 4,400
+flops, in the two chains that must carry three slice chains and no top flop.
+A derivative with new slice views should cut each slice into eight chains of
+733 or 734 flops instead. Eleven top chains then carry four slice chains and about 1,052 top
+flops, and four carry five slice chains and about 319 top flops, so every
+chain holds about 3,985 flops and a pattern shifts in 39.9 us.
+
 Timing ECO to 1.15 GHz
 ======================
 
@@ -1196,6 +1242,583 @@ each new run follows one of them in the same simulation (``+test=ahb
 run prints a third figure, stalled_port_masked_x1000, the launches of ports 1
 to 3 after port 0 is masked while it still holds its wave: it is 0, because
 the mask does not move a wave in flight.
+
+Spare cells
+===========
+
+The launch revision is the next stepping's all-layer database, so any change
+after its base layers are made must be possible in metal alone. The spare
+revision therefore adds unused cells to the slice of ECO round 1 and to the
+launch revision's routed top, with the function unchanged. A later fix is
+built from these cells by rewiring them in metal, without adding, moving or
+resizing a cell.
+
+Spare group
+-----------
+
+Spares come in groups of 18 cells, laid next to each other. The kinds were
+chosen so that a typical fix can be built inside one group: a small decode
+from two-input gates and the AND-OR and OR-AND gates, a compare or parity bit
+from the XOR, a new register or synchronizer stage from the scan flops, a
+long wire from the strong buffer and a hold repair from the hold buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 38
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - inv
+     - INVx1
+     - 2
+     - inversion, a polarity fix
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - decode and gating terms
+   * - and2, or2
+     - AND2x2, OR2x2
+     - 1 each
+     - decode and gating terms
+   * - ao21, oa21
+     - AO21x1, OA21x2
+     - 1 each
+     - a select or a set/hold term of a new register
+   * - xor2
+     - XOR2x1
+     - 1
+     - compare and parity
+   * - buf
+     - BUFx12f
+     - 1
+     - a wire across the strip's height (about 136 um at the top)
+   * - hold
+     - HB1xp67
+     - 1
+     - hold repair
+   * - flop
+     - SDFHx1
+     - 2
+     - a register or a synchronizer stage
+   * - flopx2
+     - SDFHx2
+     - 1
+     - a register with a heavier load
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - the group's constant inputs
+
+Each kind takes the threshold that most of the level's cells of its function
+have. That is RVT for every kind but the tie cells, which the design uses in
+LVT only. The kit's hold buffer is not used by the design, so it takes RVT as
+well.
+
+A spare's inputs are tied to its group's tie cells and its outputs are left
+open. TIELO drives the flops' D, CLK, SE and SI pins and the inputs of the
+inverters, buffers and XOR (18 pins), and TIEHI drives the inputs of the
+other gates (18 pins). A spare flop is therefore no sink of the clock tree
+and is in no scan chain until a fix joins it to both. Every spare cell is
+dont_touch, so that no repair sizes or removes it. Names start with
+``spare_``, then the group and the kind, for example ``spare_g07_nand2_1`` and
+``spare_g07_flop_0``, so that checks can exempt unused spares by the prefix.
+
+Groups in a slice
+-----------------
+
+A slice has 15 groups, 270 cells or 1.03% of its 26,283 cells. The likely
+fixes in a slice lie in the bucket counters (the intake's counts and the
+scatter's write pointers), the intake and the emitter, so most groups are
+placed over those units. The gates of the flattened netlist carry no unit
+name, so the script finds each unit by its registers, cuts them into columns
+of equal count and each column into rows of equal count, and places a group
+at the median of each part. The scatter's part is taken between the two SRAM
+sides. The SRAM channels hold the interface flops and hold buffers, and get
+groups of their own placed the same way over every cell in the channel. The
+spare stage prints each group's place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - unit (registers) or area
+     - groups
+     - place
+   * - intake (``u_intake``)
+     - 2 x 2
+     - middle band, mid-north under the ``in_`` pins
+   * - scatter (``u_scatter``), between the SRAM sides
+     - 2 x 2
+     - middle band
+   * - input buffer (``u_input_buffer``)
+     - 1
+     - north-west
+   * - emitter (``u_emitter``)
+     - 2 x 1
+     - mid-south, over the ``out_`` pins
+   * - channel of the arrival SRAMs
+     - 1 x 2
+     - west
+   * - channel of the sorted SRAMs
+     - 1 x 2
+     - east
+
+Groups at the top
+-----------------
+
+The top has rows only in its two corridors, since the gaps between slices
+are narrower than twice the row halo, so every top group lies in a corridor.
+The top's likely fixes lie where its control logic sits: the AHB slave, the
+port skids and the ingress queues in the north corridor, and the launch
+arbiter, launch ports and launch FIFOs in the south corridor, all near
+mid-strip. Each corridor's mid-strip span is the range that holds the middle
+90% of those units' registers, found by instance name. Groups are spaced evenly in the
+span, and more sparsely in the outer spans from its edges to the corridor's
+last logic cells toward the clock taps at the ends. The queues and launch
+FIFOs are most of the spans' cells and spread the span groups evenly, so the
+control units where a fix is likeliest get groups of their own, placed like a
+slice's at the medians of equal parts of their cells: two over the AHB slave
+and configuration receiver, two over the launch arbiter and launch ports, and
+two over the arbiter's owner registers. The owner registers' outputs lie on
+the top's worst setup paths, so a fix that reads them must find its first
+gates beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 10 18 16
+
+   * - corridor
+     - mid-strip span (instances)
+     - groups
+     - outer spans
+     - own groups
+   * - north
+     - ``u_ahb_slave``, ``g_port*``, ``g_slice*.u_queue``, ``u_config_receive``
+     - 10
+     - 4 west, 3 east
+     - 2
+   * - south
+     - ``u_launch_arbiter``, ``g_launch*``, ``g_slice*.u_launch_fifo``
+     - 4
+     - 3 west, 3 east
+     - 2 + 2
+
+That gives 33 groups, 594 cells or 1.06% of the top's 55,948 cells. The first
+metal-only change on this revision needs 12 flops, four in the south corridor
+by the launch ports and eight in the north by the AHB slave, and about 80
+gates, half of them in the south within 70 um of the launch ports, where the
+four busy flags' OR trees read 40 register outputs.
+
+Spare stage
+-----------
+
+The stage starts from a copy of each level's routed database with fill. It
+takes the fill out, locks every start cell, creates the groups at their
+planned places and legalizes them. It fails if a start cell moved or was
+removed. The tie nets are routed incrementally, and fill is placed again
+after them. The stage then runs the same final checks as the ECO rounds and
+writes the level's hand-off files. The spare slice is a new master whose LEF
+must equal that of ECO round 1, so that the top's wiring over the slices
+stays legal, and the stage fails where it differs. The top reads the spare
+slice's views and GDS.
+
+For the later metal change the stage writes ``spares.rpt`` beside the
+database, with each spare's instance, master, group, place and the tie net
+of each input. It also prints, for each kind, the largest distance from any
+logic cell of the level to the nearest spare of that kind, and the level's
+utilization (cells, taps and macros over the core) taken from its final
+database.
+
+Sign-off of the spare revision
+------------------------------
+
+Each level has its own configuration with the locked limits, the modes and
+constraints of the launch revision at 869.5 ps and its own [frozen] table.
+The frozen start is the database that the stage begins from, as the released
+revision wrote it with fill: sign-off leaves fill out of its placement
+check, so the fill that the stage takes out and places again is not counted
+as moved. The table keeps ports, pins, pin order, outline, placement and
+the clock tree. Sign-off counts every flop as a sink of the clock tree,
+whatever drives its clock pin, so it reports the spare flops as added sinks
+(45 in the slice, 93 at the top). They are the table's only exception. The
+stage itself compares every clock net and its pins with the start's and
+fails on a difference, so no real sink was added. The goals are a period of
+at most 0.8695 ns and no start cell removed, resized or moved.
+
+The spare cells leave the function unchanged, so the slice's netlist is
+proved equal to the frozen RTL and the top's to the launch-patched RTL, by
+the equivalence checker (make spare-equiv-slice and spare-equiv-top) and by
+sign-off's equiv and rtl checks. Each equivalence target must fail on its
+netlist with a spare inverter wired to a port's output buffer
+(spare-equiv-slice-bad and spare-equiv-top-bad).
+
+Figures of the spare revision
+-----------------------------
+
+The figures below come from the spare stage's run on release 1.1's slice of
+ECO round 1 and launch top. Distances are measured along x plus y, from the
+centre of every logic cell of the level (fill, taps and macros left out) to
+the centre of the nearest spare of the kind. At the top the largest distances
+are those of the launch buses' repeaters toward the ends of the south
+corridor, and in the slice those of the clock and port buffers at the
+corners of the middle band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - kind
+     - slice, largest distance (um)
+     - top, largest distance (um)
+   * - inv
+     - 39.5
+     - 98.7
+   * - nand2
+     - 38.9
+     - 98.3
+   * - nor2
+     - 39.9
+     - 98.0
+   * - and2
+     - 39.0
+     - 98.6
+   * - or2
+     - 38.3
+     - 98.3
+   * - ao21
+     - 38.8
+     - 97.9
+   * - oa21
+     - 39.1
+     - 98.3
+   * - xor2
+     - 38.8
+     - 97.8
+   * - buf
+     - 40.6
+     - 97.3
+   * - hold
+     - 39.0
+     - 98.0
+   * - flop
+     - 38.7
+     - 97.6
+   * - flopx2
+     - 40.0
+     - 97.8
+   * - tielo
+     - 39.5
+     - 98.4
+   * - tiehi
+     - 40.3
+     - 97.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slice
+     - top
+   * - spare cells (groups)
+     - 270 (15)
+     - 594 (33)
+   * - start cells moved, resized or removed
+     - 0
+     - 0
+   * - utilization, cells, taps and macros over the core
+     - 54.2% (54.0% at the start)
+     - 71.5%, the slices counted as macros
+   * - worst setup, slow corner, before and after (ps)
+     - +5.3, +5.1
+     - +17.4, +14.8
+   * - worst hold, slow corner (ps)
+     - +26.3, +26.4
+     - +31.4, +31.4
+   * - worst setup, fast corner (ps)
+     - +202.8, +202.6
+     - +208.5, +208.5
+   * - worst hold, fast corner (ps)
+     - +11.3, +11.3
+     - +12.6, +12.6
+
+Timing is the stage's own, at 869.5 ps on extracted parasitics, before the
+spares are added and after the final fill. The slice's timing after the
+stage equals the start's within 0.2 ps. At the top, the tie nets of the
+groups beside the owner registers cost the slow corner's worst setup 2.6 ps,
+and the rest is unchanged. The top is timed on the spare
+slice's views in both cases. The slice's utilization lies within 3 points of
+the 52% that the statement of work sets for the partition.
+
+Metal revision
+==============
+
+In the launch revision a wave in flight completes on its port even after
+software masks the port, and a port that falls not ready in the middle of a
+wave stops the block. Software sees neither, so it cannot tell when a masked
+port has drained or which port holds a stalled wave. The metal revision
+adds a read-only field that shows it, STATUS[7:4] LAUNCH_BUSY, and a field
+that tells the revision apart, PARAMS[15:12] REVISION. Everything else
+behaves exactly as in the launch revision. The change is the first
+metal-only change on the spare revision's database, so it is kept to what
+spare cells can build: twelve flops, an OR per port and five bits of the AHB
+read mux. Its RTL is the launch revision's with ``eco/metal/rtl.patch``
+applied after the launch patches, on a copy (``make metal-src``).
+
+Launch busy flags
+-----------------
+
+Port p is busy while it owns a wave or still holds one of its records in its
+output stage. Ownership runs from the grant to the cycle that pops the wave's
+last record from the launch FIFO, and the output stage then holds that record
+in lch_data (lch_valid) or in the skid behind it (skid_valid) until it
+transfers. So each port gets one flop beside its output stage in
+``rco_launch_port``::
+
+    launch_busy <= (|owner) | lch_valid | skid_valid
+
+Ownership alone is not enough. With lch_ready low, the arbiter releases a
+port once it has pushed the last record into the two-entry stage, and a port
+masked at that point would read idle with two records still waiting
+(Riez-RCO design review, R25).
+
+The flag is loaded only from flop outputs: the port's owner register in the
+arbiter and the stage's two valid flops. The crossing then starts at a flop,
+never at gates. At a hand-over from one wave to the next, one owner bit falls
+as another rises at the same edge, and an OR of gates could pulse low for
+the first synchronizer stage to catch. The owner registers' next-state nets
+are not used either, because they lie on the top's worst setup ends, which a
+metal-only change cannot resize. The cost is one core_clk edge of latency.
+
+The flag has no reset term. Its inputs are all reset (the owners by reset_n,
+the valids by the port reset), so it is 0 from the edge after they are, and
+the revision needs no spare gate for it. The check of known outputs after
+reset does not look at ahb_hrdata, and the equivalence checker matches the
+flop by name from matching start states.
+
+Each bit crosses on its own through a two-flop synchronizer (``rco_sync``) in
+the AHB slave, and the STATUS read mux takes bits 7:4 from the second stages.
+The four bits are independent levels, so no bit needs to agree with another
+in one read. REVISION is a constant 1 in the PARAMS read mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - register (p = 0 to 3)
+     - clock
+     - next state
+   * - ``g_launch[p].u_port.launch_busy``
+     - core_clk
+     - ``|owner[p] | lch_valid[p] | skid_valid[p]`` of port p
+   * - ``u_ahb_slave.g_launch_busy[p].u_launch_busy_sync.meta``
+     - hclk
+     - ``g_launch[p].u_port.launch_busy``
+   * - ``u_ahb_slave.g_launch_busy[p].u_launch_busy_sync.q``
+     - hclk
+     - ``meta`` of the same synchronizer
+   * - ``u_ahb_slave.ahb_hrdata[4 + p]`` (existing)
+     - hclk
+     - the STATUS read loads ``q`` of synchronizer p
+   * - ``u_ahb_slave.ahb_hrdata[12]`` (existing)
+     - hclk
+     - the PARAMS read loads 1
+
+The busy flags sit with the launch ports in the south corridor and the
+synchronizers with the AHB slave in the north corridor, so each flag's wire
+crosses the strip's height with no row in between. It is driven as one net
+from its corridor and has the constraint of every other crossing,
+set_max_delay of one core_clk period with -ignore_clock_latency. The
+constraints already apply it to every path between the two clocks, so they
+do not change.
+
+Busy latency
+------------
+
+A port's state changes at a core_clk edge t. The latest read to miss the
+change is bounded by these steps, at 1.15 GHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - step
+     - bound
+     - at 1.15 GHz
+   * - the busy flop loads the new state
+     - 1 core_clk period
+     - 0.870 ns
+   * - its wire reaches the first stage (crossing constraint)
+     - 1 core_clk period
+     - 0.870 ns
+   * - the first stage samples it, at the next hclk edge, or at the one
+       after when it resolves a metastable sample to the old value
+     - 2 hclk periods
+     - 5.000 ns
+   * - the second stage
+     - 1 hclk period
+     - 2.500 ns
+   * - the read data register, at the hclk edge that ends the read's
+       address phase
+     - 1 hclk period
+     - 2.500 ns
+   * - every read whose address phase ends at or after
+     - 2 Tcore + 4 Thclk
+     - 11.739 ns
+
+The other way round, the flop loads at t + Tcore, the first stage samples at
+an hclk edge after that, and two more hclk edges pass before the read data
+register. No read whose address phase ends before t + Tcore + 2 Thclk
+(5.870 ns) can show the change. The interface document gives both bounds,
+and the testbench checks every STATUS read against the window between them.
+
+Software that clears a port's mask bit waits for the configuration latency
+(53.9 ns) for the core to take it, one core_clk period for the arbiter's
+first grant with it, and then the busy bound, 67 ns in all. A read of 0
+after that shows a drained port, because a masked port that is idle takes no
+new wave.
+
+Sign-off of the metal revision
+------------------------------
+
+``signoff/riez_rco_metal.toml`` signs off the metal revision with the same
+locked limits, modes and constraints as the launch revision at 869.5 ps. Its
+design is the metal copy (``eco/metal/design.json``), its synthesized netlist
+is that of the metal copy by the same script and register policy
+(``make metal-synth``), and its slice is the spare slice. The busy flags
+join the crossings as synchronizer crossings.
+
+Sign-off's bench takes twelve runs, which the launch revision already fills,
+so the new runs follow short runs of release 1.0 in one simulation, as the
+launch revision's do. Each also runs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it checks
+   * - test=handover, then=busy_spread
+     - Spread traffic at changing rates, lch_ready and batch timeouts, with
+       1,200 STATUS reads at random hclk edges. Every bit of every read must
+       equal its port's state after some edge within the read's latency
+       window, and each port must read both 0 and 1 at least 20 times.
+   * - test=drop, then=busy_mask
+     - Each port in turn carries a wave alone at lch_ready 10% and is masked
+       once the wave shows. LAUNCH_BUSY[p] reads 1 until the wave's last
+       transfer could show, 0 from the busy bound on, and stays 0 while other
+       ports carry the traffic that follows.
+   * - test=reset_counter, then=busy_held
+     - Each port in turn, alone enabled and with lch_ready at 0, takes a
+       wave of two or three records and is masked once its last records
+       wait in its output stage. LAUNCH_BUSY[p] reads 1 through each single
+       transfer until the last one, and then falls as in busy_mask. It fails
+       when the flag comes from ownership alone.
+   * - test=backpressure, then=mask_change
+     - Release 1.0's stall run, kept with its figures. Once the block has
+       stopped behind lch_ready[0] at 0, and again after port 0 is masked,
+       LAUNCH_BUSY reads 0x1 in every read over 200 edges.
+   * - test=ahb, then=masked_port
+     - The register map with PARAMS at 0x0000_1740 (REVISION 1).
+
+The runs that a testbench check defines judge what the pins show. A port's
+state at the pins is busy after an edge when lch_valid is 1 or its wave is
+open (some record of it launched, not yet the last). A grant can come up to
+three edges before its first record shows at lch_valid, so those edges may
+read either way, as may the edges of a core reset and the four after it.
+Every STATUS read of the metal bench draws no random number, so that the
+stall run's traffic, and its figures, stay those of the launch revision.
+
+The new terms get planted faults, because sign-off's sample of mutants may
+draw none in them. Each is a patch in ``tests/cases/`` on the metal copy and
+must fail the run named beside it in the configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - caught by
+   * - the flag from ownership alone
+     - test=reset_counter, then=busy_held
+   * - the flag without the lch_valid term
+     - test=reset_counter, then=busy_held
+   * - the flag taken from gates, not a flop
+     - test=reset_counter, then=busy_held
+   * - the first synchronizer stage bypassed
+     - test=drop, then=busy_mask
+   * - STATUS taken from the first stage
+     - test=drop, then=busy_mask
+   * - the first stage stuck at 1
+     - test=drop, then=busy_mask
+   * - the second stage stuck at 0
+     - test=reset_counter, then=busy_held
+   * - STATUS bits 4 and 5 swapped
+     - test=reset_counter, then=busy_held
+   * - STATUS bit 7 stuck at 0
+     - test=reset_counter, then=busy_held
+   * - REVISION reads 0, REVISION reads 2
+     - test=ahb, then=masked_port
+
+Metal-only change
+=================
+
+The metal revision is the first change on the spare revision's tapeout
+database. It adds the launch busy flags and the revision field with no cell
+added, removed, resized or moved and with fill unchanged, so only the metal
+and via masks differ.
+
+Cones from spare cells
+----------------------
+
+The patched RTL is synthesized with the same script and register policy, and
+that netlist is the revision's reference. The changed cones are written as
+next-state expressions over existing registers and input ports in a cone file
+beside the patch script, one line per register: the busy flag of each port,
+both stages of each synchronizer, and read data bits 4 to 7 and 12, which
+take their old next state ORed with the STATUS or PARAMS read term. The
+script checks each expression against the synthesized netlist on random
+values before it lays anything out, so a wrong line stops the change.
+
+Where the layout already has a net with the value of a term, or of its
+complement, the term takes that net. The rest is mapped onto the spare kinds
+as two-input gates, with the polarity of every net chosen for the fewest
+cells (a register gives only QN, so a flag read positive needs an inverter,
+and an XOR with one input tied high serves as one). The AND-OR and OR-AND
+gates stand in for AND and OR gates with their third input tied. Each cell
+is laid onto the free spare of a fitting kind nearest to its loads, from the
+registers back to the leaves. The strong buffer of each busy flag sits beside
+the flag's register in the south corridor and drives the flag's wire across
+the strip's height to the first synchronizer stage in the north as one net.
+That crossing is bounded by the one core_clk period that the constraints give
+every crossing between the clocks. The patched layout is simulated against
+the synthesized netlist on a second seed, and the equivalence checker and
+sign-off then prove it.
+
+Clock and scan joins
+--------------------
+
+A new register joins an ungated leaf net of its own clock (core_clk for the
+busy flags, hclk for the synchronizers), that is a leaf that only buffers
+connect to the clock port. The leaf of a configuration hold gate or any other
+clock gate never takes one. Skew through the hierarchy is 79.3 ps in the
+launch revision against the 100 ps limit, so 20.7 ps are left. The launch
+ECO's first build showed that a register 130 um from the other sinks of its
+leaf added 24 ps, about 0.18 ps per um. We allow half of what is left, so
+every new register must lie within 50 um of every other sink of the leaf that
+it joins (about 9 ps), and the patch chooses the leaf whose farthest sink is
+nearest. The spare flops for the new registers are chosen next to the
+existing registers that they stand beside, the launch ports' output stages
+and the AHB slave's synchronizers, so that such a leaf exists.
+
+The design is full scan, so each new register also joins a chain of its own
+clock. It goes in behind the nearest register of that clock whose scan output
+feeds the next scan input directly, with that register's scan enable. A
+core_clk register never joins chain 14, which is already the longest. The
+chains are rewired in metal like the cones, and the run record gives their
+lengths before and after.
 
 Verification plan
 =================
