@@ -61,3 +61,4 @@ ci-floorplan:
 
 ci-floorplan-bad:
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-final-bad
