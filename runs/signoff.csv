@@ -146,6 +146,33 @@ riez_rco_launch,setup_slack_ns,0.034446
 riez_rco_launch,synth_cells,38998
 riez_rco_launch,timed_endpoints,71001
 riez_rco_launch,wire_length_um,742519
+riez_rco_metal,bench_arrival_latency_cycles,6
+riez_rco_metal,bench_masked_port_rate_x1000,3000
+riez_rco_metal,bench_roundrobin_launched_x1000,1000
+riez_rco_metal,bench_roundrobin_rate_x1000,1000
+riez_rco_metal,bench_scatter_rows_cycles,445
+riez_rco_metal,bench_scatter_sorted_cycles,461
+riez_rco_metal,bench_single_launched_x1000,998
+riez_rco_metal,bench_single_rate_x1000,1000
+riez_rco_metal,bench_spread_launched_x1000,4000
+riez_rco_metal,bench_spread_rate_x1000,4000
+riez_rco_metal,bench_stalled_port_launched_x1000,2967
+riez_rco_metal,bench_stalled_port_masked_x1000,0
+riez_rco_metal,bench_stalled_port_settled_x1000,58
+riez_rco_metal,cell_area_um2,9745.29
+riez_rco_metal,core_area_um2,228671
+riez_rco_metal,die_area_um2,232149
+riez_rco_metal,excepted_endpoints,503
+riez_rco_metal,exceptions,16
+riez_rco_metal,hold_slack_ns,0.011728
+riez_rco_metal,max_delays_ns,27.989
+riez_rco_metal,metal_cell_changes,0
+riez_rco_metal,period_ns,0.8695
+riez_rco_metal,power_mw,365.803
+riez_rco_metal,setup_slack_ns,0.028429
+riez_rco_metal,synth_cells,39066
+riez_rco_metal,timed_endpoints,71061
+riez_rco_metal,wire_length_um,747000
 riez_rco_spare,bench_arrival_latency_cycles,6
 riez_rco_spare,bench_masked_port_rate_x1000,3000
 riez_rco_spare,bench_roundrobin_launched_x1000,1000
