@@ -114,3 +114,14 @@ The first layouts of the change missed setup, each for a cause that the next one
 * Joining the busy flags to the shortest chains only took their scan wires 45 to 82 um across the
   arbiter and cost an owner path 17 ps (-6.5 ps); a chain may now hold one register more than the
   shortest.
+
+Chain balance
+-------------
+
+The floorplan check holds the top's own registers on the core_clk chains within two of each other. The
+launch ECO put its four core_clk registers on chain 8 (860, against 856 and 857 on the others), so the
+spare and metal revisions inherit a spread of four. One try moved registers from chain 8 to the two
+shortest chains in metal, each the register nearest a register of the short chain. The nearest pairs were
+250.6 and 198.4 um apart (a port skid register and an arbiter register to the west end of chains 0 and 1),
+and the two scan wires across the corridor took the slow corner's setup to -102.0 ps at 28 ends. The try
+was dropped, and the spread stays open on both revisions (signoff/pending, row check-partition).
