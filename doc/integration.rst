@@ -93,6 +93,15 @@ tree. Only cell sizes, threshold voltages and buffers differ, so one set of
 abstracts (LEF) serves both, while each revision has its own GDS, netlist,
 Liberty, SPEF and SDC.
 
+The launch, spare and metal revisions keep that outline, those pins and that
+LEF too. The spare revision is the next stepping's tapeout database: it is
+the launch revision with about 1% of each level's cells added as unused
+spares, and its function, clocks and port timing are the launch revision's.
+The metal revision is the first metal-only change on it, which adds
+STATUS[7:4] LAUNCH_BUSY and PARAMS[15:12] REVISION (1) and changes only the
+metal and via masks up to M7. Software can tell the metal revision by
+REVISION, which reads 0 in every other revision.
+
 Port timing
 ===========
 
@@ -242,6 +251,8 @@ between the mean and the reference register's early arrival at the fast corner
 and the repair's own 8 ps margin, rounded up. The comparison of the release
 1.1 build confirms these rows: the worst port ends keep 36.7 ps (core_clk) and
 34.0 ps (hclk) at the fast corner, and 48.1 ps for hclk at the typical one.
+The spare and metal revisions meet 30 ps everywhere as well, with worst ends
+of 36.7 ps (core_clk) and 34.1 and 33.8 ps (hclk) at the fast corner.
 
 Resets
 ======
@@ -270,24 +281,28 @@ chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 26 28
+   :widths: 16 21 21 21 21
 
    * - chains
      - flops, base and ECO
-     - flops, launch
+     - flops, launch and spare
+     - flops, metal
      - shift at 100 MHz
    * - 0 to 13
      - 3,788 to 3,791
      - 3,788 to 3,794
+     - 3,788 to 3,794
      - up to 37.9 us
    * - 14
+     - 6,722
      - 6,722
      - 6,722
      - 67.2 us
    * - 15
      - 93
      - 101
-     - 1.0 us
+     - 109
+     - 1.1 us
 
 Every pattern therefore shifts for 6,722 cycles (67.2 us) in every revision.
 This is a known weakness: chain 14 passes all four chains of slice 7, and a
@@ -353,6 +368,12 @@ it is ready again, whatever the mask. If it will not become ready, clear its
 bit and give core_rst_n. Every record not yet launched is then lost, and the
 word that the core takes after the reset carries the mask.
 
+In the metal revision software sees both cases in STATUS.LAUNCH_BUSY. After
+clearing a port's bit it reads STATUS until the port's busy bit reads 0, which
+it may take as the port drained once the read starts 67 ns after the mask
+write. A busy bit that stays 1 while the block has stopped names the port that
+holds a stalled wave. The interface document gives the bounds.
+
 Power
 =====
 
@@ -378,7 +399,8 @@ Hand-off views
 
 The block is delivered as GDS, LEF, Liberty for each corner, a netlist, SPEF
 for each corner and constraints for each revision, and ``make handoff``
-(``REVISION=base`` or ``eco``) builds them into ``build/handoff/REVISION/``
+(``REVISION=base``, ``eco``, ``launch``, ``spare`` or ``metal``) builds them
+into ``build/handoff/REVISION/``
 for the top and the slice. Each corner's Liberty is written in a session of
 its own, since with several corners loaded the fast view takes the slow
 clock-to-output. The top's views see the slice through the slice's views of
