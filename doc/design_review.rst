@@ -500,6 +500,25 @@ results are added as the runs are done.
        sum. The table was also compared with a second clean build (run
        record "Release 1.1", section Table of sums)
 
+Results for R25 to R29, from release 1.2's runs (run record "Release 1.2"):
+
+* R25: the metal bench's run ``test=reset_counter,then=busy_held`` passes, and the planted fault that
+  takes the bit from ownership alone fails it, in the metal configuration's faults check (21 of 21
+  faults caught).
+* R26: sign-off's frozen check passes on both new revisions, with the spare flops as the spare
+  revision's clock tree exception (sign-off counts an added flop whatever its clock pin) and exactly the
+  12 joined flops as the metal revision's. Its clocks check passes on both, the own clock tree script
+  gives 79.4 ps of skew through the hierarchy with the new sinks (79.3 ps before), and the new registers
+  lie 6.3 to 21.6 um from the other sinks of their leaves, against the 50 um allowed. Scan shift passes
+  through every chain with the new lengths (chain 15 at 109).
+* R27: every spare lies in a corridor row and no start cell moved. The crossing wires from the busy
+  flags keep 422 ps of their one-period bound, and sign-off's slack check passes on the metal revision.
+* R28: the floorplan check reads each revision's final DEF, gives the slice 54.2% of its core and
+  exempts the unused spare flops, and fails on its bad final layout. It fails the spare and metal tops
+  on chain balance, from the launch ECO's registers on chain 8, which stays open.
+* R29: release 1.0's 15 files and release 1.1's launch layouts equal their tables on a clean checkout,
+  and each bad table fails on its one wrong sum.
+
 Open points
 ===========
 
