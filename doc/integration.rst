@@ -99,7 +99,7 @@ the launch revision with about 1% of each level's cells added as unused
 spares, and its function, clocks and port timing are the launch revision's.
 The metal revision is the first metal-only change on it, which adds
 STATUS[7:4] LAUNCH_BUSY and PARAMS[15:12] REVISION (1) and changes only the
-metal and via masks up to M7. Software can tell the metal revision by
+metal and via masks up to M7 (V7 to M9 are unchanged). Software can tell the metal revision by
 REVISION, which reads 0 in every other revision.
 
 Port timing

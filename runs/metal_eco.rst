@@ -92,8 +92,8 @@ the router used M5 to M7 for the new nets.
             fail layer/M7: 24 changes: ...
 
 V7, M8, V8 and M9 are unchanged. The revision's configuration therefore keeps base_layers, ports, pins,
-pin order, outline and the clock tree, not the upper layers: the change needs the metal and via masks
-from V1 to M7.
+pin order, outline and the clock tree, not the upper layers: the change needs masks up to M7. The layers
+below M5 were held by no item, so which of them changed was not measured one by one.
 
 How the patch came to fit
 -------------------------

@@ -20,9 +20,9 @@ launch ECO, the spare stage on both levels and the metal change, in about 15 min
 
 * ``scripts/release_compare.py runs/release_1_1.sha256 --only build/launch/``: the launch revision's
   synthesized netlist and final DEF, netlist and GDS equal release 1.1's table (4 files);
-* release 1.0's table could not be compared in full, since that build made only what the new revisions
-  need: the 8 files of release 1.0 that it built (the ECO round's slice and the launch top's start)
-  compared equal, and the base's final files and the ECO round's top were not built;
+* ``scripts/release_compare.py runs/release_1_0.sha256``, after the same clone built the base's final
+  files and the ECO round's top as well (``make LEVEL=rco_slice finish``, ``make LEVEL=riez_rco finish``
+  and ``make eco ROUND=1 LEVEL=riez_rco``): all 15 files equal release 1.0's table;
 * the spare slice's DEF, netlist, GDS and views, the spare top's DEF, netlist and GDS, the metal
   revision's synthesized netlist and its DEF, netlist and GDS all equal the development build's byte for
   byte (GDS with stream dates set to zero).
@@ -39,6 +39,41 @@ metal copy of the RTL (EQUIVALENT, unguided). Each bad case fails: a spare inver
 in the spare netlists, and PARAMS.REVISION's read data bit put back on its old next state in the metal
 netlist (NOT-EQUIVALENT).
 
-Own scripts. OWN_CHECKS_TEXT
+Own scripts. In the development build, ``make REVISION=spare`` and ``REVISION=metal`` of each own
+check:
 
-Hand-off. HANDOFF_TEXT
+====================================== ======================================= =======================================
+check                                  spare                                   metal
+====================================== ======================================= =======================================
+flat timing, func, slow / fast         setup +5.1 / +210.0 ps, hold +26.5 /    setup +5.1 / +209.4 ps, hold +26.5 /
+                                       +11.3 ps                                +11.3 ps
+clock tree through the hierarchy, slow 525.7 ps, skew 79.3 ps                  525.8 ps, skew 79.4 ps (59,843 pins)
+SLVT share, slice / top                1.7% / 8.2%                             1.7% / 8.2%
+summed IR drop, VSS                    2.050% (at most 3.0%)                   METAL_IR_ROW
+scan shift                             PASS, 4 slice and 16 top chains         PASS, chain 15 at 109 flops
+known outputs after reset              PASS on RTL and netlists                PASS on the metal RTL and netlists
+floorplan check                        FAIL: chain balance 856 to 860          FAIL: chain balance 856 to 860
+                                       (slice 54.2%, gaps 11.66 um pass)       (the spare slice, gaps pass)
+====================================== ======================================= =======================================
+
+The floorplan check's failure is the launch ECO's (chain 8 at 860) and stays open in ``signoff/pending``.
+
+Hand-off. ``make handoff timing-reports handoff-sdc-compare`` with ``REVISION=spare`` and ``metal`` built
+each revision's views from its release sign-off's parasitics, timed both levels in both modes at every
+corner, and compared the hand-off constraints with the committed ones. Every port end lies within 5 ps of
+the reference's shift and meets the 30 ps tolerance of the integration notes in both modes at every
+corner:
+
+======== ======= ============================ ============================
+revision corner  core_clk, worst end          hclk, worst end
+======== ======= ============================ ============================
+spare    slow    89.5 ps (rec_valid setup)    74.4 ps (ahb_hwdata hold)
+spare    typical 56.7 ps (lch_data hold)      48.2 ps (ahb_haddr hold)
+spare    fast    36.7 ps (rec_data hold)      34.1 ps (ahb_haddr hold)
+metal    slow    77.7 ps (lch_valid setup)    74.8 ps (ahb_hwdata hold)
+metal    typical 56.6 ps (lch_data hold)      49.7 ps (ahb_hwdata hold)
+metal    fast    36.7 ps (rec_data hold)      33.8 ps (ahb_hwdata hold)
+======== ======= ============================ ============================
+
+The metal revision's slow core_clk worst end moves from an input (89.5 ps) to the lch_valid output
+setup (77.7 ps): the busy flags' new loads on the lch_valid registers' outputs.
