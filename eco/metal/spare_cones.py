@@ -144,7 +144,22 @@ class Builder:
             if function == "PORT":
                 if name not in self.signature:
                     sys.exit(f"cones: line {number}: no input port {name}")
-                return ("leaf", self.layout.resolve(name), True)
+                # A port meets a buffer before any logic, so the cone reads the net behind the port's
+                # chain of buffers, where the port's other loads sit.
+                net = self.layout.resolve(name)
+                for step in range(8):
+                    loads = [load for load in self.layout.loads.get(net, []) if load[0] in self.layout.instances]
+                    if len(loads) != 1:
+                        break
+                    master, pins = self.layout.instances[loads[0][0]]
+                    outputs = [pin_net for pin, pin_net in pins.items()
+                               if self.layout.cells[master]["pins"].get(pin, ("input", None)) == ("output", "A")]
+                    if len(outputs) != 1:
+                        break
+                    net = outputs[0]
+                if net == self.layout.resolve(name):
+                    sys.exit(f"cones: line {number}: port {name} meets no buffer")
+                return ("leaf", net, True)
             sys.exit(f"cones: line {number}: unknown function {function}")
         sys.exit(f"cones: line {number}: only &, |, ~, Q(), OLD(), PORT() and strong() are allowed")
 
