@@ -125,3 +125,15 @@ shortest chains in metal, each the register nearest a register of the short chai
 250.6 and 198.4 um apart (a port skid register and an arbiter register to the west end of chains 0 and 1),
 and the two scan wires across the corridor took the slow corner's setup to -102.0 ps at 28 ends. The try
 was dropped, and the spread stays open on both revisions (signoff/pending, row check-partition).
+
+Ports behind their buffers
+--------------------------
+
+The metal revision's first release run of sign-off passed every check but electrical, whose
+port_buffers item failed: 11 AHB inputs (ahb_haddr[2] to [7], ahb_hsel, ahb_htrans[1], ahb_hready,
+ahb_hwrite and ahb_hresetn) fed spare gates of the read decode straight from the port net, beside the
+port's hold and input buffers. The cone script now reads an input port behind its chain of buffers (the
+input buffer's output, where the port's other loads sit). The change is otherwise the same: 82 spare
+cells, the same flops, leaves and chains, the frozen table unchanged, stage timing +10.7 ps at the slow
+corner, and the netlist EQUIVALENT to the metal RTL. A clean checkout of commit 9da6463 rebuilds this
+layout byte for byte.
