@@ -55,6 +55,10 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `spare_stage`_ (3)         rco_slice sign-off       +11.3 s    0       +10.7 s     n/a        0 s       4,394
 `spare_stage`_ (4)         rco_slice release        +11.3 s    0       +10.7 s     n/a        0 s       4,394
 `metal_function`_          riez_rco  function       n/a        n/a     n/a         n/a        n/a       n/a
+`metal_eco`_ (1)           riez_rco  metal change   +10.7      0       +12.6       n/a        0         9,745
+`release_1_2`_ (1)         riez_rco  spare release  +29.6 s    0       +11.7 s     0          0 s       9,745
+`release_1_2`_ (2)         riez_rco  metal release  +28.4 s    0       +11.7 s     0          0 s       9,745
+`release_1_2`_ (3)         riez_rco  metal, mended  +28.2 s    0       +11.7 s     n/a        n/a       9,745
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -84,3 +88,5 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _release_1_1: release_1_1.rst
 .. _spare_stage: spare_stage.rst
 .. _metal_function: metal_function.rst
+.. _metal_eco: metal_eco.rst
+.. _release_1_2: release_1_2.rst

@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 adds the spare revision (the next stepping's tapeout database, with spare cells) and the
 metal revision (its first metal-only change, LAUNCH_BUSY and REVISION) at 1.15 GHz. The design files,
-scripts and configurations are those of commit 9b60037.
+scripts and configurations are those of commit 9da6463.
 
 What was run
 ------------
@@ -31,7 +31,25 @@ Sign-off. In the development build (the files that the clean build reproduced), 
 ``--record`` run of the checks that give the main figures, which wrote its rows of ``runs/signoff.csv``,
 and then a whole ``signoff run --release``:
 
-SIGNOFF_TABLE
+================ ============ ===================== ============ =========== ======== ======== =========
+configuration    verdict      checks passed          setup, slow  hold        IR drop  DRC      added
+================ ============ ===================== ============ =========== ======== ======== =========
+rco_slice_spare  SIGNOFF PASS 30 (4 not applicable) +11.3 ps     +10.7 ps    0.78%    0        270
+riez_rco_spare   SIGNOFF PASS 32 (2 not applicable) +29.6 ps     +11.7 ps    1.30%    0        594
+riez_rco_metal   SIGNOFF FAIL 31, electrical failed  +28.4 ps     +11.7 ps    1.30%    0        0
+================ ============ ===================== ============ =========== ======== ======== =========
+
+Slack is sign-off's own, at 869.5 ps on the level's own parasitics with the slices timed by their views.
+The slice's release run was made in the spare stage's build folder on files byte for byte equal to the
+development build's, and its report was copied there for the tops' levels check.
+
+The metal revision's release run was made on its first layout and failed electrical's port_buffers item
+alone: 11 AHB inputs fed spare gates of the read decode with no buffer between. The cone script was
+mended to read a port behind its buffers (run record "Metal-only change", section Ports behind their
+buffers), and on the mended layout ``signoff run --only electrical,frozen,slack,equiv,rtl,routing``
+passes all six: setup +28.2 ps, hold +11.7 ps, no cell added, removed, resized or moved, 309 nets
+rerouted. The whole release run of the mended layout was not repeated in the session and stays open. A
+clean checkout of 9da6463 rebuilds the mended layout byte for byte.
 
 Equivalence. The equivalence checker proves the spare slice's netlist equal to the frozen RTL, the spare
 top's and the launch revision's equal to the launch-patched RTL, and the metal revision's equal to the
@@ -49,7 +67,7 @@ flat timing, func, slow / fast         setup +5.1 / +210.0 ps, hold +26.5 /    s
                                        +11.3 ps                                +11.3 ps
 clock tree through the hierarchy, slow 525.7 ps, skew 79.3 ps                  525.8 ps, skew 79.4 ps (59,843 pins)
 SLVT share, slice / top                1.7% / 8.2%                             1.7% / 8.2%
-summed IR drop, VSS                    2.050% (at most 3.0%)                   METAL_IR_ROW
+summed IR drop, VSS                    2.050% (at most 3.0%)                   2.050% (at most 3.0%)
 scan shift                             PASS, 4 slice and 16 top chains         PASS, chain 15 at 109 flops
 known outputs after reset              PASS on RTL and netlists                PASS on the metal RTL and netlists
 floorplan check                        FAIL: chain balance 856 to 860          FAIL: chain balance 856 to 860
