@@ -44,17 +44,17 @@ Clock and scan joins
 Each new register joined an ungated leaf of its own clock, within the 50 um of every other sink that the
 specification allows (section "Metal-only change"):
 
-========================================== ================= ================== ============ ===========
-register                                   spare flop        leaf               farthest     chain
-                                                                                sink
-========================================== ================= ================== ============ ===========
-g_launch[0].u_port.launch_busy             spare_g29_flop_1  clknet_leaf_62 (3) 20.4 um      scan_out[7]
-g_launch[1].u_port.launch_busy             spare_g29_flopx2_0 clknet_leaf_62 (3) 21.6 um     scan_out[5]
-g_launch[2].u_port.launch_busy             spare_g29_flop_0  clknet_leaf_62 (3) 18.7 um      scan_out[5]
-g_launch[3].u_port.launch_busy             spare_g31_flopx2_0 clknet_leaf_47 (4) 11.3 um     scan_out[9]
-eight synchronizer stages                  groups g10, g17,  hclk leaves 2, 4,  6.3 to       scan_out[15]
-                                           g18               5                  13.7 um
-========================================== ================= ================== ============ ===========
+=============================== ================== ================== ========= ===========
+register                        spare flop         leaf               farthest  chain
+                                                                      sink
+=============================== ================== ================== ========= ===========
+g_launch[0].u_port.launch_busy  spare_g29_flop_1   clknet_leaf_62 (3) 20.4 um   scan_out[7]
+g_launch[1].u_port.launch_busy  spare_g29_flopx2_0 clknet_leaf_62 (3) 21.6 um   scan_out[5]
+g_launch[2].u_port.launch_busy  spare_g29_flop_0   clknet_leaf_62 (3) 18.7 um   scan_out[5]
+g_launch[3].u_port.launch_busy  spare_g31_flopx2_0 clknet_leaf_47 (4) 11.3 um   scan_out[9]
+eight synchronizer stages       groups g10, g17,   hclk leaves 2, 4,  6.3 to    scan_out[15]
+                                g18                5                  13.7 um
+=============================== ================== ================== ========= ===========
 
 (3) and (4) are the core_clk leaves behind local trees 3 and 4. Each synchronizer's second stage follows
 its own first stage in the chain, and no register follows an existing synchronizer's first stage. The

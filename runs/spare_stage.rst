@@ -67,15 +67,17 @@ A first ``--only frozen`` run on the slice, with its start at round 1's final DE
 clock tree on 45 changes, the spare flops listed as added. Placement passed, so sign-off leaves fill out of
 that item, and the start with fill is the database that the stage begins from. The spare flops' clock
 pins are tied low, and the stage itself fails on any change of a clock net or of its pins, so the flops
-were made the frozen table's only exception on both levels (45 in the slice, 93 at the top).
+were made the frozen table's only exception on both levels (45 in the slice, 93 at the top in the plan of
+31 groups, 99 in the final one).
 
 The slice's whole sign-off then passed every check but the record, which wanted a row in
 ``runs/signoff.csv``: setup +11.3 ps and hold +10.7 ps, as round 1's. A run with ``--record`` wrote the
 row, and a run with ``--release`` on the committed row then gave::
 
   SIGNOFF PASS rco_slice_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
- At the top, frozen, equiv and rtl
-pass on their own run. The top's whole sign-off was not run here.
+
+At the top, frozen, equiv and rtl pass on their own run. The top's whole sign-off is in the run record
+"Release 1.2".
 
 The equivalence checker proves the spare slice's netlist equal to the frozen RTL and the spare top's to
 the launch-patched RTL (EQUIVALENT). Each target was seen to fail, NOT-EQUIVALENT, on its netlist with the
