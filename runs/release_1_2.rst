@@ -47,8 +47,8 @@ The metal revision's release run was made on its first layout and failed electri
 alone: 11 AHB inputs fed spare gates of the read decode with no buffer between. The cone script was
 mended to read a port behind its buffers (run record "Metal-only change", section Ports behind their
 buffers), and on the mended layout ``signoff run --only electrical,frozen,slack,equiv,rtl,routing``
-passes all six, and a second run of lvs and crossings passes both: setup +28.2 ps, hold +11.7 ps, no cell added, removed, resized or moved, 309 nets
-rerouted. The whole release run of the mended layout was not repeated in the session and stays open. A
+passes all six (setup +28.2 ps, hold +11.7 ps, no cell added, removed, resized or moved, 309 nets
+rerouted), and a second run of lvs and crossings passes both. The whole release run of the mended layout was not repeated in the session and stays open. A
 clean checkout of 9da6463 rebuilds the mended layout byte for byte.
 
 Equivalence. The equivalence checker proves the spare slice's netlist equal to the frozen RTL, the spare
