@@ -245,6 +245,144 @@ if {[dict get $changes added] != [llength $spares]} { error "spare: [dict get $c
 
 # Tie nets
 global_connect
+
+# Scan balance at the top. The floorplan check holds the top's own registers on the core_clk chains within
+# two of each other. The launch revision's four core_clk registers joined chain 8 (860 against 856 on most
+# others), so here the last register of the longest chain moves to the end of the nearest chain that holds
+# the fewest, until the chains lie within two. The chains end side by side at the scan ports in the north
+# corridor's mid-strip, so a moved register lies near the end of the chain that it joins. It takes its scan
+# link along, with the link's hold buffers, and the register before it then drives its chain's path to the
+# port. The scan enable is free in this stage's timing, so the new links are timed for hold and setup with
+# the rest, and each one's worst paths are reported at the end. Chain 14 runs through slice 7 and is already
+# the longest, so it takes none, and the hclk registers fill a chain of their own.
+proc spare_connect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+# The clock port that a register's clock pin traces back to, through clock gates and buffers
+proc spare_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver NULL
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+# The first pin of a register's scan link: back from its scan input through buffers and inverters to the
+# pin on the net that the register before it drives
+proc spare_link_head {pin} {
+  for {set step 0} {$step < 100} {incr step} {
+    set driver NULL
+    foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL"} { error "spare: the scan link of [[$pin getInst] getName] has no driver" }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return $pin }
+    set pin NULL
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set pin $iterm } }
+    if {$pin eq "NULL"} { error "spare: the scan link through [$inst getName] has no input" }
+  }
+  error "spare: a scan link runs through more than 100 cells"
+}
+# Chains traced back from each scan_out port: port, the top's registers from the last to the first, and
+# the pin on the last register's output net that leads to the port
+proc spare_chains {} {
+  global block
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set registers {}
+    set tail_load NULL
+    set load $bterm
+    set net [$bterm getNet]
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+      set driver NULL
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {![llength $registers]} { set tail_load $load }
+        lappend registers $inst
+        set load [$inst findITerm SI]
+      } elseif {[$inst isBlock]} {
+        set load [$inst findITerm [string map {scan_out scan_in} [[$driver getMTerm] getName]]]
+      } else {
+        set load NULL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set load $iterm }
+        }
+        if {$load eq "NULL"} break
+      }
+      set net [$load getNet]
+    }
+    lappend chains [list $index $registers $tail_load]
+  }
+  return [lsort -integer -index 0 $chains]
+}
+set balance_nets {}
+set balance_moves {}
+if {$level eq "riez_rco"} {
+  set lengths_before {}
+  for {set move 0} {1} {incr move} {
+    set core {}
+    foreach chain [spare_chains] {
+      lassign $chain index registers tail_load
+      if {$move == 0} { lappend lengths_before [llength $registers] }
+      if {[llength $registers] && [spare_clock_port [lindex $registers 0]] eq "core_clk"} { lappend core $chain }
+    }
+    set counts [lmap chain $core { llength [lindex $chain 1] }]
+    set fewest [tcl::mathfunc::min {*}$counts]
+    set most [tcl::mathfunc::max {*}$counts]
+    if {$most - $fewest <= 2} break
+    if {$move >= 8} { error "spare: the core_clk chains still hold $fewest to $most of the top's registers" }
+    set from [lindex $core [lsearch -exact $counts $most]]
+    lassign $from from_index from_registers from_load
+    lassign $from_registers moved before
+    if {[string match *sync.meta* [$before getName]] || [string match *sync.meta* [$moved getName]]} {
+      error "spare: chain $from_index would end on a synchronizer's first stage"
+    }
+    if {![string match *dbITerm* $from_load]} { error "spare: scan_out\[$from_index\] has no buffer" }
+    lassign [cell_centre $moved] x y
+    set best {}
+    foreach chain $core {
+      lassign $chain index registers tail_load
+      if {$index == 14 || [llength $registers] != $fewest || ![string match *dbITerm* $tail_load]} continue
+      lassign [cell_centre [lindex $registers 0]] tx ty
+      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $chain] }
+    }
+    if {![llength $best]} { error "spare: no chain with the fewest registers takes one" }
+    lassign $best distance to
+    lassign $to to_index to_registers to_load
+    set link_head [spare_link_head [$moved findITerm SI]]
+    set from_net [$link_head getNet]
+    set to_net [$to_load getNet]
+    set moved_net [[$moved findITerm QN] getNet]
+    spare_connect $from_load $from_net
+    spare_connect $link_head $to_net
+    spare_connect $to_load $moved_net
+    lappend balance_nets $from_net $to_net $moved_net
+    lappend balance_moves [list [$moved getName] $from_index $to_index [[lindex $to_registers 0] getName] $distance]
+    puts [format "spare scan: %s moves from the end of chain %d to the end of chain %d, after %s (%.1f um)" \
+      [$moved getName] $from_index $to_index [[lindex $to_registers 0] getName] [expr {double($distance) / $dbu}]]
+  }
+  set lengths_after [lmap chain [spare_chains] { llength [lindex $chain 1] }]
+  puts "spare scan: the top's registers on chains 0 to [expr {[llength $lengths_after] - 1}], before: $lengths_before"
+  puts "spare scan: after: $lengths_after"
+  foreach net [lsort -unique $balance_nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
 global_route -end_incremental
 detailed_route -output_drc $build/spare.drc.rpt -droute_end_iter $route_iterations -verbose 1
 eco_check_wiring
@@ -323,3 +461,22 @@ eco_extract
 set stage spare
 stage_report spare
 uplevel #0 source flow/clock_report.tcl
+
+# The moved registers' scan links: the worst path into each one's scan input and into the two chains'
+# scan_out ports, at both corners
+foreach entry $balance_moves {
+  lassign $entry name from to after distance
+  foreach corner {slow fast} {
+    set slacks {}
+    foreach side {max min} {
+      foreach pins [list [get_pins "[string map {[ \\[ ] \\]} $name]/SI"] [get_ports "scan_out\\\[$from\\\]"] \
+          [get_ports "scan_out\\\[$to\\\]"]] {
+        set path [lindex [find_timing_paths -to $pins -path_delay $side -scenes $corner] 0]
+        if {$path eq ""} { error "spare: no [expr {$side eq "max" ? "setup" : "hold"}] path of the moved register $name at $corner" }
+        lappend slacks [format %.1f [get_property $path slack]]
+      }
+    }
+    puts [format "spare scan %s: %s setup %s ps, hold %s ps (scan input, scan_out\[%d\], scan_out\[%d\])" $corner $name \
+      [join [lrange $slacks 0 2] /] [join [lrange $slacks 3 5] /] $from $to]
+  }
+}
