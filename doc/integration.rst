@@ -281,19 +281,22 @@ chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 18 18 18 18 16
 
    * - chains
      - flops, base and ECO
-     - flops, launch and spare
+     - flops, launch
+     - flops, spare
      - flops, metal
      - shift at 100 MHz
    * - 0 to 13
      - 3,788 to 3,791
      - 3,788 to 3,794
-     - 3,788 to 3,794
+     - 3,788 to 3,792
+     - 3,788 to 3,792
      - up to 37.9 us
    * - 14
+     - 6,722
      - 6,722
      - 6,722
      - 6,722
@@ -301,8 +304,14 @@ chain.
    * - 15
      - 93
      - 101
+     - 101
      - 109
      - 1.1 us
+
+The spare revision's stage moves two of the top's registers from the end of
+chain 8 to the ends of chains 9 and 13, so that the top's own registers on
+the core_clk chains lie within two of each other; the chip's test program
+takes each revision's chain lengths from its own netlist.
 
 Every pattern therefore shifts for 6,722 cycles (67.2 us) in every revision.
 This is a known weakness: chain 14 passes all four chains of slice 7, and a

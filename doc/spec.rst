@@ -849,28 +849,39 @@ RTL or inferred by synthesis on register banks with a common enable.
 The scan shift simulation traces the chains in each revision's final netlist.
 A slice's four chains hold 1,467, 1,467, 1,467 and 1,465 flops (5,866 in all),
 and the top's strips hold 856 or 857 core_clk flops each (860 in chain 8 of
-the launch revision):
+the launch revision, whose ECO stitched its four core_clk registers there).
+The spare stage moves the last two registers of chain 8 to the ends of
+chains 9 and 13, so the spare revision's strips hold 856 to 858, and so do
+the metal revision's with its four busy flags (section "Spare cells"):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 16 36 12 12 12 12
 
    * - top chain
      - carries
      - base and ECO
      - launch
+     - spare
+     - metal
    * - 0 to 13
      - a strip of top flops and two slice chains
      - 3,788 to 3,791
      - 3,788 to 3,794
+     - 3,788 to 3,792
+     - 3,788 to 3,792
    * - 14
      - a strip of top flops and all four chains of slice 7
+     - 6,722
+     - 6,722
      - 6,722
      - 6,722
    * - 15
      - the hclk flops
      - 93
      - 101
+     - 101
+     - 109
 
 Both clocks shift together, so a pattern takes as many shift cycles as the
 longest chain: 6,722 in every revision, which is 67.2 us at the 100 MHz shift
@@ -1423,6 +1434,19 @@ writes the level's hand-off files. The spare slice is a new master whose LEF
 must equal that of ECO round 1, so that the top's wiring over the slices
 stays legal, and the stage fails where it differs. The top reads the spare
 slice's views and GDS.
+
+At the top the stage also balances the scan chains. The floorplan check
+holds the top's own registers on the core_clk chains within two of each
+other, and the launch ECO left chain 8 with 860 against 856 or 857. All
+chains end side by side at the scan_out pins in the north corridor's
+mid-strip, so the stage moves the last register of the longest chain to the
+end of the nearest chain with the fewest, until the chains lie within two.
+A moved register takes its scan link along, with its hold buffers, and the
+register before it then drives the old chain's path to its port. Chain 14,
+already the longest, and the hclk chain take none. No cell is added, moved
+or resized for it: only the scan nets of the moved registers change, and
+the equivalence proof holds scan_en at 0. The stage prints each move and the
+worst setup and hold of the new links and of the ports' paths.
 
 For the later metal change the stage writes ``spares.rpt`` beside the
 database, with each spare's instance, master, group, place and the tie net

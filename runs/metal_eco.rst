@@ -32,10 +32,15 @@ run               setup, slow  hold, slow   setup, fast  hold, fast
 ================= ============ ============ ============ ============
 spare top (start) +14.8 ps     +31.4 ps     +208.5 ps    +12.6 ps
 metal change      +10.9 ps     +31.4 ps     +208.4 ps    +12.6 ps
+balanced start    +15.5 ps     +31.4 ps     +208.5 ps    +12.6 ps
+metal change      +11.6 ps     +31.4 ps     +208.4 ps    +12.6 ps
 ================= ============ ============ ============ ============
 
+The last two rows are the runs of commit da18c2e, on the spare top whose stage balances the scan chains
+(section Chain balance); the metal change on it took the same spare cells, flops, leaves and chains.
+
 The changed cones keep at least 196.8 ps of setup at the slow corner (the busy flag of port 1) and 41.3 ps
-of hold at the fast corner (a synchronizer's second stage). The crossings from the busy flags to the first
+of hold at the fast corner (a synchronizer's second stage); on the balanced start, 191.3 and 40.9 ps. The crossings from the busy flags to the first
 stages have 422 ps left of their one-core_clk-period bound at the worst of them.
 
 Clock and scan joins
@@ -60,13 +65,16 @@ eight synchronizer stages       groups g10, g17,   hclk leaves 2, 4,  6.3 to    
 its own first stage in the chain, and no register follows an existing synchronizer's first stage. The
 top's own registers per chain, from the change's report:
 
-============ ======================================= ===========
-chains       before                                  after
-============ ======================================= ===========
-0 to 13      856 to 857, 860 on chain 8               856 to 858, 860 on chain 8
-14           856                                     856
-15 (hclk)    101                                     109
-============ ======================================= ===========
+========= ========================== ========================== ======================
+chains    before (first start)       after (first start)        after (balanced start)
+========= ========================== ========================== ======================
+0 to 13   856 to 857, 860 on chain 8 856 to 858, 860 on chain 8 856 to 858
+14        856                        856                        856
+15 (hclk) 101                        109                        109
+========= ========================== ========================== ======================
+
+On the balanced start (856 to 858 before, chain 8 at 858 and chains 9 and 13 at 857), the four busy
+flags joined chains 5, 5, 7 and 9 as before, which ends with chains 5, 7, 8 and 9 at 858.
 
 The flow's clock report gives the top's insertion delay and skew with the 12 new sinks equal to the
 start's within 0.1 ps (slow corner 489.3 to 531.6 ps, skew 42.3 ps, against 489.2 to 531.5 ps and
@@ -125,7 +133,12 @@ spare and metal revisions inherit a spread of four. One try moved registers from
 shortest chains in metal, each the register nearest a register of the short chain. The nearest pairs were
 250.6 and 198.4 um apart (a port skid register and an arbiter register to the west end of chains 0 and 1),
 and the two scan wires across the corridor took the slow corner's setup to -102.0 ps at 28 ends. The try
-was dropped, and the spread stays open on both revisions (signoff/pending, row check-partition).
+was dropped.
+
+The spread was then removed in the spare revision instead, which is an all-layer database: its stage at
+the top moves chain 8's last two registers to the ends of chains 9 and 13, whose ends lie 0.6 and
+13.8 um away at the scan ports (run record "Spare stage", section "Scan balance"). The floorplan check
+passes on both revisions from commit da18c2e on.
 
 Ports behind their buffers
 --------------------------

@@ -37,8 +37,8 @@ not hold the busy flags' OR trees within 70 um of the launch ports, and that wir
 to spares 20 to 30 um away slowed the owner next-state paths by up to 70 ps (run record "Metal-only
 change"). The final plan takes two span groups from each corridor and gives the AHB slave two groups of
 its own, the launch arbiter and ports two, and the owner registers two, placed at the medians of those
-units' cells. The largest distance is unchanged, and the top's timing after the stage is +14.8 ps at the
-slow corner, 2.5 ps below the start's, from the tie nets' routes beside the owner registers; hold is
+units' cells. The largest distance is unchanged, and the top's timing after the stage, before the scan
+balance below, is +14.8 ps at the slow corner, 2.6 ps below the start's, from the tie nets' routes beside the owner registers; hold is
 unchanged.
 
 The stage's log gives, for the final slice::
@@ -58,7 +58,39 @@ slice    start, fill taken out   +5.3 ps      +26.3 ps     +202.8 ps    +11.3 ps
 slice    spare stage, final      +5.1 ps      +26.4 ps     +202.6 ps    +11.3 ps
 top      start, fill taken out   +17.4 ps     +31.4 ps     +208.5 ps    +12.6 ps
 top      spare stage, final      +14.8 ps     +31.4 ps     +208.5 ps    +12.6 ps
+top      with the scan balance   +15.5 ps     +31.4 ps     +208.5 ps    +12.6 ps
 ======== ======================= ============ ============ ============ ============
+
+Scan balance
+============
+
+The floorplan check holds the top's own registers on the core_clk chains within two of each other. The
+launch ECO stitched its four core_clk registers into chain 8, so the launch revision's top holds 856 to 857
+registers on every core_clk chain but chain 8, which holds 860, and the spare and metal revisions failed
+that item at first (release 1.2's first figures, run record "Release 1.2"). One try in the metal change
+moved two registers of chain 8 to the west ends of the two shortest chains, 198 and 251 um away, and cost
+102 ps of setup (run record "Metal-only change", section "Chain balance").
+
+The spare revision, an all-layer database, now balances the chains in its stage at the top (commit
+da18c2e). Every chain ends at the scan_out ports in the north corridor's mid-strip, so the stage moves the
+last register of the longest chain to the end of the nearest chain that holds the fewest, until the
+chains lie within two. A moved register takes its scan link along, with the link's hold buffers, and the
+register before it then drives the old chain's path to its port. The first form of the move hung the
+old chain's port path behind the moved register's hold buffers (three, about 150 ps at the slow corner),
+which took the stage's setup to +5.5 ps at scan_out[8]; taking the link along removed that. The stage's
+log, development build of commit da18c2e::
+
+  spare scan: g_slice\[4\].u_queue.entry_record\[8\]\[13\]$_DFFE_PP_ moves from the end of chain 8 to the end of chain 9, after g_slice\[4\].u_queue.entry_record\[0\]\[15\]$_DFFE_PP_ (0.6 um)
+  spare scan: g_slice\[4\].u_queue.entry_record\[7\]\[10\]$_DFFE_PP_ moves from the end of chain 8 to the end of chain 13, after u_config_receive.request_seen_low$_DFFE_PP_ (13.8 um)
+  spare scan: the top's registers on chains 0 to 15, before: 856 856 857 856 856 856 856 857 860 856 856 856 857 856 856 101
+  spare scan: after: 856 856 857 856 856 856 856 857 858 857 856 856 857 857 856 101
+
+With the scan enable free, at 869.5 ps, the links into the two moved registers keep at least 639.7 ps of
+setup at the slow corner and 23.1 ps of hold at the fast corner, and the paths into the three scan_out
+ports involved at least 123.5 and 71.6 ps. The stage's timing is +15.5 ps of setup at the slow corner
+(table above), and its slice is unchanged byte for byte. The own floorplan check passes on both new
+revisions (lengths 856 to 858; in the metal revision 856 to 858 on core_clk and 109 on hclk), and the
+equivalence checker proves the spare and metal tops equal to their RTL.
 
 Sign-off
 ========
