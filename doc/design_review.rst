@@ -514,8 +514,10 @@ Results for R25 to R29, from release 1.2's runs (run record "Release 1.2"):
 * R27: every spare lies in a corridor row and no start cell moved. The crossing wires from the busy
   flags keep 422 ps of their one-period bound, and sign-off's slack check passes on the metal revision.
 * R28: the floorplan check reads each revision's final DEF, gives the slice 54.2% of its core and
-  exempts the unused spare flops, and fails on its bad final layout. It fails the spare and metal tops
-  on chain balance, from the launch ECO's registers on chain 8, which stays open.
+  exempts the unused spare flops, and fails on its bad final layout. It failed the spare and metal tops
+  of release 1.2's first commit on chain balance (chain 8 at 860, from the launch ECO's registers); the
+  spare stage now moves two of those registers to chains 9 and 13, and the check passes on both tops
+  (856 to 858) in the release's clean-checkout run (run record "Release 1.2").
 * R29: release 1.0's 15 files and release 1.1's launch layouts equal their tables on a clean checkout,
   and each bad table fails on its one wrong sum.
 

@@ -59,6 +59,11 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `release_1_2`_ (1)         riez_rco  spare release  +29.6 s    0       +11.7 s     0          0 s       9,745
 `release_1_2`_ (2)         riez_rco  metal release  +28.4 s    0       +11.7 s     0          0 s       9,745
 `release_1_2`_ (3)         riez_rco  metal, mended  +28.2 s    0       +11.7 s     n/a        n/a       9,745
+`spare_stage`_ (5)         riez_rco  scan balance   +15.5      0       +12.6       n/a        0         9,745
+`metal_eco`_ (2)           riez_rco  metal change   +11.6      0       +12.6       n/a        0         9,745
+`release_1_2`_ (4)         rco_slice spare release  +11.3 s    0       +10.7 s     n/a        0 s       4,394
+`release_1_2`_ (5)         riez_rco  spare release  +30.7 s    0       +11.7 s     n/a        0 s       9,745
+`release_1_2`_ (6)         riez_rco  metal release  +29.0 s    0       +11.7 s     n/a        0 s       9,745
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst

@@ -82,7 +82,8 @@ start's within 0.1 ps (slow corner 489.3 to 531.6 ps, skew 42.3 ps, against 489.
 
 Sign-off's frozen check passes on base_layers and the clock tree with the 12 flops as its only exception,
 and reports no cell added, removed, resized or moved (261 nets rerouted on the layout of this section,
-309 on the final one with the port fix below).
+309 on the layout with the port fix below, and 332 on the release's layout on the balanced start, run
+record "Release 1.2").
 
 Keeping M5 and above
 --------------------
