@@ -56,6 +56,44 @@ catches 21 of 21 planted faults, and its coverage is 100% of lines and branches 
 killed. Each record check passes against ``runs/signoff.csv`` (figures within 2%; the rows were written
 before the scan balance, from the development build of commit 9da6463).
 
+riez_rco_metal's log, check by check, with the times that sign-off prints::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 32 s
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  placement    4 of 4 items passed, 74 s
+  PASS  crossings    12 of 12 items passed, 118 s
+  PASS  coverage     3 of 3 items passed, 137 s
+  PASS  design       14 of 14 items passed, 169 s
+  PASS  frozen       7 of 7 items passed, 212 s
+  PASS  parasitics   3 of 3 items passed, 252 s
+  PASS  electrical   13 of 13 items passed, 253 s
+  PASS  slack        36 of 36 items passed, 259 s
+  PASS  corners      11 of 11 items passed, 260 s
+  PASS  grid         7 of 7 items passed, 303 s
+  PASS  macros       7 of 7 items passed, 404 s
+  PASS  rtl          6 of 6 items passed, 518 s
+  PASS  equiv        6 of 6 items passed, 538 s
+  PASS  lvs          7 of 7 items passed, 702 s
+  PASS  power        4 of 4 items passed, 727 s
+  PASS  bench        16 of 16 items passed, 849 s
+  PASS  exceptions   3 of 3 items passed, 913 s
+  PASS  clocks       16 of 16 items passed, 914 s
+  PASS  constrained  19 of 19 items passed, 914 s
+  PASS  sdc          21 of 21 items passed, 914 s
+  PASS  ir           2 of 2 items passed, 1171 s
+  PASS  gatesim      24 of 24 items passed, 1238 s
+  PASS  routing      5 of 5 items passed, 1283 s
+  PASS  mutants      2 of 2 items passed, 1640 s
+  PASS  drc          3 of 3 items passed, 3179 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       21 of 21 items passed, 495 s
+  PASS  record       29 of 29 items passed, 0 s
+  SIGNOFF PASS riez_rco_metal: 32 passed; not applicable: antenna, rebuilt
+
 The spare and metal tops' DEF and netlists equal the development build's of the same commit byte for
 byte, and the spare slice's DEF equals the one before the scan balance, which touches the top alone.
 
