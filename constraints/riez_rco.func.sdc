@@ -31,6 +31,14 @@ set_false_path -hold -from [get_ports core_rst_n]
 # the pin. That crossing is bounded to one core_clk period after the port's own budget.
 set_max_delay [expr {0.50 * $ahb_period + $core_period}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 
+# ahb_hresetn also reaches ahb_hreadyout through one gate, which holds the output at 1 while the reset
+# is low (AMBA 3 AHB-Lite, Reset). On that path only the reset's fall, which may come between hclk
+# edges, moves the output: the flop behind the gate is 1 at every edge after one that sampled the reset
+# low, so the synchronous release leaves ahb_hreadyout at 1 (an assertion of the bench). The two ports'
+# budgets take the whole period, so the path gets a bound of its own: 250 ps from pin to pin beyond
+# them. Its hold check stays.
+set_max_delay [expr {$ahb_period + 250}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_ports ahb_hreadyout]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -45,6 +45,7 @@ module rco_ahb_slave
   logic                   configured_sync;
   logic                   idle_sync;
 
+  logic                   ready_out;
   logic                   start;
   logic [5:0]             address_index;
   logic [3:0]             address_lanes;
@@ -190,23 +191,27 @@ module rco_ahb_slave
     endcase
   end
 
+  // ahb_hreadyout is 1 whenever ahb_hresetn is low: the flop behind it is
+  // reset synchronously, and AHB-Lite lets HRESETn fall between hclk edges.
+  assign ahb_hreadyout = ready_out | ~ahb_hresetn;
+
   // Reads and the counter snapshot handshake
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
       read_wait <= 1'b0;
       snapshot_request <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ready_out <= 1'b1;
       ahb_hrdata <= '0;
     end else if (read_wait) begin
       if (!configured_sync) begin
         read_wait <= 1'b0;
         snapshot_request <= 1'b0;
-        ahb_hreadyout <= 1'b1;
+        ready_out <= 1'b1;
         ahb_hrdata <= '0;
       end else if (snapshot_request & snapshot_acknowledge_sync) begin
         read_wait <= 1'b0;
         snapshot_request <= 1'b0;
-        ahb_hreadyout <= 1'b1;
+        ready_out <= 1'b1;
         ahb_hrdata <= snapshot[read_select];
       end else if (!snapshot_acknowledge_sync) begin
         snapshot_request <= 1'b1;
@@ -214,7 +219,7 @@ module rco_ahb_slave
     end else if (start & ~ahb_hwrite) begin
       if (counter_read & configured_sync) begin
         read_wait <= 1'b1;
-        ahb_hreadyout <= 1'b0;
+        ready_out <= 1'b0;
         snapshot_request <= ~snapshot_acknowledge_sync;
       end else begin
         ahb_hrdata <= register_value;

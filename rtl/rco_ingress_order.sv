@@ -81,8 +81,9 @@ module rco_ingress_order
     for (int p = 0; p < PORTS; p++) begin
       for (int q = 0; q < PORTS; q++) begin
         ahead_next[p][q] = 1'b0;
+        // Offsets from the first port, as unsigned values modulo PORTS
         for (int f = 0; f < PORTS; f++) begin
-          if (2'(q - f) < 2'(p - f)) begin
+          if (((q - f) & (PORTS - 1)) < ((p - f) & (PORTS - 1))) begin
             ahead_next[p][q] = ahead_next[p][q] | first_next[f];
           end
         end

@@ -31,7 +31,7 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
  
    logic                   config_acknowledge_sync;
    logic                   snapshot_acknowledge_sync;
-@@ -56,12 +59,15 @@
+@@ -57,12 +60,15 @@
    logic                   control_enable;
    logic [TIMEOUT_W-1:0]   timeout;
    logic                   flush_request;
@@ -47,7 +47,7 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
    logic                   send_pending_next;
    logic                   send_start;
    logic                   hold_clk;
-@@ -128,6 +134,8 @@
+@@ -129,6 +135,8 @@
    assign timeout_write = write_active & (write_index == TIMEOUT) & (|write_lanes[1:0]);
    assign control_enable_next = control_write ? ahb_hwdata[0] : control_enable;
    assign flush_request_next = flush_request | (control_write & ahb_hwdata[1]);
@@ -56,7 +56,7 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
  
    always_comb begin
      timeout_next = timeout;
-@@ -140,7 +148,7 @@
+@@ -141,7 +149,7 @@
    end
  
    // Configuration word to the core
@@ -65,7 +65,7 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
    assign send_start = ~config_request & ~config_acknowledge_sync & (send_pending_next | ~configured_sync);
  
    always_ff @(posedge hclk) begin
-@@ -148,12 +156,14 @@
+@@ -149,12 +157,14 @@
        control_enable <= 1'b1;
        timeout <= TIMEOUT_W'(16'h0800);
        flush_request <= 1'b0;
@@ -80,7 +80,7 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
        send_pending <= send_pending_next & ~send_start;
        if (send_start) begin
          config_request <= 1'b1;
-@@ -177,6 +187,7 @@
+@@ -178,6 +188,7 @@
      hold_enable <= control_enable_next;
      hold_timeout <= timeout_next;
      hold_flush <= flush_request_next;
@@ -88,7 +88,7 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
    end
  
    // Read data of hclk-side registers
-@@ -186,6 +197,7 @@
+@@ -187,6 +198,7 @@
        TIMEOUT: register_value = {{(32 - TIMEOUT_W){1'b0}}, timeout_next};
        STATUS: register_value = {30'd0, ~configured_sync, idle_sync};
        PARAMS: register_value = {20'd0, 4'(SLICES - 1), 8'(BUCKETS)};
@@ -126,7 +126,7 @@ diff -ru a/rtl/rco_config_receive.sv b/rtl/rco_config_receive.sv
 diff -ru a/rtl/rco_launch_arbiter.sv b/rtl/rco_launch_arbiter.sv
 --- a/rtl/rco_launch_arbiter.sv
 +++ b/rtl/rco_launch_arbiter.sv
-@@ -1,9 +1,11 @@
+@@ -1,9 +1,14 @@
  // Wave arbiter from the eight launch FIFOs to the four launch ports. A port
  // holds one slice from the first record of a wave to its last, and is free
 -// again in the cycle that pops the last record. Free ports, lowest first, take
@@ -137,30 +137,60 @@ diff -ru a/rtl/rco_launch_arbiter.sv b/rtl/rco_launch_arbiter.sv
 +// mask enables, lowest first, take the waiting slices (unowned, with a record
 +// at the FIFO head or at the tap) in a rotating order. An enabled free port
 +// that finds no waiting slice left goes on with its own slice when the next
-+// wave is already behind the last record. A free port that the mask disables
-+// owns nothing.
++// wave is already behind the last record. A wave starts on its port when its
++// first record enters the output stage, which happens only while the mask
++// enables the port and no earlier wave's last record waits at its pins, so a
++// port's stage never holds two waves. A port whose bit clears before its
++// wave has started gives the wave up, and another port takes it.
  module rco_launch_arbiter
    import rco_pkg::*;
  (
-@@ -14,6 +16,7 @@
+@@ -14,6 +19,8 @@
    input  logic [SLICES-1:0]              has_second,
    input  logic [SLICES-1:0]              head_last,
    input  logic [PORTS-1:0]               space,
++  input  logic [PORTS-1:0]               last_waiting,
 +  input  logic [PORTS-1:0]               mask,
    output logic [PORTS-1:0][SLICES-1:0]   owner,
    output logic [SLICES-1:0]              pop,
    output logic [PORTS-1:0]               push
-@@ -34,6 +37,7 @@
+@@ -34,6 +41,9 @@
    logic [SLICES-1:0]                     again;
    logic [PORTS-1:0]                      wave_end;
    logic [PORTS-1:0]                      free;
 +  logic [PORTS-1:0]                      eligible;
++  logic [PORTS-1:0]                      started;
++  logic [PORTS-1:0]                      go;
    logic [PORTS-1:0][PORTS-1:0]           free_below;
    logic [PORTS-1:0][PORTS:0]             port_rank_at_least;
    logic [PORTS-1:0][PORTS-1:0]           port_rank_is;
-@@ -116,10 +120,11 @@
-       push[p] = space[p] & (|(owner[p] & not_empty));
-       wave_end[p] = space[p] & (|(owner[p] & not_empty & head_last));
+@@ -58,12 +68,17 @@
+ 
+   // Waiting slices and their ranks come from flops alone, so they are ready
+   // early and the late pop terms only pick among them.
++  // A wave's first record waits for the mask and for the previous wave's
++  // last record to leave the pins, since a record in the output stage can no
++  // longer move to another port.
++  assign go = space & (started | (mask & ~last_waiting));
++
+   always_comb begin
+     owned = '0;
+     serve = '0;
+     for (int p = 0; p < PORTS; p++) begin
+       owned = owned | owner[p];
+-      serve = serve | (owner[p] & {SLICES{space[p]}});
++      serve = serve | (owner[p] & {SLICES{go[p]}});
+     end
+   end
+ 
+@@ -113,13 +128,14 @@
+ 
+   always_comb begin
+     for (int p = 0; p < PORTS; p++) begin
+-      push[p] = space[p] & (|(owner[p] & not_empty));
+-      wave_end[p] = space[p] & (|(owner[p] & not_empty & head_last));
++      push[p] = go[p] & (|(owner[p] & not_empty));
++      wave_end[p] = go[p] & (|(owner[p] & not_empty & head_last));
        free[p] = ~(|owner[p]) | wave_end[p];
 +      eligible[p] = free[p] & mask[p];
      end
@@ -171,7 +201,7 @@ diff -ru a/rtl/rco_launch_arbiter.sv b/rtl/rco_launch_arbiter.sv
        end
        port_rank_at_least[p] = at_least_of_four(free_below[p]);
        for (int k = 0; k < PORTS; k++) begin
-@@ -132,13 +137,16 @@
+@@ -132,13 +148,16 @@
      end
    end
  
@@ -185,15 +215,53 @@ diff -ru a/rtl/rco_launch_arbiter.sv b/rtl/rco_launch_arbiter.sv
 +        if (eligible[p]) begin
            owner_next[p][s] = (waiting[s] & (|(slice_rank_is[s] & port_rank_is[p])))
                             | (owner[p][s] & again[s] & nothing_left[p]);
-+        end else if (free[p]) begin
++        end else if (free[p] | ~(started[p] | mask[p])) begin
 +          owner_next[p][s] = 1'b0;
          end else begin
            owner_next[p][s] = owner[p][s];
          end
+@@ -149,8 +168,10 @@
+   always_ff @(posedge core_clk) begin
+     if (!reset_n) begin
+       owner <= '0;
++      started <= '0;
+     end else begin
+       owner <= owner_next;
++      started <= (started | push) & ~wave_end;
+     end
+   end
+ 
+diff -ru a/rtl/rco_launch_port.sv b/rtl/rco_launch_port.sv
+--- a/rtl/rco_launch_port.sv
++++ b/rtl/rco_launch_port.sv
+@@ -14,6 +14,7 @@
+   output logic [63:0]                   lch_data,
+   output logic                          lch_last,
+   input  logic                          lch_ready,
++  output logic                          last_waiting,
+   output logic                          drained
+ );
+ 
+@@ -84,4 +85,7 @@
+ 
+   assign drained = ~lch_valid & ~skid_valid;
+ 
++  // A wave's last record still waits at the pins after this edge
++  assign last_waiting = lch_valid & lch_last & ~lch_ready;
++
+ endmodule
 diff -ru a/rtl/riez_rco.sv b/rtl/riez_rco.sv
 --- a/rtl/riez_rco.sv
 +++ b/rtl/riez_rco.sv
-@@ -100,6 +100,8 @@
+@@ -92,6 +92,7 @@
+   logic [PORTS-1:0][SLICES-1:0]     owner;
+   logic [PORTS-1:0]                 push;
+   logic [PORTS-1:0]                 space;
++  logic [PORTS-1:0]                 last_waiting;
+   logic [PORTS-1:0]                 port_drained;
+ 
+   // Control and status
+@@ -100,6 +101,8 @@
    logic                             hold_enable;
    logic [TIMEOUT_W-1:0]             hold_timeout;
    logic                             hold_flush;
@@ -202,15 +270,24 @@ diff -ru a/rtl/riez_rco.sv b/rtl/riez_rco.sv
    logic                             configured;
    logic                             enable;
    logic [TIMEOUT_W-1:0]             timeout;
-@@ -408,6 +410,7 @@
+@@ -408,6 +411,8 @@
      .has_second (has_second),
      .head_last  (head_last),
      .space      (space),
++    .last_waiting (last_waiting),
 +    .mask       (launch_mask),
      .owner      (owner),
      .pop        (pop),
      .push       (push)
-@@ -450,6 +453,7 @@
+@@ -426,6 +431,7 @@
+       .lch_data    (lch_data[64*p +: 64]),
+       .lch_last    (lch_last[p]),
+       .lch_ready   (lch_ready[p]),
++      .last_waiting (last_waiting[p]),
+       .drained     (port_drained[p])
+     );
+   end
+@@ -450,6 +456,7 @@
      .hold_enable          (hold_enable),
      .hold_timeout         (hold_timeout),
      .hold_flush           (hold_flush),
@@ -218,7 +295,7 @@ diff -ru a/rtl/riez_rco.sv b/rtl/riez_rco.sv
      .snapshot_request     (snapshot_request),
      .snapshot_acknowledge (snapshot_acknowledge),
      .snapshot             (snapshot),
-@@ -466,12 +470,14 @@
+@@ -466,12 +473,14 @@
      .hold_enable        (hold_enable),
      .hold_timeout       (hold_timeout),
      .hold_flush         (hold_flush),

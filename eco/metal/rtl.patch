@@ -23,9 +23,9 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
    logic                   idle_sync;
 +  logic [PORTS-1:0]       launch_busy_sync;
  
+   logic                   ready_out;
    logic                   start;
-   logic [5:0]             address_index;
-@@ -101,6 +104,16 @@
+@@ -102,6 +105,16 @@
      .q   (idle_sync)
    );
  
@@ -42,7 +42,7 @@ diff -ru a/rtl/rco_ahb_slave.sv b/rtl/rco_ahb_slave.sv
    // Address phase
    assign start = ahb_hsel & ahb_htrans[1] & ahb_hready;
    assign address_index = ahb_haddr[7:2];
-@@ -195,8 +208,8 @@
+@@ -196,8 +209,8 @@
      case (address_index)
        CTRL: register_value = {31'd0, control_enable_next};
        TIMEOUT: register_value = {{(32 - TIMEOUT_W){1'b0}}, timeout_next};
@@ -65,19 +65,19 @@ diff -ru a/rtl/rco_launch_port.sv b/rtl/rco_launch_port.sv
  module rco_launch_port
    import rco_pkg::*;
  (
-@@ -14,7 +15,8 @@
-   output logic [63:0]                   lch_data,
+@@ -15,7 +16,8 @@
    output logic                          lch_last,
    input  logic                          lch_ready,
+   output logic                          last_waiting,
 -  output logic                          drained
 +  output logic                          drained,
 +  output logic                          launch_busy
  );
  
    logic [REC_W-1:0]  record;
-@@ -84,4 +86,10 @@
- 
-   assign drained = ~lch_valid & ~skid_valid;
+@@ -88,4 +90,10 @@
+   // A wave's last record still waits at the pins after this edge
+   assign last_waiting = lch_valid & lch_last & ~lch_ready;
  
 +  // The busy flag crosses to hclk, so it is a flop fed from flops only. Its
 +  // inputs are reset, so it needs no reset term of its own.
@@ -89,25 +89,25 @@ diff -ru a/rtl/rco_launch_port.sv b/rtl/rco_launch_port.sv
 diff -ru a/rtl/riez_rco.sv b/rtl/riez_rco.sv
 --- a/rtl/riez_rco.sv
 +++ b/rtl/riez_rco.sv
-@@ -93,6 +93,7 @@
-   logic [PORTS-1:0]                 push;
+@@ -94,6 +94,7 @@
    logic [PORTS-1:0]                 space;
+   logic [PORTS-1:0]                 last_waiting;
    logic [PORTS-1:0]                 port_drained;
 +  logic [PORTS-1:0]                 launch_busy;
  
    // Control and status
    logic                             config_request;
-@@ -429,7 +430,8 @@
-       .lch_data    (lch_data[64*p +: 64]),
+@@ -432,7 +433,8 @@
        .lch_last    (lch_last[p]),
        .lch_ready   (lch_ready[p]),
+       .last_waiting (last_waiting[p]),
 -      .drained     (port_drained[p])
 +      .drained     (port_drained[p]),
 +      .launch_busy (launch_busy[p])
      );
    end
  
-@@ -458,7 +460,8 @@
+@@ -461,7 +463,8 @@
      .snapshot_acknowledge (snapshot_acknowledge),
      .snapshot             (snapshot),
      .core_configured      (configured),
