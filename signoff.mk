@@ -79,10 +79,7 @@ SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco
 # command on each revision's configurations, the own checks of every revision, and the hand-off of each
 # with its timing reports and the comparison of its constraints with the committed ones.
 # SIGNOFF_REVISIONS narrows the run to some revisions. Every revision after the ECO round is built on the
-# launch ECO, so such a run rebuilds it and compares release 1.0's layouts and release 1.1's launch
-# databases with the tables of sums of those releases. Release 1.1's hand-off views are written from the
-# launch revision's sign-off, so a run that signs it off compares them too, after its hand-off. The
-# equivalences after the ECO round run one after the other beside
+# launch ECO, so such a run rebuilds it. The equivalences after the ECO round run one after the other beside
 # the sign-off runs, since each can take most of an hour. A slice's run comes before its top's, whose
 # levels check reads it, so the base and the 1.15 GHz revisions run as two chains side by side. Two tops'
 # runs together need more memory than the machine has (each peaks at about 25 GB; the second was stopped
@@ -114,16 +111,8 @@ signoff:
 	    && echo "PASS equivalence of the ECO round of $$level with the base" \
 	    || { echo "FAIL equivalence of the ECO round of $$level with the base, see $(BUILD_ROOT)/signoff/equiv_eco_$$level.log"; failed="$$failed equiv-eco-$$level"; }; \
 	done; \
-	compare() { \
-	  $(MAKE) --no-print-directory $$1 >$(BUILD_ROOT)/signoff/$$1.log 2>&1; status=$$?; \
-	  tail -n 1 $(BUILD_ROOT)/signoff/$$1.log; return $$status; \
-	}; \
 	if [ -n "$(call signoff_has,launch spare metal)" ]; then \
 	  $(MAKE) --no-print-directory launch-eco || failed="$$failed launch-eco"; \
-	  compare release-1-0-compare || failed="$$failed release-1-0-compare"; \
-	  if [ -z "$(call signoff_has,launch)" ]; then \
-	    compare release-1-1-compare-layouts || failed="$$failed release-1-1-compare-layouts"; \
-	  fi; \
 	fi; \
 	if [ -n "$(call signoff_has,launch)" ]; then \
 	  $(MAKE) --no-print-directory launch-frozen-check || failed="$$failed launch-frozen-check"; \
@@ -170,9 +159,6 @@ signoff:
 	  checks="$$checks $$!"; \
 	done; \
 	for pid in $$checks; do wait $$pid || failed="$$failed own-checks"; done; \
-	if [ -n "$(call signoff_has,launch)" ]; then \
-	  compare release-1-1-compare || failed="$$failed release-1-1-compare"; \
-	fi; \
 	wait $$equivalence_run || failed="$$failed equivalence"; \
 	cat $(BUILD_ROOT)/signoff/equivalences.log; \
 	for revision in $(SIGNOFF_REVISIONS); do \

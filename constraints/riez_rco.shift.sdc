@@ -29,9 +29,10 @@ set_max_delay [expr {0.50 * $shift_period + $shift_period}] -ignore_clock_latenc
 # is low (AMBA 3 AHB-Lite, Reset). On that path only the reset's fall, which may come between hclk
 # edges, moves the output: the flop behind the gate is 1 at every edge after one that sampled the reset
 # low, so the synchronous release leaves ahb_hreadyout at 1 (an assertion of the bench). The two ports'
-# budgets take the whole period, so the path gets a bound of its own: 250 ps from pin to pin beyond
-# them. Its hold check stays.
-set_max_delay [expr {$shift_period + 250}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_ports ahb_hreadyout]
+# budgets take the whole period, so the path gets a bound of its own, 400 ps beyond them. Its input
+# delay counts from the reference register's clock arrival, which the bound does not take off, so the
+# gate and its wires keep about 225 ps at the slow corner. Its hold check stays.
+set_max_delay [expr {$shift_period + 400}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_ports ahb_hreadyout]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -96,7 +96,9 @@ launch-equiv:
 	$(equiv_run)
 
 # Release 1.0's layouts and views, rebuilt, must equal the release's byte for byte (GDS stream dates
-# aside). The comparison must fail on a table with one wrong sum.
+# aside). The comparison must fail on a table with one wrong sum. The releases' tables hold the layouts
+# of commit 08709c0 and earlier: the top's RTL and constraints have changed since, so these comparisons
+# run only on a checkout of such a commit, and neither make signoff nor CI runs them.
 .PHONY: release-1-0-compare release-1-0-compare-bad
 release-1-0-compare:
 	$(PYTHON_EXE) scripts/release_compare.py runs/release_1_0.sha256

@@ -54,6 +54,7 @@ module idle_proof_launch
   logic [PORTS-1:0][SLICES-1:0]     owner;
   logic [PORTS-1:0]                 push;
   logic [PORTS-1:0]                 space;
+  logic [PORTS-1:0]                 last_waiting;
   logic [PORTS-1:0]                 port_drained;
   logic [PORTS-1:0]                 lch_valid;
   logic [PORTS-1:0][63:0]           lch_data;
@@ -123,6 +124,7 @@ module idle_proof_launch
     .head_last  (head_last),
     .space      (space),
 `ifdef LAUNCH_MASK
+    .last_waiting (last_waiting),
     .mask       (launch_mask),
 `endif
     .owner      (owner),
@@ -143,6 +145,9 @@ module idle_proof_launch
       .lch_data    (lch_data[p]),
       .lch_last    (lch_last[p]),
       .lch_ready   (lch_ready[p]),
+`ifdef LAUNCH_MASK
+      .last_waiting (last_waiting[p]),
+`endif
       .drained     (port_drained[p])
     );
   end
