@@ -340,9 +340,10 @@ accepted.
 Launch port mask
 ----------------
 
-Only the launch revision (1.15 GHz) has LAUNCH_MASK, at offset 0x24. In the
-base and ECO revisions that offset reads 0 and ignores writes. A launch port
-whose bit is 0 is given no new wave.
+The launch revision and the spare and metal revisions built on it (all at
+1.15 GHz) have LAUNCH_MASK, at offset 0x24. In the base and ECO revisions that
+offset reads 0 and ignores writes. A launch port whose bit is 0 starts no new
+wave.
 
 On a part in which a launch port will never be ready, for example because the
 shader engine behind it is fused off, that port must be masked before the
@@ -368,14 +369,15 @@ the block is empty and the fabric offers nothing, and write LAUNCH_MASK again
 before records flow.
 
 The mask does not move a wave that a port already carries. To take a port out
-of service in operation, clear its bit first. The dispatcher then keeps
-taking that port's records until the configuration latency has passed and the
+of service in operation, clear its bit first. The dispatcher then keeps taking
+that port's records until the configuration latency has passed and the one
 wave that the port carries at that point has ended (a record with lch_last).
-After that the port carries nothing, and it may stay not ready. A port that
-falls not ready in the middle of a wave without this stalls the block until
-it is ready again, whatever the mask. If it will not become ready, clear its
-bit and give core_rst_n. Every record not yet launched is then lost, and the
-word that the core takes after the reset carries the mask.
+After that the port offers no record until its bit is set again, and it may
+stay not ready. A port that falls not ready in the middle of a wave without
+this stalls the block until it is ready again, whatever the mask. If it will
+not become ready, clear its bit and give core_rst_n. Every record not yet
+launched is then lost, and the word that the core takes after the reset
+carries the mask.
 
 In the metal revision software sees both cases in STATUS.LAUNCH_BUSY. After
 clearing a port's bit it reads STATUS until the port's busy bit reads 0, which

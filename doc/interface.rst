@@ -21,7 +21,11 @@ STATUS.LAUNCH_BUSY and PARAMS.REVISION, and behaves exactly as the launch
 revision everywhere else. This page holds for every revision except where it
 names one, and what it says of the launch revision holds for the metal
 revision too. With LAUNCH_MASK at 0xF the launch revision behaves exactly as
-the ECO revision at every port other than the AHB-Lite slave. hclk runs at
+the ECO revision at every port other than the AHB-Lite slave, as long as no
+launch port offers the last record of a wave with its lch_ready at 0. While
+one does, that port's next wave waits for the transfer (see Launch port
+mask), so which port carries a later wave, and when, may differ within the
+rules of this page. hclk runs at
 400 MHz (2.5 ns) and is asynchronous to core_clk. Both run at 10 ns in scan
 shift. Every port belongs to one of the two clocks, as the tables below say.
 
@@ -144,7 +148,8 @@ Sideband (core_clk)
    * - sb_idle
      - out
      - 1
-     - the block holds no accepted record (driven by a flop)
+     - no accepted record waits for launch and no flush is pending (see
+       Flush, enable and idle). Driven by a flop
 
 AHB-Lite slave (hclk)
 ---------------------
@@ -251,9 +256,10 @@ Drop rule
 ---------
 
 A descriptor whose bucket (slot[9:3]) is BUCKETS or more is accepted as usual,
-counted in ACCEPTED and DROPPED, and then discarded. It never reaches a slice,
-takes no place in a batch and is never launched. At BUCKETS = 64 every slot
-from 512 to 1023 is dropped. At BUCKETS = 128 nothing is dropped.
+counted in ACCEPTED and DROPPED, and then discarded. It takes no room in the
+input buffer. It never reaches a slice, takes no place in a batch and is never
+launched. At BUCKETS = 64 every slot from 512 to 1023 is dropped. At
+BUCKETS = 128 nothing is dropped.
 
 Batches
 =======
@@ -276,21 +282,22 @@ A batch that has closed is sorted by bucket and launched, while later records
 fill the next batch. A batch is never launched before it closes. A flush that
 finds the slice's open batch empty does nothing.
 
-With no contention (one record port feeding a slice, its queue not full), the
-path from acceptance to the slice has a fixed length. A batch closed by
-timeout then holds exactly the records accepted from its first record's
-acceptance a0 to edge a0 + T, inclusive. Under contention a record can wait
-on its way, so the boundary is known only up to that wait. A slice takes T
-when a batch's first record arrives and keeps it for that batch, so a TIMEOUT
-change never affects an open batch. A batch uses the new value when its first
-record arrives 4 or more edges after the core takes it (Configuration
-latency).
+With no contention (one record port feeding a slice, its queue not full, and
+at most one earlier batch of the slice not yet launched), the path from
+acceptance to the slice has a fixed length. A batch closed by timeout then
+holds exactly the records accepted from its first record's acceptance a0 to
+edge a0 + T, inclusive. Under contention a record can wait on its way, so the
+boundary is known only up to that wait. A slice takes T when a batch's first
+record arrives and keeps it for that batch, so a TIMEOUT change never affects
+an open batch. A batch uses the new value when its first record arrives 4 or
+more edges after the core takes it (Configuration latency).
 
 For checking, each close is given a reference edge: the acceptance of the
 512th record, a0 + T for a timeout, or the edge at which the flush was taken
 (below). No record of a batch is launched at or before its reference edge. In
-an otherwise empty block with every lch_ready at 1, every record of a batch of
-n records has been launched within 2n + 96 edges after the reference edge.
+a block that holds no other record from the reference edge until that batch's
+last launch, with every lch_ready at 1, every record of a batch of n records
+has been launched within 2n + 96 edges after the reference edge.
 
 Waves
 =====
@@ -328,13 +335,24 @@ Launch port mask (launch revision)
 ----------------------------------
 
 Bit p of LAUNCH_MASK decides whether launch port p may start a wave. A wave
-starts on port p only while the mask that the core holds has bit p at 1. A
-wave that has started completes on its port whatever the mask does
-meanwhile, so the rules above hold unchanged. Once a cleared bit has reached
-the core (configuration latency), the port finishes the wave that it holds
-and then carries no record until the bit is set again. Its lch_ready is then
-ignored. A set bit lets the port take a wave in the same way, with no loss
-and no reordering within a wave.
+starts on port p when its first record enters the port's output stage (the
+two-entry stage behind the ``lch_`` pins). That happens only while the mask
+that the core holds has bit p at 1, and only once no earlier wave's last
+record waits at port p's pins. The first record may enter at the edge at
+which that last record transfers, so waves on a port still follow each other
+with no idle cycle while lch_ready is 1. A port's output stage therefore
+never holds records of two waves.
+
+The block chooses a port for a slice's next wave when the previous wave's
+last record leaves the slice's launch FIFO. If the port's bit clears before
+that wave has started, the port gives the wave up and another enabled port
+takes it. A wave that has started completes on its port whatever the mask
+does meanwhile, so the rules above hold unchanged. Once a cleared bit has
+reached the core (configuration latency), port p finishes the one wave that
+it carries (the wave whose records are in its output stage or at its pins,
+or one that has started and not yet ended) and then offers no record until
+the bit is set again. Its lch_ready is then ignored. A set bit lets the port
+take a wave in the same way, with no loss and no reordering within a wave.
 
 With LAUNCH_MASK at 0 no wave starts. Waves already on a port complete, and
 every other accepted record waits, so sb_idle stays 0 while any such record
@@ -354,12 +372,13 @@ Launch busy flags (metal revision)
 
 STATUS[7:4] (LAUNCH_BUSY) shows which launch ports hold a wave. Bit p is 1
 while port p owns a wave, that is from the arbiter's grant until the wave's
-last record has left the launch FIFO, and while any record of a wave is still
-in port p's output stage, offered at the ``lch_`` pins or waiting behind
-them. It is 0 once the last record of the port's last wave has transferred
-and no new wave has been granted. A port that carries waves back to back
-therefore reads 1 throughout, and a masked port reads 0 only once its last
-record has transferred.
+last record has left the launch FIFO or the port gives the wave up, and while
+any record of a wave is still in port p's output stage, offered at the
+``lch_`` pins or waiting behind them. It is 0 once the port owns no wave and
+its output stage is empty, for example after the last record of its last
+wave has transferred and no new wave has been granted. A port that carries
+waves back to back therefore reads 1 throughout, and a masked port that has
+carried a wave reads 0 only once the wave's last record has transferred.
 
 Each bit is a core_clk level that reaches STATUS through a synchronizer of
 its own, so the four bits of one read may come from different core_clk
@@ -403,14 +422,17 @@ Orders kept and free
        it on that port for that slice, or to a later one
    * - records of different ports within a run
      - free (set by contention at the ingress queue)
+   * - waves of one slice on one launch port
+     - kept: the order in which the slice emits them
    * - waves of one slice, between launch ports
      - free (a later wave can overtake while an earlier one is held by
        lch_ready)
    * - waves of different slices
      - free
    * - which launch port carries a wave
-     - free, among the ports that LAUNCH_MASK enables when the wave starts
-       (launch revision)
+     - free, among the ports that the core's mask enables at the edge at
+       which the wave starts, when its first record enters the port's
+       output stage (launch revision)
 
 Flush, enable and idle
 ======================
@@ -442,10 +464,13 @@ sb_idle is 1 only when every accepted record that was not dropped has been
 launched and no flush is pending. If such a record is accepted at edge t,
 sb_idle is 0 from edge t + 1 until the record is launched, and a flush
 requested at edge t holds it at 0 from edge t + 1 until the flush has been
-passed to every slice. sb_idle rises no later than 16 edges after the block
-has become empty, if nothing is accepted or requested in between. It is 0
-from the fifth edge after core_rst_n falls until the reset ends, and rises
-within 16 edges after that, because the block is then empty.
+passed to every slice. Every acceptance, a dropped one included, holds
+sb_idle at 0 at the next edge. sb_idle rises no later than 16 edges after the
+block has become empty, if nothing is accepted or requested in between.
+After a flush requested at edge t on an empty block it rises by edge t + 16.
+Once core_rst_n has fallen, sb_idle is 0 after the fifth edge until the
+reset ends, and rises within 16 edges after that, because the block is then
+empty.
 
 AHB-Lite slave
 ==============
@@ -505,10 +530,14 @@ Register map
      - STATUS
      - ro
      - see fields
-     - [0] IDLE (sb_idle through a synchronizer), [1] CORE_RESET (the core
-       is in reset or not configured yet), [7:4] LAUNCH_BUSY (bit p: launch
-       port p holds a wave, see Launch busy flags). Metal revision only. The
-       other revisions read 0 in bits 7:4
+     - [0] IDLE (sb_idle), [1] CORE_RESET (the core is in reset or not
+       configured yet), [7:4] LAUNCH_BUSY (bit p: launch port p holds a
+       wave, see Launch busy flags). Metal revision only. The other
+       revisions read 0 in bits 7:4. IDLE and CORE_RESET cross through
+       synchronizers of their own. A read whose address phase ends at hclk
+       edge T returns sb_idle, and whether the core is configured, as they
+       were after some core_clk edge between T - (Tcore + 4 x Thclk) and
+       T - 2 x Thclk
    * - 0x0C
      - PARAMS
      - ro
@@ -581,7 +610,8 @@ From then on the core runs with the values that the registers read back.
 The core takes a word only from a request that began after its own reset
 ended. The hclk side sends the word again whenever it sees the core
 unconfigured (STATUS.CORE_RESET = 1), so a write made while the core was in
-reset always reaches it.
+reset always reaches it (a FLUSH among such writes may be dropped, since the
+block is then empty).
 
 Resets
 ======
@@ -597,32 +627,43 @@ Both clocks must run during every reset.
      - effect
    * - core_rst_n alone
      - 16 core_clk cycles and 4 hclk cycles (the longer counts)
-     - Every accepted record not yet launched is lost. rec_ready, lch_valid
-       and sb_idle are 0 from the fifth edge after core_rst_n falls. A record
-       launched before then counts as launched, and one accepted before then
-       is lost. The counters clear. The AHB slave keeps working, CTRL,
-       TIMEOUT and LAUNCH_MASK keep their values, and STATUS.CORE_RESET
-       reads 1. In the metal revision every port's state is idle from the
-       sixth edge, so LAUNCH_BUSY reads 0 from the busy bound after it.
-       After the release the registers are resent, and rec_ready may rise
-       once the core has taken them (configuration latency).
+     - Every accepted record not yet launched is lost. No record is accepted
+       or launched at the fifth edge after core_rst_n falls or later, and
+       sb_idle is 0 after that edge. A record launched before then counts as
+       launched, and one accepted before then is lost. The counters clear. The
+       AHB slave keeps working, CTRL, TIMEOUT and LAUNCH_MASK keep their
+       values, and STATUS.CORE_RESET reads 1. In the metal revision every
+       port's state is idle from the sixth edge, so LAUNCH_BUSY reads 0 from
+       the busy bound after it. After the release the registers are resent,
+       and rec_ready may rise once the core has taken them (configuration
+       latency).
    * - ahb_hresetn alone
      - 4 hclk cycles
-     - CTRL, TIMEOUT and LAUNCH_MASK return to their reset values at the
-       first hclk edge that samples ahb_hresetn low. No transfer starts while
-       it is low, and ahb_hreadyout is 1. A transfer in its data phase is abandoned. A
-       flush request not yet passed to the core is cancelled. The core keeps
-       running, loses no record, keeps its counters, and uses the old values
-       until the reset values arrive (configuration latency after the
-       release). In the launch revision every launch port is then enabled
-       again. LAUNCH_BUSY is not reset and keeps following the ports. A
-       transfer in the first hclk cycle after ahb_hresetn rises is served.
+     - CTRL, TIMEOUT and LAUNCH_MASK return to their reset values at the first
+       hclk edge that samples ahb_hresetn low. No transfer starts while it is
+       low, and ahb_hreadyout is 1 (see below). A transfer in its data phase
+       is abandoned. A flush request not yet passed to the core is cancelled.
+       The core keeps running, loses no record, keeps its counters, and uses
+       the old values until the reset values arrive (configuration latency
+       after the release). In the launch revision every launch port is then
+       enabled again. LAUNCH_BUSY is not reset and keeps following the ports.
+       A transfer in the first hclk cycle after ahb_hresetn rises is served.
    * - both, in any order or overlap
      - each as above
      - The effects of both. After both have ended, from any start state, the
        block is empty, the counters are 0, CTRL, TIMEOUT and LAUNCH_MASK
        hold their reset values, and rec_ready may rise once the core has
        taken them.
+
+ahb_hreadyout is 1 whenever ahb_hresetn is low, from the reset's fall on, and
+the synchronous release leaves it at 1. The fall reaches ahb_hreadyout
+through one gate in at most 250 ps from pin to pin, a bound that the
+constraints give the path beyond the two ports' budgets of 50% of the hclk
+period each. A fall that reaches the pin later than 1.5 ns (50% of the period
+plus 250 ps) before an hclk edge may therefore not show on ahb_hreadyout at
+that edge, even when that edge is the first to sample the reset low. AMBA 3
+AHB-Lite (section Reset) lets the reset fall between edges, and the bus is
+then in reset itself.
 
 No port accepts a transfer while the logic behind it is in reset. A reset that
 meets a clock-domain crossing in any of its cycles leaves the outcomes listed
@@ -654,8 +695,8 @@ Where requests meet
        enables take part. Which port carries which wave, and their order, is
        free. No slice waits forever while an enabled port gives lch_ready.
    * - a LAUNCH_MASK write that clears the bit of a port carrying a wave
-     - The wave completes on that port. The port takes no further wave once
-       the core has the new value.
+     - The wave completes on that port. The port starts no further wave
+       once the core has the new value (see Launch port mask).
    * - LAUNCH_MASK at 0 while waves wait
      - They wait, and sb_idle stays 0, until a port is enabled. A flush is
        still passed to the slices once every queue has room, but the block

@@ -242,8 +242,8 @@ Top
 
 Each record port has a two-entry skid, so rec_ready comes from a flop and the
 port can still take a record every cycle. A descriptor whose bucket is
-BUCKETS or more is counted and discarded as it leaves the skid. Every other
-descriptor is written into the ingress queue of its slice.
+BUCKETS or more is counted and discarded at acceptance, and never enters the
+skid. Every other descriptor is written into the ingress queue of its slice.
 
 Each slice has a ten-entry ingress queue near mid-strip. A queue takes up
 to four writes per cycle and gives one entry per cycle to its slice while it
@@ -254,13 +254,14 @@ written into the queue in the next cycle, so the grant reserves the entry one
 cycle ahead.
 
 Each queue keeps its own port order in flops and serves round robin by
-service. After a grant the order starts at the port after the last one
-served, so a port that keeps offering to a queue is served within four
-grants. An order that simply rotated every cycle is not enough. When a queue
-frees an entry every second cycle, a rotation by one per cycle always meets
-the same two ports first, and the other two starve (Riez-RCO design review,
-R15). The queue output register drives the corridor to the slice
-input register, and the credit comes back through a top register.
+service. After a grant the order starts at the port after the last one served,
+so a port that keeps offering to a queue is served within four grants. For
+example, when the order is 0, 1, 2, 3 and ports 1 and 2 are granted at one
+edge, the next order is 3, 0, 1, 2. An order that simply rotated every cycle
+is not enough. When a queue frees an entry every second cycle, a rotation by
+one per cycle always meets the same two ports first, and the other two starve
+(Riez-RCO design review, R15). The queue output register drives the corridor
+to the slice input register, and the credit comes back through a top register.
 
 On the way out, the slice output register feeds a tap register at the
 corridor, which writes the slice's eight-entry launch FIFO. Each FIFO pop
@@ -586,8 +587,20 @@ stage resets the slices, the same for every slice. ahb_hresetn is
 already released synchronously to hclk, as AHB-Lite defines HRESETn, so the
 AHB slave and its registers use it directly and only its copy into the core
 domain is synchronized. A transfer in the first hclk cycle after it rises is
-therefore served. What each reset does alone and together is given in the
-Riez-RCO interface document, section Resets.
+therefore served.
+
+ahb_hreadyout is the slave's ready flop ORed with the inverted ahb_hresetn.
+The flop is reset synchronously, but AHB-Lite lets HRESETn fall between hclk
+edges (AMBA 3 AHB-Lite, section Reset), so without the gate a counter read
+that holds the flop at 0 would still insert a wait state at the first edge
+that samples the reset low. With it, ahb_hreadyout is 1 from the reset's fall
+on. The flop is 1 after every edge that sampled the reset low, so the
+synchronous release leaves the output at 1. The two AHB ports' budgets take
+the whole hclk period, so the constraints bound the path from the
+ahb_hresetn pin to the ahb_hreadyout pin to 250 ps beyond them. A fall that
+comes later than 1.5 ns before an hclk edge may then show only after that
+edge, while the bus is in reset itself. What each reset does alone and
+together is given in the Riez-RCO interface document, section Resets.
 
 The minimum lengths follow from what each reset must clear.
 
@@ -1028,7 +1041,7 @@ Launch port mask
 ----------------
 
 LAUNCH_MASK holds one bit per launch port in bits [3:0], resets to 0xF with
-ahb_hresetn, and a port whose bit is 0 is given no new wave. It has its own
+ahb_hresetn, and a port whose bit is 0 starts no new wave. It has its own
 offset, 0x24, and is not a CTRL field, because every CTRL write rewrites all
 of CTRL's fields and the drain procedure writes CTRL (0x3 flushes and stays
 enabled), which would clear the mask.
@@ -1045,9 +1058,7 @@ ports below a port, in the test for a waiting slice left, in the grant and in
 the continuation on the same port. The release of a port at the end of its
 wave still follows free[p]. So a free port that is not eligible owns no
 slice, and a wave that ends on a masked port leaves its slice unowned, so
-that an enabled port can take it from the next edge on. A wave that is in flight when
-its port's bit is cleared completes there, because the port is not free
-before its last record.
+that an enabled port can take it from the next edge on.
 
 For example, with port 0 masked and ports 0 to 3 free, ports 1, 2 and 3 take
 port ranks 0, 1 and 2 and are matched to the waiting slices in rotating
@@ -1055,6 +1066,34 @@ order. After a flush that leaves only slice 5 with a wave of 3 records, port
 1 takes it. Had only the grant looked at the mask, port 0 would still hold
 rank 0, slice 5 would be matched to it alone, and the wave would never
 launch (Riez-RCO design review, R18).
+
+A grant does not yet commit the wave to its port, because the grant comes in
+the cycle that pops the previous wave's last record, while that record may
+still wait at the pins. The wave starts on the port when its first record is
+pushed into the port's output stage (the ``lch_`` registers and the skid
+behind them in ``rco_launch_port``), and from then on its records cannot move.
+The arbiter keeps a flag started[p], set by a push of a record that does not
+end its wave and cleared by the push of the wave's last record, and pushes a
+port's next record only when ::
+
+    go[p] = space[p] & (started[p] | (mask[p] & ~last_waiting[p]))
+
+Each port drives last_waiting = lch_valid & lch_last & ~lch_ready. So a wave's
+first record enters the stage only while the port is enabled and no earlier
+last record waits at its pins. It may enter at the edge at which that record
+transfers, so with lch_ready at 1 the port still carries wave after wave with
+no idle cycle, and the stage never holds records of two waves. A port that
+owns a wave that has not started, and whose bit is 0, drops the owner at the
+next edge, and the slice waits for an enabled port again. A wave that has
+started completes on its port, because go[p] then no longer looks at the mask
+and the port is not free before its last record. With every bit at 1 only the
+last_waiting term differs from release 1.0 (see Release 1.0 at a mask of 0xF).
+
+For example, port 2 holds the last record of a wave from slice 3 with
+lch_ready[2] at 0, and slice 3's next wave has been granted to port 2. When
+software clears bit 2, the core's new mask makes port 2 give that wave up, and
+port 0, if free and enabled, takes it at the next decision. Port 2 then offers
+only the waiting record and nothing after it.
 
 A mask of 0
 -----------
@@ -1073,14 +1112,15 @@ Changing the mask
 
 Software may write LAUNCH_MASK at any time, with traffic running and without
 draining first. No record is lost and no wave is split. A port whose bit is
-cleared finishes the wave it holds and takes no other, and a port whose bit
-is set can take a wave in the first decision after the core has the new
-value. A LAUNCH_MASK write and CTRL or TIMEOUT writes travel in one word, and
-a word carries the values that all three registers hold when its handshake
-starts. So when software writes LAUNCH_MASK and then CTRL, no word that
-carries the new CTRL value carries the old mask. As for CTRL and TIMEOUT, the
-core may skip values of writes that follow each other quickly, and ends with
-the last.
+cleared finishes the one wave that it carries (started, or with records in its
+output stage), gives up a wave that it owns but has not started, and takes no
+other. A port whose bit is set can take a wave in the first decision after the
+core has the new value. A LAUNCH_MASK write and CTRL or TIMEOUT writes travel
+in one word, and a word carries the values that all three registers hold when
+its handshake starts. So when software writes LAUNCH_MASK and then CTRL, no
+word that carries the new CTRL value carries the old mask. As for CTRL and
+TIMEOUT, the core may skip values of writes that follow each other quickly,
+and ends with the last.
 
 The mask does not help a wave already on a port. When that port's lch_ready
 falls, the wave stays there and the block stalls as in release 1.0. The
@@ -1183,12 +1223,20 @@ one idle edge in 30.
 Release 1.0 at a mask of 0xF
 ----------------------------
 
-With every bit at 1, eligible equals free and the branch for a free port that
-is not eligible is never taken, so the arbiter makes release 1.0's decisions.
-The block then behaves exactly as release 1.0 at every core port (``rec_``,
-``lch_``, ``sb_``). At the AHB port only offset 0x24 differs. It reads the
-mask where release 1.0 read 0, and a write to it changes the mask and starts a
-configuration handshake where release 1.0 ignored it.
+With every bit at 1, eligible equals free, the branch for a port that is not
+eligible is never taken, and go[p] equals space[p] except while
+last_waiting[p] is 1. Release 1.0 pushes the next wave's first record into the skid behind a last
+record that waits at the pins, and the launch revision holds it in the launch
+FIFO until that record transfers. While no port offers a last record with
+lch_ready at 0 the arbiter therefore makes release 1.0's decisions, and the
+block behaves exactly as release 1.0 at every core port (``rec_``, ``lch_``,
+``sb_``). When one does, the next wave's first record waits in the launch FIFO
+instead of the skid, so the slice's FIFO pops later, and a one-record wave no
+longer frees its port before the held record transfers. Later waves may then
+go to other ports, or launch at other edges, within the interface's rules. At
+the AHB port only offset 0x24 differs. It reads the mask where release 1.0
+read 0, and a write to it changes the mask and starts a configuration
+handshake where release 1.0 ignored it.
 
 Resets
 ------
@@ -1596,10 +1644,11 @@ Launch busy flags
 
 Port p is busy while it owns a wave or still holds one of its records in its
 output stage. Ownership runs from the grant to the cycle that pops the wave's
-last record from the launch FIFO, and the output stage then holds that record
-in lch_data (lch_valid) or in the skid behind it (skid_valid) until it
-transfers. So each port gets one flop beside its output stage in
-``rco_launch_port``::
+last record from the launch FIFO, or to the edge at which the port gives up a
+wave that has not started (see Launch revision), and the output stage then
+holds that last record in lch_data (lch_valid) or in the skid behind it
+(skid_valid) until it transfers. So each port gets one flop beside its output
+stage in ``rco_launch_port``::
 
     launch_busy <= (|owner) | lch_valid | skid_valid
 
