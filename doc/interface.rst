@@ -657,11 +657,12 @@ Both clocks must run during every reset.
 
 ahb_hreadyout is 1 whenever ahb_hresetn is low, from the reset's fall on, and
 the synchronous release leaves it at 1. The fall reaches ahb_hreadyout
-through one gate in at most 250 ps from pin to pin, a bound that the
-constraints give the path beyond the two ports' budgets of 50% of the hclk
-period each. A fall that reaches the pin later than 1.5 ns (50% of the period
-plus 250 ps) before an hclk edge may therefore not show on ahb_hreadyout at
-that edge, even when that edge is the first to sample the reset low. AMBA 3
+through one gate. The constraints give that pin-to-pin path a bound of its
+own beyond the two ports' budgets of 50% of the hclk period each, which
+leaves it about 225 ps at the slow corner. A fall that reaches the pin less
+than 1.5 ns (the output budget plus the gate path) before an hclk edge may
+therefore not show on ahb_hreadyout at that edge, even when that edge is the
+first to sample the reset low. AMBA 3
 AHB-Lite (section Reset) lets the reset fall between edges, and the bus is
 then in reset itself.
 

@@ -596,10 +596,11 @@ that holds the flop at 0 would still insert a wait state at the first edge
 that samples the reset low. With it, ahb_hreadyout is 1 from the reset's fall
 on. The flop is 1 after every edge that sampled the reset low, so the
 synchronous release leaves the output at 1. The two AHB ports' budgets take
-the whole hclk period, so the constraints bound the path from the
-ahb_hresetn pin to the ahb_hreadyout pin to 250 ps beyond them. A fall that
-comes later than 1.5 ns before an hclk edge may then show only after that
-edge, while the bus is in reset itself. What each reset does alone and
+the whole hclk period, so the constraints give the path from the
+ahb_hresetn pin to the ahb_hreadyout pin a bound of its own beyond them,
+which leaves the gate and its wires about 225 ps at the slow corner. A fall
+that comes less than 1.5 ns before an hclk edge may then show only after
+that edge, while the bus is in reset itself. What each reset does alone and
 together is given in the Riez-RCO interface document, section Resets.
 
 The minimum lengths follow from what each reset must clear.
