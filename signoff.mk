@@ -2,7 +2,7 @@
 include tools/own_checks.mk
 
 # The revision that the own checks judge: the base, the ECO round that the ECO configurations sign off,
-# the launch revision (the ECO slice under the top of the launch ECO), the spare revision (both levels
+# the launch revision (the ECO slice under the top laid out from the launch RTL), the spare revision (both levels
 # with their spare cells) or the metal revision (the spare slice under the top of the metal-only ECO).
 # eco_revision holds for every 1.15 GHz revision.
 REVISION ?= base
@@ -13,7 +13,7 @@ eco_revision = $(filter eco launch spare metal,$(REVISION))
 # Final layout folder of level $1 in each revision
 final_base = $(BUILD_ROOT)/$1/final
 final_eco = $(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND)/final
-final_launch = $(if $(filter riez_rco,$1),$(LAUNCH_ECO)/final,$(call final_eco,$1))
+final_launch = $(if $(filter riez_rco,$1),$(LAUNCH_FINAL),$(call final_eco,$1))
 final_spare = $(BUILD_ROOT)/spare/$1/final
 final_metal = $(if $(filter riez_rco,$1),$(BUILD_ROOT)/metal/riez_rco/eco/final,$(call final_spare,$1))
 revision_final = $(call final_$(REVISION),$1)
@@ -47,11 +47,11 @@ OWN_CHECKS := check-scan-shift check-reset-known check-slvt check-clock-tree che
 # The ECO leaves the RTL, the floorplan and the reset logic alone, so its own checks are those of timing,
 # thresholds, drop and scan.
 ECO_OWN_CHECKS := check-scan-shift check-slvt check-clock-tree check-ir check-flat-timing
-# The launch ECO changes logic, so its revision also gets the check of known outputs after reset.
-LAUNCH_OWN_CHECKS := $(ECO_OWN_CHECKS) check-reset-known
-# Spare cells change both levels' layouts, and the metal ECO their wiring and chains, so those revisions
-# also get the floorplan check on their final layouts.
-SPARE_OWN_CHECKS := $(LAUNCH_OWN_CHECKS) check-partition
+# The launch revision is a layout of its own from changed logic, so it also gets the check of known outputs
+# after reset and the floorplan check. Spare cells change both levels' layouts, and the metal ECO their
+# wiring and chains, so those revisions get the same.
+LAUNCH_OWN_CHECKS := $(ECO_OWN_CHECKS) check-reset-known check-partition
+SPARE_OWN_CHECKS := $(LAUNCH_OWN_CHECKS)
 own_checks_base := $(OWN_CHECKS)
 own_checks_eco := $(ECO_OWN_CHECKS)
 own_checks_launch := $(LAUNCH_OWN_CHECKS)
@@ -75,11 +75,11 @@ SCAN_NETLISTS_rco_slice = $(call level_netlist,rco_slice)
 SCAN_NETLISTS_riez_rco = $(call level_netlist,riez_rco) $(call level_netlist,rco_slice)
 
 # Whole sign-off: both levels to GDS, the ECO round on them and its equivalence with the base, the launch
-# ECO, the spare revision and the metal-only ECO on it, the equivalence of each with its RTL, the sign-off
+# layout, the spare revision and the metal-only ECO on it, the equivalence of each with its RTL, the sign-off
 # command on each revision's configurations, the own checks of every revision, and the hand-off of each
 # with its timing reports and the comparison of its constraints with the committed ones.
 # SIGNOFF_REVISIONS narrows the run to some revisions. Every revision after the ECO round is built on the
-# launch ECO, so such a run rebuilds it. The equivalences after the ECO round run one after the other beside
+# launch layout, so such a run rebuilds it. The equivalences after the ECO round run one after the other beside
 # the sign-off runs, since each can take most of an hour. A slice's run comes before its top's, whose
 # levels check reads it, so the base and the 1.15 GHz revisions run as two chains side by side. Two tops'
 # runs together need more memory than the machine has (each peaks at about 25 GB; the second was stopped
@@ -112,10 +112,7 @@ signoff:
 	    || { echo "FAIL equivalence of the ECO round of $$level with the base, see $(BUILD_ROOT)/signoff/equiv_eco_$$level.log"; failed="$$failed equiv-eco-$$level"; }; \
 	done; \
 	if [ -n "$(call signoff_has,launch spare metal)" ]; then \
-	  $(MAKE) --no-print-directory launch-eco || failed="$$failed launch-eco"; \
-	fi; \
-	if [ -n "$(call signoff_has,launch)" ]; then \
-	  $(MAKE) --no-print-directory launch-frozen-check || failed="$$failed launch-frozen-check"; \
+	  $(MAKE) --no-print-directory launch-layout || failed="$$failed launch-layout"; \
 	fi; \
 	if [ -n "$(call signoff_has,spare metal)" ]; then \
 	  $(MAKE) --no-print-directory spare || failed="$$failed spare"; \

@@ -8,7 +8,7 @@ SPARE_ROOT = $(BUILD_ROOT)/spare
 SPARE_SLICE = $(SPARE_ROOT)/rco_slice
 SPARE_TOP = $(SPARE_ROOT)/riez_rco
 SPARE_SLICE_START := $(abspath $(BUILD_ROOT)/eco/rco_slice/round1/eco.odb)
-SPARE_TOP_START := $(abspath $(BUILD_ROOT)/launch/riez_rco/eco/eco.odb)
+SPARE_TOP_START := $(abspath $(BUILD_ROOT)/launch/riez_rco/13_finish.odb)
 SPARE_SLICE_LEF_BEFORE := $(abspath $(BUILD_ROOT)/eco/rco_slice/round1/views/rco_slice.lef)
 SPARE_SCRIPTS = eco/spare/spare.tcl eco/eco.tcl tools/eco_settings.tcl flow/open.tcl flow/report.tcl \
   flow/clock_report.tcl flow/check_supply.tcl $(ECO_SDC)
@@ -145,5 +145,5 @@ ifeq ($(LEVEL)$(ROUND),rco_slice)
 $(SPARE_SLICE_START) $(SPARE_SLICE_LEF_BEFORE):
 	$(MAKE) LEVEL=rco_slice ROUND=1 eco-round
 $(SPARE_TOP_START):
-	$(MAKE) launch-eco
+	$(MAKE) launch-layout
 endif

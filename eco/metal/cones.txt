@@ -2,7 +2,9 @@
 #
 # Q(register) is a register's output, OLD(register) its next state before the change, PORT(name) an
 # input port, L(name) a shared term and strong() a buffer that drives a long wire from beside its
-# source. The patch script checks every expression against the synthesized netlist.
+# source. The patch script checks every expression against the synthesized netlist. An assume line gives
+# a condition on registers and ports that the design never leaves, and the checks skip the random
+# patterns that break it.
 
 # Busy flags, by each port's output stage
 register g_launch[0].u_port.launch_busy core_clk near g_launch[0].u_port.lch_valid
@@ -38,6 +40,11 @@ D(u_ahb_slave.g_launch_busy[2].u_launch_busy_sync.meta) = strong(Q("g_launch[2].
 D(u_ahb_slave.g_launch_busy[2].u_launch_busy_sync.q) = Q("u_ahb_slave.g_launch_busy[2].u_launch_busy_sync.meta")
 D(u_ahb_slave.g_launch_busy[3].u_launch_busy_sync.meta) = strong(Q("g_launch[3].u_port.launch_busy"))
 D(u_ahb_slave.g_launch_busy[3].u_launch_busy_sync.q) = Q("u_ahb_slave.g_launch_busy[3].u_launch_busy_sync.meta")
+
+# read_select holds a counter's index, 0 to 4, whenever a read uses it. The RTL's read of a larger index
+# is undefined, and the syntheses of the start and of the patched RTL fill it differently, so the checks
+# leave those patterns out.
+assume ~(Q("u_ahb_slave.read_select[2]") & (Q("u_ahb_slave.read_select[1]") | Q("u_ahb_slave.read_select[0]")))
 
 # Register reads that load STATUS or PARAMS into the read data register
 let read_start = PORT("ahb_hresetn") & ~Q("u_ahb_slave.read_wait") & PORT("ahb_hsel") & PORT("ahb_htrans[1]") \

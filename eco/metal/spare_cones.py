@@ -6,8 +6,9 @@ the revision's synthesized netlist on random values, so that a wrong cone file s
 layout already has a net of a subexpression's value (or its complement), that net is used. The rest is
 mapped onto two-input spare kinds, with the polarity of every net chosen so that the fewest cells are
 used, and each cell is laid onto the free spare of a fitting kind nearest to its loads. The patched
-layout is then simulated against the synthesized netlist on a second seed. Writes the patch as odb
-commands and a table of the cells used.
+layout is then simulated on a second seed: its changed cones against the synthesized netlist, and every
+other register input and output port against the start. Writes the patch as odb commands and a table of
+the cells used.
 """
 
 import argparse
@@ -20,7 +21,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "launch"))
-from patch_cones import ALL, Netlist, Values, read_liberty, register_key, roots, simulate  # noqa: E402
+from patch_cones import ALL, WIDTH, Netlist, Values, read_liberty, register_key, roots, simulate  # noqa: E402
 
 
 # Cone file
@@ -28,6 +29,7 @@ def read_cones(path):
     registers = []
     targets = []
     shared = []
+    assumptions = []
     with open(path) as handle:
         text = re.sub(r"\\\n", " ", handle.read())
     for number, line in enumerate(text.splitlines(), 1):
@@ -39,6 +41,12 @@ def read_cones(path):
             if len(words) != 5 or words[3] != "near":
                 sys.exit(f"cones: line {number}: register NAME CLOCK near INSTANCE")
             registers.append({"name": words[1], "clock": words[2], "near": words[4]})
+            continue
+        if line.startswith("assume "):
+            try:
+                assumptions.append((ast.parse(line[7:].strip(), mode="eval").body, number))
+            except SyntaxError as error:
+                sys.exit(f"cones: line {number}: {error}")
             continue
         if line.startswith("let "):
             name, right = line[4:].split("=", 1)
@@ -58,7 +66,31 @@ def read_cones(path):
         except SyntaxError as error:
             sys.exit(f"cones: line {number}: {error}")
         targets.append((match.group(1).strip(), tree, number))
-    return registers, shared, targets
+    return registers, shared, targets, assumptions
+
+
+# Value of an assumption, a condition on register outputs and ports that the design never leaves, on one
+# seed's random values. Patterns where it fails are left out of both comparisons.
+def assumed(tree, values, number):
+    if isinstance(tree, ast.BinOp) and isinstance(tree.op, (ast.BitAnd, ast.BitOr)):
+        left = assumed(tree.left, values, number)
+        right = assumed(tree.right, values, number)
+        return left & right if isinstance(tree.op, ast.BitAnd) else left | right
+    if isinstance(tree, ast.UnaryOp) and isinstance(tree.op, ast.Invert):
+        return ~assumed(tree.operand, values, number) & ALL
+    if (isinstance(tree, ast.Call) and isinstance(tree.func, ast.Name) and tree.func.id in ("Q", "PORT")
+            and len(tree.args) == 1 and isinstance(tree.args[0], ast.Constant)):
+        if tree.func.id == "Q":
+            return ~values(("register", tree.args[0].value, "QN")) & ALL
+        return values(("port", tree.args[0].value))
+    sys.exit(f"cones: line {number}: an assumption takes only &, |, ~, Q() and PORT()")
+
+
+def assumed_mask(assumptions, values):
+    mask = ALL
+    for tree, number in assumptions:
+        mask &= assumed(tree, values, number)
+    return mask
 
 
 # Expression nodes: ("leaf", net, positive), ("and"|"or", [children]), ("not", child), ("strong", child)
@@ -385,7 +417,7 @@ def main():
     if not spares:
         sys.exit(f"cones: the layout has no spare cells named {arguments.spare_prefix}*")
 
-    registers, shared, targets = read_cones(arguments.cones)
+    registers, shared, targets, assumptions = read_cones(arguments.cones)
     new_keys = {register["name"] for register in registers}
     synth_keys = {register_key(name): name for name in synth.instances if synth.kind(name) == "seq"}
     for key in new_keys:
@@ -401,6 +433,11 @@ def main():
         return values, synth_signature, layout_signature, new_values
 
     values, synth_signature, layout_signature, new_values = signatures(1)
+    mask = assumed_mask(assumptions, values)
+    if assumptions:
+        print(f"cones: the assumptions hold on {bin(mask).count('1')} of {WIDTH} patterns")
+    if bin(mask).count("1") < WIDTH // 4:
+        sys.exit("cones: the assumptions leave fewer than a quarter of the patterns")
     by_value = {}
     for net, value in layout_signature.items():
         if net in ("1'b0", "1'b1") or value in (0, ALL) or net.startswith(arguments.prefix):
@@ -426,7 +463,7 @@ def main():
         synth_d = synth.instances[synth_keys[key]][1].get("D") if key in synth_keys else None
         if synth_d is None:
             sys.exit(f"cones: line {number}: {key} has no D in the synthesized netlist")
-        if builder.value(node) != synth_signature[synth_d]:
+        if (builder.value(node) ^ synth_signature[synth_d]) & mask:
             sys.exit(f"cones: line {number}: the cone of {key} differs from the synthesized netlist's")
         trees.append((key, builder.reuse(node), number))
     changed_roots = [key for key, tree, number in targets if key not in new_keys]
@@ -724,30 +761,38 @@ def main():
             pins["D"] = net
             patched[name] = (master, pins)
         joins.append((name, "D", net, key))
+    check = Values(2)
+    start_roots = roots(layout)
+    start_check = simulate(layout, check)
     layout.instances = patched
     layout.connect()
-    check = Values(2)
     synth_check = simulate(synth, check)
     leaves = {new_qn[key]: check(("register", key, "QN")) for key in flop_of}
     patched_check = simulate(layout, check, leaves)
+    check_mask = assumed_mask(assumptions, check)
     mismatches = []
     for key, tree, number in targets:
         name = flop_of.get(key) or next(n for n in layout.instances if register_key(n) == key)
         synth_d = synth.instances[synth_keys[key]][1]["D"]
-        if patched_check[layout.instances[name][1]["D"]] != synth_check[synth_d]:
+        if (patched_check[layout.instances[name][1]["D"]] ^ synth_check[synth_d]) & check_mask:
             mismatches.append(key)
-    synth_roots = roots(synth)
+    # Every other point keeps the start's value. The start's and the synthesized netlist's logic may fill
+    # unreachable states differently, so the patch is held to the start there, and the proof compares the
+    # result with the RTL.
+    target_keys = {key for key, tree, number in targets}
     for root, (name, pin, net) in roots(layout).items():
-        if root[0] == "register" and (root[1].startswith(arguments.spare_prefix) or root[1] in new_keys):
+        if root[0] == "register" and (root[1].startswith(arguments.spare_prefix) or root[1] in new_keys
+                                      or root[1] in target_keys):
             continue
-        # Clock gates of the two netlists share names but not functions; they are left to the proof.
-        if root not in synth_roots or root[0] == "gate" or "scan" in root[-1]:
+        # Clock gates keep their function; they and the scan paths are left to the proof.
+        if root not in start_roots or root[0] == "gate" or "scan" in root[-1]:
             continue
-        if patched_check.get(net) != synth_check.get(synth_roots[root][2]):
+        if patched_check.get(net) != start_check.get(start_roots[root][2]):
             mismatches.append(str(root))
     if mismatches:
         sys.exit("cones: the patched layout differs from the synthesized netlist at " + "; ".join(mismatches[:10]))
-    print("cones: the patched layout agrees with the synthesized netlist on a second seed")
+    print("cones: the patched layout agrees with the synthesized netlist in its cones and with the start "
+          "elsewhere, on a second seed")
 
     # Tcl
     def quoted(text):
