@@ -317,12 +317,47 @@ foreach entry $patch_flops {
 }
 close $joins
 
+# A new register's scan output reaches the next register of its chain through a spare hold buffer, since
+# that register may sit on a leaf that is clocked later. On the metal layout of the mended RTL, the link
+# from the port 2 busy flag missed hold by 7.4 ps at the fast corner without one.
+set used_spares [lmap entry $patch_spares { lindex $entry 0 }]
+set scan_holds {}
+foreach name $new_flops {
+  set flop [$block findInst $name]
+  set output [[$flop findITerm QN] getNet]
+  set next {}
+  foreach load [$output getITerms] {
+    if {[[$load getMTerm] getName] eq "SI" && [[$load getInst] getName] ni $new_flops} { lappend next $load }
+  }
+  if {![llength $next]} continue
+  if {[llength $next] != 1} { error "metal: $name drives [llength $next] scan inputs" }
+  set next [lindex $next 0]
+  lassign [metal_centre [$next getInst]] x y
+  set best {}
+  foreach inst [$block getInsts] {
+    set spare [$inst getName]
+    if {![string match ${spare_prefix}*_hold_* $spare] || $spare in $used_spares || $spare in $scan_holds} continue
+    lassign [metal_centre $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  if {![llength $best]} { error "metal: no spare hold buffer left for $name" }
+  lassign $best distance hold
+  lappend scan_holds [$hold getName]
+  set link [odb::dbNet_create $block "${prefix}_scan_[llength $scan_holds]"]
+  metal_connect [$hold findITerm A] $output
+  metal_connect [$hold findITerm Y] $link
+  metal_connect $next $link
+  puts [format "metal scan: %s reaches %s through %s, %.1f um from it" $name [[$next getInst] getName] \
+    [$hold getName] $distance]
+}
+
 # Spare cells that the patch used are no longer spare, but stay dont_touch like the rest of the patch.
 set patch_nets [dict create]
 foreach net $patch_old_nets {
   if {![catch { $net getName }]} { dict set patch_nets [$net getName] $net }
 }
-foreach name [concat [lmap entry $patch_spares { lindex $entry 0 }] $new_flops] {
+foreach name [concat $used_spares $new_flops $scan_holds] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set patch_nets [$net getName] $net }
@@ -398,7 +433,7 @@ if {$network ne $start_network} { error "metal: the clock network changed beyond
 if {[eco_macros] ne $macros} { error "metal: a macro moved" }
 
 set record [open $build/changes.rpt w]
-puts $record "spare cells used [llength $patch_spares], spare registers used [llength $new_flops]"
+puts $record "spare cells used [llength $patch_spares], spare registers used [llength $new_flops], spare hold buffers on scan links [llength $scan_holds]"
 puts $record "scan chains before: [metal_chain_lengths $chains_start]"
 puts $record "scan chains after: [metal_chain_lengths [metal_scan_chains]]"
 close $record
