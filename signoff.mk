@@ -308,8 +308,9 @@ check-slvt-%:
 check-slvt-bad:
 	$(call expect_failure,check-slvt-rco_slice,SLVT_DEF=tests/cases/rco_slice_bad_slvt.def)
 
-# core_clk insertion delay and skew at every corner: the slice on its own routed layout, and the
-# hierarchy flat on the top's, each corner in a session of its own
+# Insertion delay and skew of every functional clock at every corner: the slice on its own routed layout,
+# and the hierarchy flat on the top's, each corner in a session of its own that measures each clock of the
+# level against the same limits
 CLOCK_CORNERS := slow typical fast
 SLICE_INSERTION_PS := 350
 SLICE_SKEW_PS := 80
@@ -318,34 +319,60 @@ HIERARCHY_SKEW_PS := 100
 slice_spefs = $(foreach slice,$(SLICE_INSTANCES),{$(slice) $(SLICE_FINAL)/rco_slice_$1.spef})
 check-clock-tree: check-clock-tree-slice check-clock-tree-hierarchy
 
-# run_clock_tree: top $1, netlists $2, SPEFs of corner $$corner $3, SDC $4, limits $5 and $6
+# run_clock_tree: top $1, netlists $2, SPEFs of corner $$corner $3, SDC $4, limits $5 and $6, clocks $7.
+# Each clock needs its own result line at every corner.
 define run_clock_tree
 	@mkdir -p $(OWN_DIR)/clock
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  log=$(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log; \
 	  LEVEL_TOP=$1 LEVEL_NETLISTS="$2" LEVEL_SPEFS="$3" LEVEL_SDC=$4 LEVEL_LEFS="$(OWN_LEFS)" \
 	  LEVEL_LIBS="$$(case $$corner in slow) echo $(SLOW_LIBS);; fast) echo $(FAST_LIBS);; *) echo $(TYPICAL_LIBS);; esac) $(SRAM_LIB)" \
-	  CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$5 CLOCK_SKEW_PS=$6 \
-	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_tree.tcl >$(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log 2>&1 \
-	    || failed=1; \
-	  grep "^port registers" $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log; \
-	  grep -E "^(PASS|FAIL) clock_tree" $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log \
-	    || { echo "FAIL clock_tree $1 $$corner: no result, see $(OWN_DIR)/clock/$1$(CLOCK_TAG)_$$corner.log"; failed=1; }; \
+	  CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$5 CLOCK_SKEW_PS=$6 CLOCK_NAMES="$7" \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_tree.tcl >$$log 2>&1 || failed=1; \
+	  grep "^port registers" $$log; \
+	  grep -E "^(PASS|FAIL) clock_tree" $$log; \
+	  for clock in $7; do \
+	    grep -qE "^(PASS|FAIL) clock_tree $1 $$corner $$clock:" $$log \
+	      || { echo "FAIL clock_tree $1 $$corner $$clock: no result, see $$log"; failed=1; }; \
+	  done; \
 	done; test $$failed -eq 0
 endef
 
 check-clock-tree-slice:
-	$(call run_clock_tree,rco_slice,$(SLICE_FINAL)/rco_slice.v,$(SLICE_FINAL)/rco_slice_$$corner.spef,constraints/rco_slice.func.sdc,$(SLICE_INSERTION_PS),$(SLICE_SKEW_PS))
+	$(call run_clock_tree,rco_slice,$(SLICE_FINAL)/rco_slice.v,$(SLICE_FINAL)/rco_slice_$$corner.spef,constraints/rco_slice.func.sdc,$(SLICE_INSERTION_PS),$(SLICE_SKEW_PS),$(CLOCKS_rco_slice))
 
 check-clock-tree-hierarchy:
 	@test -f $(TOP_FINAL)/riez_rco.v || { echo "FAIL clock_tree riez_rco: top layout not built ($(TOP_FINAL)/riez_rco.v missing)"; exit 1; }
-	$(call run_clock_tree,riez_rco,$(TOP_FINAL)/riez_rco.v $(SLICE_FINAL)/rco_slice.v,$(TOP_FINAL)/riez_rco_$$corner.spef $(call slice_spefs,$$corner),constraints/riez_rco.func.sdc,$(HIERARCHY_INSERTION_PS),$(HIERARCHY_SKEW_PS))
+	$(call run_clock_tree,riez_rco,$(TOP_FINAL)/riez_rco.v $(SLICE_FINAL)/rco_slice.v,$(TOP_FINAL)/riez_rco_$$corner.spef $(call slice_spefs,$$corner),constraints/riez_rco.func.sdc,$(HIERARCHY_INSERTION_PS),$(HIERARCHY_SKEW_PS),$(CLOCKS_riez_rco))
 
-# The bad case has no parasitics: its skew comes from a chain of clock buffers in the slice.
+# The bad cases have no parasitics, and their skew comes from chains of clock buffers. The first is late
+# and skewed on core_clk. The second meets the limits on core_clk and misses them on hclk, and must fail
+# on hclk alone. The third is the second under constraints that define core_clk only, and must fail for
+# the missing hclk alone. Each keeps its logs apart from the real runs'.
+clock_bad_log = $(OWN_DIR)/clock/riez_rco_$1_$$corner.log
+# clock_bad_reason: at every corner, log $1 has a core_clk pass and an hclk failure that starts with $2
+define clock_bad_reason
+	@for corner in $(CLOCK_CORNERS); do \
+	  if grep -q "^FAIL clock_tree riez_rco $$corner hclk: $2" $(call clock_bad_log,$1) \
+	      && grep -q "^PASS clock_tree riez_rco $$corner core_clk:" $(call clock_bad_log,$1); then \
+	    echo "check-clock-tree-bad: the $1 case failed on hclk alone at the $$corner corner"; \
+	  else \
+	    echo "check-clock-tree-bad: the $1 case did not fail on hclk alone at the $$corner corner"; exit 1; \
+	  fi; \
+	done
+endef
 check-clock-tree-bad:
-	$(call expect_failure,check-clock-tree-bad-case)
-.PHONY: check-clock-tree-bad-case
+	$(call expect_failure,check-clock-tree-bad-case,CLOCK_TAG=_bad)
+	$(call expect_failure,check-clock-tree-bad-hclk,CLOCK_TAG=_bad_hclk)
+	$(call clock_bad_reason,bad_hclk,insertion)
+	$(call expect_failure,check-clock-tree-bad-hclk,CLOCK_TAG=_bad_missing CLOCK_BAD_SDC=tests/cases/riez_rco_bad_clock.sdc)
+	$(call clock_bad_reason,bad_missing,no such clock)
+.PHONY: check-clock-tree-bad-case check-clock-tree-bad-hclk
 check-clock-tree-bad-case:
-	$(call run_clock_tree,riez_rco,tests/cases/riez_rco_bad_clock.v,,tests/cases/riez_rco_bad_clock.sdc,$(HIERARCHY_INSERTION_PS),$(HIERARCHY_SKEW_PS))
+	$(call run_clock_tree,riez_rco,tests/cases/riez_rco_bad_clock.v,,tests/cases/riez_rco_bad_clock.sdc,$(HIERARCHY_INSERTION_PS),$(HIERARCHY_SKEW_PS),core_clk)
+CLOCK_BAD_SDC ?= tests/cases/riez_rco_bad_hclk.sdc
+check-clock-tree-bad-hclk:
+	$(call run_clock_tree,riez_rco,tests/cases/riez_rco_bad_hclk.v,,$(CLOCK_BAD_SDC),$(HIERARCHY_INSERTION_PS),$(HIERARCHY_SKEW_PS),$(CLOCKS_riez_rco))
 
 # IR drop of both levels summed on each rail, from the sign-off reports
 IR_LIMIT_PCT := 3.0
