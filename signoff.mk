@@ -328,7 +328,7 @@ define run_clock_tree
 	  LEVEL_TOP=$1 LEVEL_NETLISTS="$2" LEVEL_SPEFS="$3" LEVEL_SDC=$4 LEVEL_LEFS="$(OWN_LEFS)" \
 	  LEVEL_LIBS="$$(case $$corner in slow) echo $(SLOW_LIBS);; fast) echo $(FAST_LIBS);; *) echo $(TYPICAL_LIBS);; esac) $(SRAM_LIB)" \
 	  CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$5 CLOCK_SKEW_PS=$6 CLOCK_NAMES="$7" \
-	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_tree.tcl >$$log 2>&1 || failed=1; \
+	    sta -threads $(OWN_THREADS) -no_splash -exit scripts/clock_tree.tcl >$$log 2>&1 || failed=1; \
 	  grep "^port registers" $$log; \
 	  grep -E "^(PASS|FAIL) clock_tree" $$log; \
 	  for clock in $7; do \
@@ -401,7 +401,7 @@ check-flat-timing:
 	  $(FLAT_PERIOD) LEVEL_TOP=riez_rco LEVEL_NETLISTS="$(FLAT_NETLISTS)" LEVEL_SPEFS="$(FLAT_SPEFS)" LEVEL_SDC="$(FLAT_SDC)" \
 	  LEVEL_LEFS="$(OWN_LEFS)" LEVEL_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi) $(SRAM_LIB)" \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/flat_timing.tcl >$(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log 2>&1 \
+	    sta -threads $(OWN_THREADS) -no_splash -exit scripts/flat_timing.tcl >$(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log 2>&1 \
 	    || failed=1; \
 	  grep "^port registers" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log; \
 	  grep -E "^(PASS|FAIL) flat_timing" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log \
@@ -411,6 +411,11 @@ check-flat-timing:
 check-flat-timing-bad:
 	$(call expect_failure,check-flat-timing,FLAT_NETLISTS=tests/cases/riez_rco_bad_clock.v FLAT_SPEFS= \
 	  FLAT_SDC=tests/cases/riez_rco_bad_clock.sdc FLAT_MODES=func FLAT_TAG=_bad)
+	$(call expect_failure,check-flat-timing,FLAT_SPEFS='$(TOP_FINAL)/riez_rco_$$$$corner.spef' FLAT_MODES=func \
+	  FLAT_CORNERS=fast FLAT_TAG=_bad_parasitics)
+	@grep -q "drivers with loads and no parasitics" $(OWN_DIR)/flat/func_bad_parasitics_fast.log \
+	  && echo "check-flat-timing failed on the slices' missing parasitics, as it must" \
+	  || { echo "check-flat-timing did not fail on the slices' missing parasitics"; exit 1; }
 
 # Floorplan and scan targets on each level's final layout of the revision: partition utilization (52%
 # within 3 points), the gaps between slices (12 um), wire and pin layers, pins, macros and chains. The top

@@ -2,8 +2,25 @@
 set check "flat_timing $::env(FLAT_MODE) $::env(FLAT_CORNER)"
 source [file dirname [info script]]/read_level.tcl
 
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-puts [string trim $annotation]
+# Every driver with loads must have extracted parasitics: a net without them times as an ideal wire.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set drivers 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  incr drivers
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+    lappend loaded $name
+  }
+}
+puts "parasitics: $drivers drivers without extracted parasitics, [llength $loaded] of them with loads"
+if {[llength $loaded]} {
+  puts "FAIL $check: drivers with loads and no parasitics, first [lrange $loaded 0 4]"
+  exit 1
+}
 
 # Reference of the port budgets, as the constraints chose it
 foreach clock [array names ::port_reference] {

@@ -7,10 +7,19 @@ foreach entry [concat $::env(LEVEL_NETLISTS) $::env(LEVEL_SPEFS)] {
   }
 }
 
-foreach lef $::env(LEVEL_LEFS) { read_lef $lef }
+# The timer alone links the hierarchy as it is and needs no LEF. The router's session links it with -hier,
+# which loses the top's parasitics on nets whose names a slice's netlist also uses.
+set router [llength [info commands read_lef]]
+if {$router} {
+  foreach lef $::env(LEVEL_LEFS) { read_lef $lef }
+}
 foreach lib $::env(LEVEL_LIBS) { read_liberty $lib }
 foreach netlist $::env(LEVEL_NETLISTS) { read_verilog $netlist }
-link_design -hier $::env(LEVEL_TOP)
+if {$router} {
+  link_design -hier $::env(LEVEL_TOP)
+} else {
+  link_design $::env(LEVEL_TOP)
+}
 
 foreach entry $::env(LEVEL_SPEFS) {
   if {[llength $entry] == 2} {
