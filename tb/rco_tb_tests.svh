@@ -224,6 +224,103 @@
     check_counters("single");
   endtask
 
+  // Pairs and triples of record ports into one slice
+  //
+  // A port's acceptances trail its grants by a fixed delay, so the records
+  // of other ports accepted between two of its own are at most the other
+  // grants between its own. Records accepted at the same edge as the port's
+  // own are not counted, since their place among the grants is not seen.
+  localparam int SUBSET_SETTLE = 64;
+  localparam int SUBSET_WINDOW = 400;
+  localparam int SUBSET_OTHERS_MAX = PORTS - 1;
+  localparam int SUBSET_SHARE_SLACK = 3;
+
+  task automatic subset_fairness();
+    bit [PORTS-1:0] subsets[10] = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010, 4'b1100,
+                                    4'b0111, 4'b1011, 4'b1101, 4'b1110};
+    longint seen[PORTS];
+    longint start[PORTS];
+    longint taken[PORTS];
+    int others[PORTS];
+    int most_others[PORTS];
+    bit [PORTS-1:0] took;
+    int slice;
+    int members;
+    longint total;
+    string line;
+
+    configure(1'b1, TIMEOUT_RESET);
+    sb.set_predict(1'b0);
+    foreach (subsets[i]) begin
+      slice = (SLICES - 1 + i) % SLICES;
+      members = $countones(subsets[i]);
+      foreach (slot_mode[p]) begin
+        slot_mode[p] = SLOTS_SLICE;
+        target_slice[p] = slice;
+        bucket_limit[p] = 2;
+        source_pct[p] = 100;
+        source_on[p] = subsets[i][p];
+      end
+      ticks(SUBSET_SETTLE);
+
+      foreach (seen[p]) begin
+        seen[p] = accepted_per_port[p];
+        start[p] = accepted_per_port[p];
+        others[p] = 0;
+        most_others[p] = 0;
+      end
+      repeat (SUBSET_WINDOW) begin
+        ticks(1);
+        foreach (seen[p]) begin
+          took[p] = (accepted_per_port[p] != seen[p]);
+          seen[p] = accepted_per_port[p];
+        end
+        foreach (others[p]) begin
+          if (!subsets[i][p])
+            continue;
+          if (took[p]) begin
+            if (others[p] > most_others[p])
+              most_others[p] = others[p];
+            others[p] = 0;
+          end else begin
+            others[p] += $countones(took);
+          end
+        end
+      end
+
+      total = 0;
+      foreach (taken[p]) begin
+        taken[p] = accepted_per_port[p] - start[p];
+        total += taken[p];
+        if (others[p] > most_others[p])
+          most_others[p] = others[p];
+      end
+      line = "";
+      foreach (taken[p]) begin
+        if (!subsets[i][p])
+          continue;
+        line = {line, $sformatf(" port %0d %0d (%0d between),", p, taken[p], most_others[p])};
+        if (most_others[p] > SUBSET_OTHERS_MAX)
+          check.fail($sformatf("ports %b into slice %0d: %0d records of other ports accepted between two of port %0d",
+                               subsets[i], slice, most_others[p], p));
+        if (taken[p] * 100 * members < total * (100 - SUBSET_SHARE_SLACK * members) ||
+            taken[p] * 100 * members > total * (100 + SUBSET_SHARE_SLACK * members))
+          check.fail($sformatf("ports %b into slice %0d: port %0d took %0d of %0d records", subsets[i], slice, p,
+                               taken[p], total));
+      end
+      $display("subsets: ports %b into slice %0d, accepted in %0d edges:%s", subsets[i], slice, SUBSET_WINDOW,
+               line.substr(0, line.len() - 2));
+      sources_off();
+      wait_sources_quiet(200, "subset fairness");
+    end
+    drain(4000, "subset fairness drain");
+  endtask
+
+  task automatic test_subsets();
+    start_up(1'b0);
+    subset_fairness();
+  endtask
+
   // roundrobin: nodes in round-robin order into one slice, the scatter's worst case
   task automatic test_roundrobin();
     int rate;
@@ -812,6 +909,7 @@
       "scatter":       test_scatter();
       "idle_launch":   test_idle_launch();
       "launch_stall":  test_launch_stall();
+      "subsets":       test_subsets();
       default:         check.fail($sformatf("no run named %s", test_name));
     endcase
 
@@ -821,6 +919,7 @@
       "roundrobin":   scatter_duration();
       "flush":        idle_launch();
       "backpressure": launch_stall();
+      "single":       subset_fairness();
       default:        ;
     endcase
     ticks(4);

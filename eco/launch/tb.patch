@@ -550,7 +550,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
      flush_requests = 0;
      hclk_sync();
      ahb_hresetn = 1'b1;
-@@ -621,9 +621,10 @@
+@@ -718,9 +718,10 @@
      ahb_expect(ADDR_TIMEOUT, TIMEOUT_RESET, "reset value");
      ahb_expect(ADDR_PARAMS, 32'(BUCKETS) | 32'((SLICES - 1) << 8), "PARAMS");
      ahb_expect(ADDR_STATUS, 32'h1, "STATUS when idle");
@@ -562,7 +562,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
        ahb_expect(8'(a), 32'h0, "unmapped address");
  
      // Read and write
-@@ -635,6 +636,10 @@
+@@ -732,6 +733,10 @@
      ahb_expect(ADDR_CTRL, 32'h0, "CTRL field");
      ahb_write(ADDR_CTRL, 32'h1);
      ahb_expect(ADDR_CTRL, 32'h1, "CTRL field");
@@ -573,7 +573,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      // Byte lanes
      ahb_write(ADDR_TIMEOUT, 32'h0000_0000);
-@@ -655,6 +660,13 @@
+@@ -752,6 +757,13 @@
      ahb_expect(ADDR_CTRL, 32'h0, "byte write to CTRL lane 0");
      ahb_write_sized({24'h0, ADDR_CTRL}, 3'd0, 32'h0000_0001);
      ahb_expect(ADDR_CTRL, 32'h1, "byte write to CTRL lane 0");
@@ -587,7 +587,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      // Upper address bits, read-only and unmapped writes
      ahb_write_sized(32'hA5A5_5A00 | ADDR_TIMEOUT, 3'd2, 32'h0000_0321);
-@@ -667,9 +679,10 @@
+@@ -764,9 +776,10 @@
      ahb_expect(ADDR_CTRL, 32'h1, "after writes elsewhere");
      ahb_expect(ADDR_TIMEOUT, 32'h0000_0321, "after writes elsewhere");
      ahb_expect(ADDR_PARAMS, 32'(BUCKETS) | 32'((SLICES - 1) << 8), "PARAMS after a write");
@@ -599,7 +599,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
        ahb_expect(8'(a), 32'h0, "unmapped address after a write");
  
      // Transfers that must be ignored
-@@ -692,6 +705,10 @@
+@@ -789,6 +802,10 @@
      ahb_pipelined_write_read(ADDR_TIMEOUT, 32'h0000_1111, data);
      if (data !== 32'h0000_1111)
        check.fail($sformatf("read right behind a write of TIMEOUT gives %h", data));
@@ -610,7 +610,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      // Wait states of another slave
      ahb_behind_other(3, 1'b1, ADDR_TIMEOUT, 32'h0000_2222, data);
-@@ -782,10 +799,12 @@
+@@ -879,10 +896,12 @@
    // Main
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -624,18 +624,18 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      fork
        begin
-@@ -812,6 +831,9 @@
-       "scatter":       test_scatter();
+@@ -910,6 +929,9 @@
        "idle_launch":   test_idle_launch();
        "launch_stall":  test_launch_stall();
+       "subsets":       test_subsets();
 +      "masked_port":   test_masked_port();
 +      "masked_flush":  test_masked_flush();
 +      "mask_change":   test_mask_change();
        default:         check.fail($sformatf("no run named %s", test_name));
      endcase
  
-@@ -823,6 +845,15 @@
-       "backpressure": launch_stall();
+@@ -922,6 +944,15 @@
+       "single":       subset_fairness();
        default:        ;
      endcase
 +
