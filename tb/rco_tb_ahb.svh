@@ -36,7 +36,16 @@
       if (!dut_data_phase && ahb_hreadyout !== 1'b1)
         check.fail($sformatf("ahb_hreadyout is %b outside a data phase of riez_rco", ahb_hreadyout));
     end
+    if (checks_on && ahb_hresetn !== 1'b1 && ahb_hreadyout !== 1'b1)
+      check.fail($sformatf("ahb_hreadyout is %b at an hclk edge that samples ahb_hresetn low (edge %0d of the reset)",
+                           ahb_hreadyout, ahb_reset_edges));
   end
+
+  // The release never moves ahb_hreadyout. The constraints bound the path
+  // from ahb_hresetn to ahb_hreadyout for the reset's fall alone, so a change
+  // at the release would be a path that no check times.
+  ahb_release_ready: assert property (@(posedge hclk) disable iff (!checks_on) $rose(ahb_hresetn) |-> ahb_hreadyout === 1'b1)
+    else check.fail($sformatf("ahb_hreadyout is %b at the first hclk edge that samples ahb_hresetn high", $sampled(ahb_hreadyout)));
 
   // Transfers
   //

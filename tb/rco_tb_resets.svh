@@ -337,6 +337,7 @@
         check.fail($sformatf("first counter read after AHB reset at offset %0d gives %h, expected %h", offset, data, FILL));
       check_counter(ADDR_DROPPED, "DROPPED after AHB reset");
     end
+    reset_in_wait();
 
     // Both together: a read that the AHB reset meets is abandoned, and one
     // that ends before it returns the whole count or 0.
@@ -363,4 +364,56 @@
       wait_ready('1, READY_AFTER_RESET_MAX + CONFIG_DELAY_MAX, "after both resets");
     end
     drain(4000, "reset_counter drain");
+  endtask
+
+  // reset_wait: ahb_hresetn falls between two hclk edges while a counter read
+  // holds ahb_hreadyout at 0, once in each wait state of the read. Every
+  // edge that samples the reset low must see ahb_hreadyout at 1, and a read
+  // in the first cycle after the release is served.
+  task automatic reset_in_wait();
+    bit [7:0] address;
+    int resets;
+
+    configure(1'b1, TIMEOUT_RESET);
+    fill_counters(200);
+
+    resets = 0;
+    for (int wait_state = 0; wait_state <= COUNTER_WAIT_MAX; wait_state++) begin
+      address = ADDR_ACCEPTED + 8'(4 * (wait_state % 5));
+      hclk_sync();
+      ahb_address(1'b0, {24'h0, address}, 3'd2);
+      hclk_sync();
+      ahb_idle();
+      repeat (wait_state)
+        hclk_sync();
+
+      // The read ended before this wait state.
+      if (ahb_hreadyout !== 1'b0) begin
+        if (wait_state == 0)
+          check.fail($sformatf("reset in a read: the read of %h took no wait state", address));
+        break;
+      end
+
+      ahb_hresetn = 1'b0;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      resets++;
+      repeat (AHB_RESET_MIN_CYCLES) begin
+        @(posedge hclk);
+        if (ahb_hreadyout !== 1'b1)
+          check.fail($sformatf("reset in wait state %0d of a read of %h: ahb_hreadyout is %b at an edge that samples ahb_hresetn low",
+                               wait_state, address, ahb_hreadyout));
+      end
+      #(AHB_DRIVE_DELAY);
+      ahb_hresetn = 1'b1;
+      check_counter(address, $sformatf("first read after a reset in wait state %0d", wait_state));
+    end
+    $display("reset in a read: ahb_hresetn fell in %0d wait states", resets);
+
+    drain(4000, "reset in a read drain");
+  endtask
+
+  task automatic test_reset_wait();
+    start_up(1'b0);
+    reset_in_wait();
   endtask

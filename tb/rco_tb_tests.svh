@@ -910,6 +910,7 @@
       "idle_launch":   test_idle_launch();
       "launch_stall":  test_launch_stall();
       "subsets":       test_subsets();
+      "reset_wait":    test_reset_wait();
       default:         check.fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -624,17 +624,17 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      fork
        begin
-@@ -910,6 +929,9 @@
-       "idle_launch":   test_idle_launch();
+@@ -911,6 +930,9 @@
        "launch_stall":  test_launch_stall();
        "subsets":       test_subsets();
+       "reset_wait":    test_reset_wait();
 +      "masked_port":   test_masked_port();
 +      "masked_flush":  test_masked_flush();
 +      "mask_change":   test_mask_change();
        default:         check.fail($sformatf("no run named %s", test_name));
      endcase
  
-@@ -922,6 +944,15 @@
+@@ -923,6 +945,15 @@
        "single":       subset_fairness();
        default:        ;
      endcase
