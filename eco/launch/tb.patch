@@ -157,7 +157,7 @@ diff -ru a/tb/rco_tb_launch.svh b/tb/rco_tb_launch.svh
 diff -ru a/tb/rco_tb_mask.svh b/tb/rco_tb_mask.svh
 --- a/tb/rco_tb_mask.svh
 +++ b/tb/rco_tb_mask.svh
-@@ -0,0 +1,380 @@
+@@ -0,0 +1,489 @@
 +// Launch port mask: the register, wave starts and the mask runs
 +
 +  // The record before last must have been offered within this many edges
@@ -523,6 +523,110 @@ diff -ru a/tb/rco_tb_mask.svh b/tb/rco_tb_mask.svh
 +    silent_port[3] = 1'b0;
 +    set_mask(4'hF);
 +    drain(2000, "mask change drain");
++    mask_at_last_record();
++  endtask
++
++  // Cleared while the last record of a wave waits at the pins
++  //
++  // Port p alone is enabled and takes a wave of three records of one node,
++  // with the wave of the next node behind it in the same batch. Two records
++  // leave one at a time, so the last one waits at the pins when the mask is
++  // cleared. Once the core has the new mask the last record leaves, and from
++  // then on port p must offer nothing until its bit is set again. The
++  // second wave waits while every port is masked and then leaves on the next
++  // port once that one is enabled.
++  localparam int LAST_RECORD_QUIET = 128;
++
++  task automatic mask_at_last_record();
++    longint waves_before[PORTS];
++    longint launched_before;
++    longint last_launch;
++    int slice;
++    int next;
++    int waited;
++    bit offered;
++
++    configure(1'b1, 0);
++    sb.set_predict(1'b1);
++    for (int p = 0; p < PORTS; p++) begin
++      slice = (2 * p + 2) % SLICES;
++      next = (p + 1) % PORTS;
++      set_mask(4'(1 << p));
++      foreach (waves_before[q])
++        waves_before[q] = waves_per_port[q];
++      ready_pct[p] = 0;
++      for (int i = 0; i < 6; i++)
++        slot_queue[p].push_back({7'(4 + i / 3), 3'(slice)});
++      wait_sources_quiet(200, "mask at a last record");
++      flush_pulse();
++
++      // Two records leave, one edge of lch_ready each.
++      launched_before = launches_per_port[p];
++      waited = 0;
++      while (launches_per_port[p] - launched_before < 2 && waited < 400) begin
++        if (lch_valid[p] === 1'b1) begin
++          ready_pct[p] = 100;
++          ticks(1);
++          ready_pct[p] = 0;
++          ticks(2);
++        end else begin
++          ticks(1);
++        end
++        waited++;
++      end
++      while (lch_valid[p] !== 1'b1 && waited < 400) begin
++        ticks(1);
++        waited++;
++      end
++      if (launches_per_port[p] - launched_before != 2 || lch_valid[p] !== 1'b1 || lch_last[p] !== 1'b1) begin
++        check.fail($sformatf("mask at a last record: port %0d launched %0d records and offers lch_valid %b, lch_last %b",
++                             p, launches_per_port[p] - launched_before, lch_valid[p], lch_last[p]));
++        ready_pct[p] = 100;
++        continue;
++      end
++
++      ticks(20);
++      write_mask(4'h0);
++      ticks(CONFIG_DELAY_MAX);
++
++      // lch_ready[p] is still 1 at the edge after the last transfer. The
++      // values read after a tick are those that its edge sampled.
++      ready_pct[p] = 100;
++      waited = 0;
++      while (waves_per_port[p] == waves_before[p] && waited < 100) begin
++        ticks(1);
++        waited++;
++      end
++      ready_pct[p] = 0;
++      offered = 1'b0;
++      for (int i = 1; i <= LAST_RECORD_QUIET && !offered; i++) begin
++        ticks(1);
++        if (lch_valid[p] === 1'b1) begin
++          check.fail($sformatf("mask at a last record: port %0d offers a record %0d edges after the last record of its wave, with its bit cleared in the core",
++                               p, i));
++          offered = 1'b1;
++        end
++      end
++      if (sb.outstanding_count() != 3)
++        check.fail($sformatf("mask at a last record: %0d records out with every port masked, expected the 3 of the second wave",
++                             sb.outstanding_count()));
++
++      // The next port takes the second wave. A port that took it anyway
++      // is let go, so that the run goes on.
++      if (offered)
++        ready_pct[p] = 100;
++      else
++        silent_port[p] = 1'b1;
++      write_mask(4'(1 << next));
++      wait_launched(CONFIG_DELAY_MAX + 200, "mask at a last record", last_launch);
++      if (waves_per_port[p] - waves_before[p] != 1 || waves_per_port[next] - waves_before[next] != 1)
++        check.fail($sformatf("mask at a last record: ports %0d and %0d carried %0d and %0d waves, expected 1 each",
++                             p, next, waves_per_port[p] - waves_before[p], waves_per_port[next] - waves_before[next]));
++      silent_port[p] = 1'b0;
++      ready_pct[p] = 100;
++    end
++    set_mask(4'hF);
++    drain(2000, "mask at a last record drain");
 +  endtask
 +
 +  task automatic test_masked_port();
@@ -537,6 +641,11 @@ diff -ru a/tb/rco_tb_mask.svh b/tb/rco_tb_mask.svh
 +  task automatic test_mask_change();
 +    start_up(1'b0);
 +    mask_change();
++  endtask
++
++  task automatic test_mask_last();
++    start_up(1'b0);
++    mask_at_last_record();
 +  endtask
 diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
 --- a/tb/rco_tb_tests.svh
@@ -624,17 +733,18 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      fork
        begin
-@@ -911,6 +930,9 @@
+@@ -911,6 +930,10 @@
        "launch_stall":  test_launch_stall();
        "subsets":       test_subsets();
        "reset_wait":    test_reset_wait();
 +      "masked_port":   test_masked_port();
 +      "masked_flush":  test_masked_flush();
 +      "mask_change":   test_mask_change();
++      "mask_last":     test_mask_last();
        default:         check.fail($sformatf("no run named %s", test_name));
      endcase
  
-@@ -923,6 +945,15 @@
+@@ -923,6 +946,16 @@
        "single":       subset_fairness();
        default:        ;
      endcase
@@ -645,6 +755,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
 +      "masked_port":  masked_port();
 +      "masked_flush": masked_flush();
 +      "mask_change":  mask_change();
++      "mask_last":    mask_at_last_record();
 +      default:        check.fail($sformatf("no run named %s to follow %s", then_name, test_name));
 +    endcase
      ticks(4);

@@ -450,7 +450,7 @@ diff -ru a/tb/rco_tb_resets.svh b/tb/rco_tb_resets.svh
 diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
 --- a/tb/rco_tb_tests.svh
 +++ b/tb/rco_tb_tests.svh
-@@ -619,7 +619,10 @@
+@@ -716,7 +716,10 @@
      // Reset values
      ahb_expect(ADDR_CTRL, 32'h1, "reset value");
      ahb_expect(ADDR_TIMEOUT, TIMEOUT_RESET, "reset value");
@@ -462,7 +462,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
      ahb_expect(ADDR_STATUS, 32'h1, "STATUS when idle");
      ahb_expect(ADDR_LAUNCH_MASK, LAUNCH_MASK_RESET, "reset value");
      for (bit [7:0] a = ADDR_ACCEPTED; a <= ADDR_LAUNCHED; a += 4)
-@@ -678,7 +681,7 @@
+@@ -775,7 +778,7 @@
        ahb_write(8'(a), 32'hFFFF_FFFF);
      ahb_expect(ADDR_CTRL, 32'h1, "after writes elsewhere");
      ahb_expect(ADDR_TIMEOUT, 32'h0000_0321, "after writes elsewhere");
@@ -471,20 +471,20 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
      ahb_expect(ADDR_LAUNCH_MASK, 32'hF, "LAUNCH_MASK after a write of ones");
      for (bit [7:0] a = ADDR_ACCEPTED; a <= ADDR_LAUNCHED; a += 4)
        ahb_expect(a, 32'h0, "counter after a write");
-@@ -834,6 +837,9 @@
-       "masked_port":   test_masked_port();
+@@ -934,6 +937,9 @@
        "masked_flush":  test_masked_flush();
        "mask_change":   test_mask_change();
+       "mask_last":     test_mask_last();
 +      "busy_spread":   test_busy_spread();
 +      "busy_mask":     test_busy_mask();
 +      "busy_held":     test_busy_held();
        default:         check.fail($sformatf("no run named %s", test_name));
      endcase
  
-@@ -852,6 +858,9 @@
-       "masked_port":  masked_port();
+@@ -954,6 +960,9 @@
        "masked_flush": masked_flush();
        "mask_change":  mask_change();
+       "mask_last":    mask_at_last_record();
 +      "busy_spread":  busy_spread();
 +      "busy_mask":    busy_mask();
 +      "busy_held":    busy_held();
