@@ -157,7 +157,7 @@ diff -ru a/tb/rco_tb_launch.svh b/tb/rco_tb_launch.svh
 diff -ru a/tb/rco_tb_mask.svh b/tb/rco_tb_mask.svh
 --- a/tb/rco_tb_mask.svh
 +++ b/tb/rco_tb_mask.svh
-@@ -0,0 +1,380 @@
+@@ -0,0 +1,489 @@
 +// Launch port mask: the register, wave starts and the mask runs
 +
 +  // The record before last must have been offered within this many edges
@@ -523,6 +523,110 @@ diff -ru a/tb/rco_tb_mask.svh b/tb/rco_tb_mask.svh
 +    silent_port[3] = 1'b0;
 +    set_mask(4'hF);
 +    drain(2000, "mask change drain");
++    mask_at_last_record();
++  endtask
++
++  // Cleared while the last record of a wave waits at the pins
++  //
++  // Port p alone is enabled and takes a wave of three records of one node,
++  // with the wave of the next node behind it in the same batch. Two records
++  // leave one at a time, so the last one waits at the pins when the mask is
++  // cleared. Once the core has the new mask the last record leaves, and from
++  // then on port p must offer nothing until its bit is set again. The
++  // second wave waits while every port is masked and then leaves on the next
++  // port once that one is enabled.
++  localparam int LAST_RECORD_QUIET = 128;
++
++  task automatic mask_at_last_record();
++    longint waves_before[PORTS];
++    longint launched_before;
++    longint last_launch;
++    int slice;
++    int next;
++    int waited;
++    bit offered;
++
++    configure(1'b1, 0);
++    sb.set_predict(1'b1);
++    for (int p = 0; p < PORTS; p++) begin
++      slice = (2 * p + 2) % SLICES;
++      next = (p + 1) % PORTS;
++      set_mask(4'(1 << p));
++      foreach (waves_before[q])
++        waves_before[q] = waves_per_port[q];
++      ready_pct[p] = 0;
++      for (int i = 0; i < 6; i++)
++        slot_queue[p].push_back({7'(4 + i / 3), 3'(slice)});
++      wait_sources_quiet(200, "mask at a last record");
++      flush_pulse();
++
++      // Two records leave, one edge of lch_ready each.
++      launched_before = launches_per_port[p];
++      waited = 0;
++      while (launches_per_port[p] - launched_before < 2 && waited < 400) begin
++        if (lch_valid[p] === 1'b1) begin
++          ready_pct[p] = 100;
++          ticks(1);
++          ready_pct[p] = 0;
++          ticks(2);
++        end else begin
++          ticks(1);
++        end
++        waited++;
++      end
++      while (lch_valid[p] !== 1'b1 && waited < 400) begin
++        ticks(1);
++        waited++;
++      end
++      if (launches_per_port[p] - launched_before != 2 || lch_valid[p] !== 1'b1 || lch_last[p] !== 1'b1) begin
++        check.fail($sformatf("mask at a last record: port %0d launched %0d records and offers lch_valid %b, lch_last %b",
++                             p, launches_per_port[p] - launched_before, lch_valid[p], lch_last[p]));
++        ready_pct[p] = 100;
++        continue;
++      end
++
++      ticks(20);
++      write_mask(4'h0);
++      ticks(CONFIG_DELAY_MAX);
++
++      // lch_ready[p] is still 1 at the edge after the last transfer. The
++      // values read after a tick are those that its edge sampled.
++      ready_pct[p] = 100;
++      waited = 0;
++      while (waves_per_port[p] == waves_before[p] && waited < 100) begin
++        ticks(1);
++        waited++;
++      end
++      ready_pct[p] = 0;
++      offered = 1'b0;
++      for (int i = 1; i <= LAST_RECORD_QUIET && !offered; i++) begin
++        ticks(1);
++        if (lch_valid[p] === 1'b1) begin
++          check.fail($sformatf("mask at a last record: port %0d offers a record %0d edges after the last record of its wave, with its bit cleared in the core",
++                               p, i));
++          offered = 1'b1;
++        end
++      end
++      if (sb.outstanding_count() != 3)
++        check.fail($sformatf("mask at a last record: %0d records out with every port masked, expected the 3 of the second wave",
++                             sb.outstanding_count()));
++
++      // The next port takes the second wave. A port that took it anyway
++      // is let go, so that the run goes on.
++      if (offered)
++        ready_pct[p] = 100;
++      else
++        silent_port[p] = 1'b1;
++      write_mask(4'(1 << next));
++      wait_launched(CONFIG_DELAY_MAX + 200, "mask at a last record", last_launch);
++      if (waves_per_port[p] - waves_before[p] != 1 || waves_per_port[next] - waves_before[next] != 1)
++        check.fail($sformatf("mask at a last record: ports %0d and %0d carried %0d and %0d waves, expected 1 each",
++                             p, next, waves_per_port[p] - waves_before[p], waves_per_port[next] - waves_before[next]));
++      silent_port[p] = 1'b0;
++      ready_pct[p] = 100;
++    end
++    set_mask(4'hF);
++    drain(2000, "mask at a last record drain");
 +  endtask
 +
 +  task automatic test_masked_port();
@@ -538,6 +642,11 @@ diff -ru a/tb/rco_tb_mask.svh b/tb/rco_tb_mask.svh
 +    start_up(1'b0);
 +    mask_change();
 +  endtask
++
++  task automatic test_mask_last();
++    start_up(1'b0);
++    mask_at_last_record();
++  endtask
 diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
 --- a/tb/rco_tb_tests.svh
 +++ b/tb/rco_tb_tests.svh
@@ -550,7 +659,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
      flush_requests = 0;
      hclk_sync();
      ahb_hresetn = 1'b1;
-@@ -621,9 +621,10 @@
+@@ -718,9 +718,10 @@
      ahb_expect(ADDR_TIMEOUT, TIMEOUT_RESET, "reset value");
      ahb_expect(ADDR_PARAMS, 32'(BUCKETS) | 32'((SLICES - 1) << 8), "PARAMS");
      ahb_expect(ADDR_STATUS, 32'h1, "STATUS when idle");
@@ -562,7 +671,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
        ahb_expect(8'(a), 32'h0, "unmapped address");
  
      // Read and write
-@@ -635,6 +636,10 @@
+@@ -732,6 +733,10 @@
      ahb_expect(ADDR_CTRL, 32'h0, "CTRL field");
      ahb_write(ADDR_CTRL, 32'h1);
      ahb_expect(ADDR_CTRL, 32'h1, "CTRL field");
@@ -573,7 +682,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      // Byte lanes
      ahb_write(ADDR_TIMEOUT, 32'h0000_0000);
-@@ -655,6 +660,13 @@
+@@ -752,6 +757,13 @@
      ahb_expect(ADDR_CTRL, 32'h0, "byte write to CTRL lane 0");
      ahb_write_sized({24'h0, ADDR_CTRL}, 3'd0, 32'h0000_0001);
      ahb_expect(ADDR_CTRL, 32'h1, "byte write to CTRL lane 0");
@@ -587,7 +696,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      // Upper address bits, read-only and unmapped writes
      ahb_write_sized(32'hA5A5_5A00 | ADDR_TIMEOUT, 3'd2, 32'h0000_0321);
-@@ -667,9 +679,10 @@
+@@ -764,9 +776,10 @@
      ahb_expect(ADDR_CTRL, 32'h1, "after writes elsewhere");
      ahb_expect(ADDR_TIMEOUT, 32'h0000_0321, "after writes elsewhere");
      ahb_expect(ADDR_PARAMS, 32'(BUCKETS) | 32'((SLICES - 1) << 8), "PARAMS after a write");
@@ -599,7 +708,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
        ahb_expect(8'(a), 32'h0, "unmapped address after a write");
  
      // Transfers that must be ignored
-@@ -692,6 +705,10 @@
+@@ -789,6 +802,10 @@
      ahb_pipelined_write_read(ADDR_TIMEOUT, 32'h0000_1111, data);
      if (data !== 32'h0000_1111)
        check.fail($sformatf("read right behind a write of TIMEOUT gives %h", data));
@@ -610,7 +719,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      // Wait states of another slave
      ahb_behind_other(3, 1'b1, ADDR_TIMEOUT, 32'h0000_2222, data);
-@@ -782,10 +799,12 @@
+@@ -879,10 +896,12 @@
    // Main
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -624,18 +733,19 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
  
      fork
        begin
-@@ -812,6 +831,9 @@
-       "scatter":       test_scatter();
-       "idle_launch":   test_idle_launch();
+@@ -911,6 +930,10 @@
        "launch_stall":  test_launch_stall();
+       "subsets":       test_subsets();
+       "reset_wait":    test_reset_wait();
 +      "masked_port":   test_masked_port();
 +      "masked_flush":  test_masked_flush();
 +      "mask_change":   test_mask_change();
++      "mask_last":     test_mask_last();
        default:         check.fail($sformatf("no run named %s", test_name));
      endcase
  
-@@ -823,6 +845,15 @@
-       "backpressure": launch_stall();
+@@ -923,6 +946,16 @@
+       "single":       subset_fairness();
        default:        ;
      endcase
 +
@@ -645,6 +755,7 @@ diff -ru a/tb/rco_tb_tests.svh b/tb/rco_tb_tests.svh
 +      "masked_port":  masked_port();
 +      "masked_flush": masked_flush();
 +      "mask_change":  mask_change();
++      "mask_last":    mask_at_last_record();
 +      default:        check.fail($sformatf("no run named %s to follow %s", then_name, test_name));
 +    endcase
      ticks(4);
