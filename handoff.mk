@@ -49,6 +49,12 @@ handoff_spef = $(BUILD_ROOT)/signoff/$(call revision_config,$1)/parasitics/$(EXT
 
 corner_lib_list = $(if $(filter slow,$1),$(SLOW_LIBS),$(if $(filter fast,$1),$(FAST_LIBS),$(TYPICAL_LIBS))) $(SRAM_LIB)
 
+# Constraints of level $1 in mode $2. The 1.15 GHz revisions keep the base's setup uncertainty of core_clk
+# in functional mode, read after the level's constraints, as their sign-off, the ECO rounds and flat
+# timing read it.
+HANDOFF_FUNC_SDCS = $(if $(eco_revision),eco/uncertainty.sdc)
+handoff_sdcs = $(strip constraints/$1.$2.sdc $(if $(filter func,$2),$(HANDOFF_FUNC_SDCS)))
+
 # Files each level takes from its revision's layout
 source_files = $(call handoff_source,$1)/$(call handoff_stage,$1).odb $(call handoff_source,$1)/final/$1.gds \
   $(call handoff_source,$1)/final/$1.v $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$1,$(corner)))
@@ -101,18 +107,18 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).lib): $(HAND
 	@test -f $$@
 
 # Stand-alone constraints for every mode and corner
-$(HANDOFF_ROOT)/$1/$1.%.sdc: scripts/handoff_sdc.tcl $(CLOCK_ARRIVALS) $(foreach mode,$(HANDOFF_MODES),constraints/$1.$(mode).sdc)
+$(HANDOFF_ROOT)/$1/$1.%.sdc: scripts/handoff_sdc.tcl $(CLOCK_ARRIVALS) \
+    $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdcs,$1,$(mode)))
 	@mkdir -p $$(@D)
-	mode=$$(word 1,$$(subst ., ,$$*)); corner=$$(word 2,$$(subst ., ,$$*)); \
-	CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl constraints/$1.$$$$mode.sdc $(CLOCK_ARRIVALS) \
-	  $1 $(REVISION) $$$$corner $$@.tmp && mv $$@.tmp $$@
+	CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl "$$(call handoff_sdcs,$1,$$(word 1,$$(subst ., ,$$*)))" \
+	  $(CLOCK_ARRIVALS) $1 $(REVISION) $$(word 2,$$(subst ., ,$$*)) $$@.tmp && mv $$@.tmp $$@
 
 # Timing reports, one session for each mode and corner, with the committed constraints at the
 # revision's period
 $(HANDOFF_ROOT)/$1/timing/%.rpt: $(call source_files,$1) $$($1_SPEFS) scripts/handoff_timing.tcl scripts/read_level.tcl \
-    $(foreach mode,$(HANDOFF_MODES),constraints/$1.$(mode).sdc) $$($1_BLOCK_LEFS) \
+    $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdcs,$1,$(mode))) $$($1_BLOCK_LEFS) \
     $(foreach corner,$(HANDOFF_CORNERS),$$(call $1_BLOCK_LIBS,$(corner))) | handoff-revision
-	$$(call guarded,$$(call handoff_timing_run,$1,$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),constraints/$1.$$(word 1,$$(subst _, ,$$*)).sdc,$$@),$(REVISION) $(PERIOD_$(REVISION)))
+	$$(call guarded,$$(call handoff_timing_run,$1,$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$(call handoff_sdcs,$1,$$(word 1,$$(subst _, ,$$*))),$$@),$(REVISION) $(PERIOD_$(REVISION)))
 endef
 
 # handoff_views: LEF and Liberty of level $1 by flow/abstract.tcl
@@ -159,12 +165,15 @@ timing-reports: handoff-revision $(HANDOFF_REPORTS)
 # reference register's late or early arrival, within COMPARE_MATCH_PS, and none may be below the tolerance
 # that the tolerance table states for the revision, corner and clock, since a neighbour clocked that far
 # off the mean takes exactly that much from it (scripts/sdc_compare_check.tcl). A revision, corner or
-# clock without a row fails.
+# clock without a row fails. Each clock's period and uncertainty must be the same in both sessions, since
+# the slacks alone would hide the 1.2 ps between the ECO period's 3% and the 27.3 ps that it keeps. Both
+# sides read the constraints that the revision's sign-off reads.
 COMPARE_MATCH_PS := 5
 COMPARE_ARRIVALS ?= $(CLOCK_ARRIVALS)
 COMPARE_TOLERANCES ?= $(ARRIVAL_TOLERANCES)
 COMPARE_CORNERS ?= $(HANDOFF_CORNERS)
 COMPARE_MODES ?= $(HANDOFF_MODES)
+COMPARE_HANDOFF_FUNC_SDCS ?= $(HANDOFF_FUNC_SDCS)
 COMPARE_DIR = $(HANDOFF_ROOT)/riez_rco/compare$(COMPARE_TAG)
 # compare_run: mode $1, corner $2, constraints $3, log $4
 compare_run = LEVEL_TOP=riez_rco LEVEL_NETLISTS=$(call handoff_source,riez_rco)/final/riez_rco.v \
@@ -177,10 +186,12 @@ handoff-sdc-compare: handoff-revision $(riez_rco_BLOCK_LEFS) $(foreach corner,$(
     $(HANDOFF_ROOT)/riez_rco/riez_rco_$(corner).spef)
 	@mkdir -p $(COMPARE_DIR)
 	@failed=0; for mode in $(COMPARE_MODES); do for corner in $(COMPARE_CORNERS); do \
-	  CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl constraints/riez_rco.$$mode.sdc $(COMPARE_ARRIVALS) \
+	  committed=constraints/riez_rco.$$mode.sdc; handoff=$$committed; \
+	  if [ $$mode = func ]; then committed="$$committed $(HANDOFF_FUNC_SDCS)"; handoff="$$handoff $(COMPARE_HANDOFF_FUNC_SDCS)"; fi; \
+	  CORE_PERIOD_PS=$(PERIOD_$(REVISION)) tclsh scripts/handoff_sdc.tcl "$$handoff" $(COMPARE_ARRIVALS) \
 	    riez_rco $(REVISION) $$corner $(COMPARE_DIR)/riez_rco.$$mode.$$corner.sdc || exit 1; \
-	  for sdc in constraints/riez_rco.$$mode.sdc $(COMPARE_DIR)/riez_rco.$$mode.$$corner.sdc; do \
-	    case $$sdc in constraints/*) kind=committed;; *) kind=handoff;; esac; \
+	  for kind in committed handoff; do \
+	    case $$kind in committed) sdc="$$committed";; *) sdc=$(COMPARE_DIR)/riez_rco.$$mode.$$corner.sdc;; esac; \
 	    $(call compare_run,$$mode,$$corner,$$sdc,$(COMPARE_DIR)/$${mode}_$${corner}_$$kind.log) \
 	      || { echo "FAIL sdc compare: the $$kind session did not finish, see $(COMPARE_DIR)/$${mode}_$${corner}_$$kind.log"; exit 1; }; \
 	  done; \
@@ -211,8 +222,10 @@ clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(cal
 	done; done
 
 # The comparison must fail on an arrival table whose slow-corner core_clk arrival at the top is 100 ps early,
-# and on a tolerance table that states 30 ps for hclk at the base's fast corner, where the ahb_ input holds
-# meet 18.6 ps. The second must fail on the tolerance and not on anything else.
+# on a tolerance table that states 30 ps for hclk at the base's fast corner, where the ahb_ input holds
+# meet 18.6 ps, and on a 1.15 GHz revision's hand-off SDC written without the uncertainty that it keeps.
+# The second must fail on the tolerance and the third on core_clk's uncertainty, and not on anything else.
+COMPARE_BAD_REVISION = $(or $(eco_revision),launch)
 handoff-sdc-compare-bad:
 	$(call expect_failure,handoff-sdc-compare,COMPARE_ARRIVALS=tests/cases/clock_arrival_bad.tsv COMPARE_TAG=_bad COMPARE_MODES=func COMPARE_CORNERS=slow)
 	$(call expect_failure,handoff-sdc-compare,REVISION=base COMPARE_TOLERANCES=tests/cases/arrival_tolerance_bad.tsv \
@@ -222,4 +235,13 @@ handoff-sdc-compare-bad:
 	  echo "handoff-sdc-compare-bad: the tolerance case failed on the tolerance"; \
 	else \
 	  echo "handoff-sdc-compare-bad: the tolerance case did not fail on the tolerance, see $$result"; exit 1; \
+	fi
+	$(call expect_failure,handoff-sdc-compare,REVISION=$(COMPARE_BAD_REVISION) COMPARE_HANDOFF_FUNC_SDCS= \
+	  COMPARE_TAG=_bad_uncertainty COMPARE_MODES=func COMPARE_CORNERS=slow)
+	@result=$(BUILD_ROOT)/handoff/$(COMPARE_BAD_REVISION)/riez_rco/compare_bad_uncertainty/func_slow_compare.txt; \
+	if grep -q "^MISS clock core_clk: committed period 869.50 setup 27.30 hold 8.00, hand-off period 869.50 setup 26.10 " $$result \
+	    && [ "$$(grep -c "^MISS" $$result)" -eq 1 ]; then \
+	  echo "handoff-sdc-compare-bad: the uncertainty case failed on core_clk's setup uncertainty"; \
+	else \
+	  echo "handoff-sdc-compare-bad: the uncertainty case did not fail on core_clk's setup uncertainty alone, see $$result"; exit 1; \
 	fi

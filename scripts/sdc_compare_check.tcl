@@ -15,6 +15,9 @@
 # A neighbour register clocked off the mean by t takes t from the hand-off slack of the ends that face
 # it: early costs input hold and output setup, late costs input setup and output hold. So every end's
 # hand-off slack must be at least the tolerance that the table states for its revision, corner and clock.
+#
+# Both sessions must also hold the same period and setup and hold uncertainty for every clock, since a
+# difference of a few ps would pass within MATCH_PS.
 lassign $argv match_ps committed handoff tolerance_table revision
 if {$revision eq ""} {
   puts stderr "usage: sdc_compare_check.tcl MATCH_PS COMMITTED_LOG HANDOFF_LOG TOLERANCE_TABLE REVISION"
@@ -26,15 +29,18 @@ proc fail {message} {
   exit 1
 }
 
-# {references ends label}: the REFERENCE and END lines of a log, which must end with DONE
+# {references ends label clocks}: the REFERENCE, END and CLOCK lines of a log, which must end with DONE
 proc read_log {log} {
   if {[catch { open $log } file]} { fail "cannot read $log" }
   set references {}
   set ends {}
+  set clocks {}
   set label ""
   foreach line [split [read $file] \n] {
     if {[regexp {^REFERENCE (\S+) mean (\S+) early (\S+) late (\S+) } $line -> clock mean early late]} {
       dict set references $clock [list $mean $early $late]
+    } elseif {[regexp {^CLOCK (\S+) (period \S+ setup \S+ hold \S+)$} $line -> clock figures]} {
+      dict set clocks $clock $figures
     } elseif {[string match "END *" $line]} {
       if {[llength $line] != 8} { fail "unread line in $log: $line" }
       lassign $line - direction check endpoint port clock referenced slack
@@ -47,7 +53,8 @@ proc read_log {log} {
   }
   close $file
   if {$label eq ""} { fail "$log has no DONE line: the session did not finish" }
-  return [list $references $ends $label]
+  if {![dict size $clocks]} { fail "$log gives no clock's period and uncertainty" }
+  return [list $references $ends $label $clocks]
 }
 
 # Tolerance table: a header line, then revision, corner, clock, tolerance in ps and the reason, one row a
@@ -72,9 +79,20 @@ proc read_tolerances {table} {
   return $rows
 }
 
-lassign [read_log $committed] references expected_ends label
-lassign [read_log $handoff] - found_ends -
+lassign [read_log $committed] references expected_ends label expected_clocks
+lassign [read_log $handoff] - found_ends - found_clocks
 if {![dict size $references]} { fail "$committed names no reference register" }
+
+# Clocks of both sessions
+set clock_misses {}
+foreach clock [lsort -unique [concat [dict keys $expected_clocks] [dict keys $found_clocks]]] {
+  set expected [expr {[dict exists $expected_clocks $clock] ? [dict get $expected_clocks $clock] : "none"}]
+  set found [expr {[dict exists $found_clocks $clock] ? [dict get $found_clocks $clock] : "none"}]
+  puts [format "clock %-8s committed %s, hand-off %s" $clock $expected $found]
+  if {$expected ne $found} {
+    lappend clock_misses "clock $clock: committed $expected, hand-off $found"
+  }
+}
 dict for {clock figures} $references {
   lassign $figures mean early late
   puts [format "reference %-8s mean %7.1f ps, early %7.1f, late %7.1f: late - mean %+6.1f, mean - early %+6.1f" \
@@ -150,11 +168,15 @@ foreach clock [lsort [dict keys $worst]] {
   puts [format "tolerance %s %s %-8s stated %5.1f ps, met %6.1f ps at %s" $revision $corner $clock \
     [dict get $tolerances [list $revision $corner $clock]] $slack $end]
 }
+foreach miss $clock_misses { puts "MISS $miss" }
 foreach miss [lrange [lsort -real -decreasing -index 0 $misses] 0 9] { puts "MISS [lindex $miss 1]" }
 set total [dict size $expected_ends]
 set missed [llength [lsort -unique [lmap miss $misses { lrange [lindex $miss 1] 0 2 }]]]
+if {[llength $clock_misses]} {
+  puts "FAIL sdc compare $label: [llength $clock_misses] clocks with another period or uncertainty in the hand-off constraints"
+}
 if {[llength $misses]} {
   puts "FAIL sdc compare $label: [llength $misses] misses at $missed of $total ends (off the shift of the reference by more than $match_ps ps, or below the stated tolerance with the hand-off constraints)"
-  exit 1
 }
-puts "PASS sdc compare $label: $total ends within $match_ps ps of the shift of the reference, and none below its clock's tolerance ([join [lmap clock [lsort [dict keys $worst]] { format "%s %s ps" $clock [dict get $tolerances [list $revision $corner $clock]] }] {, }])"
+if {[llength $clock_misses] || [llength $misses]} { exit 1 }
+puts "PASS sdc compare $label: every clock's period and uncertainty equal, $total ends within $match_ps ps of the shift of the reference, and none below its clock's tolerance ([join [lmap clock [lsort [dict keys $worst]] { format "%s %s ps" $clock [dict get $tolerances [list $revision $corner $clock]] }] {, }])"

@@ -22,6 +22,28 @@ foreach clock [lsort [array names ::port_reference]] {
     [get_full_name $pin]]
 }
 
+# Period and uncertainty of each clock, as the session holds them once every file is read
+set written [file tempfile written_sdc .sdc]
+close $written
+write_sdc -no_timestamp $written_sdc
+set file [open $written_sdc]
+set lines [split [read $file] \n]
+close $file
+file delete $written_sdc
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set setup none
+  set hold none
+  foreach line $lines {
+    if {[regexp {^set_clock_uncertainty (-setup |-hold )?([-0-9.e]+) (.+)$} $line -> side value target]
+        && [string trim [lindex [string map {\[ "" \] ""} $target] end] "{}"] eq $name} {
+      if {$side ne "-hold "} { set setup [format %.2f $value] }
+      if {$side ne "-setup "} { set hold [format %.2f $value] }
+    }
+  }
+  puts [format "CLOCK %s period %.2f setup %s hold %s" $name [get_property $clock period] $setup $hold]
+}
+
 # Input ports whose delay counts from a reference pin (the sign-off helper records them)
 set referenced {}
 if {[info exists ::clock_arrival::referenced]} {
