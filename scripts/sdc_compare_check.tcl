@@ -173,7 +173,7 @@ foreach miss [lrange [lsort -real -decreasing -index 0 $misses] 0 9] { puts "MIS
 set total [dict size $expected_ends]
 set missed [llength [lsort -unique [lmap miss $misses { lrange [lindex $miss 1] 0 2 }]]]
 if {[llength $clock_misses]} {
-  puts "FAIL sdc compare $label: [llength $clock_misses] clocks with another period or uncertainty in the hand-off constraints"
+  puts "FAIL sdc compare $label: the hand-off constraints give [llength $clock_misses] of [dict size $expected_clocks] clocks another period or uncertainty"
 }
 if {[llength $misses]} {
   puts "FAIL sdc compare $label: [llength $misses] misses at $missed of $total ends (off the shift of the reference by more than $match_ps ps, or below the stated tolerance with the hand-off constraints)"
