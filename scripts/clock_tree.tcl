@@ -22,13 +22,15 @@ foreach clock [get_clocks -quiet *] {
   }
 }
 
-# Clock gates are left out, since their early clock is not skew between registers.
+# Each clock against the limits
 foreach name $names {
   if {![llength [get_clocks -quiet $name]]} {
     puts "FAIL $check $name: no such clock in the constraints"
     set failed 1
     continue
   }
+
+  # Clock gates are left out, since their early clock is not skew between registers.
   set arrivals {}
   set missing {}
   foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
