@@ -23,9 +23,9 @@ SOURCE_base = $(BUILD_ROOT)/$1
 SOURCE_eco = $(BUILD_ROOT)/eco/$1/round$(or $(call eco_round,$1),N)
 STAGE_base := $(ABSTRACT_STAGE)
 STAGE_eco := eco
-# The launch revision is the ECO slice under the top of the launch ECO.
-SOURCE_launch = $(if $(filter riez_rco,$1),$(BUILD_ROOT)/launch/riez_rco/eco,$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND))
-STAGE_launch := eco
+# The launch revision is the ECO slice under the top laid out from the launch RTL.
+SOURCE_launch = $(if $(filter riez_rco,$1),$(BUILD_ROOT)/launch/riez_rco,$(BUILD_ROOT)/eco/$1/round$(ECO_FINAL_ROUND))
+STAGE_launch = $(if $(filter riez_rco,$1),$(ABSTRACT_STAGE),eco)
 # The spare revision's levels keep their finished databases as spare.odb beside final/. The metal revision
 # is the spare slice under the top of the metal-only ECO.
 SOURCE_spare = $(BUILD_ROOT)/spare/$1
