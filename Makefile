@@ -138,7 +138,7 @@ $(info removing the output of stopped steps: $(STOPPED_STEPS:.running=))
 $(shell rm -f $(STOPPED_STEPS:.running=) $(STOPPED_STEPS))
 endif
 
-STAGE_SETTINGS = $(LEVEL) $(THREADS) $(CORE_PERIOD_PS) $(VT_TAGS) $(FLOW_DONT_USE)
+STAGE_SETTINGS = $(LEVEL) $(THREADS) $(CORE_PERIOD_PS) $(VT_TAGS) $(FLOW_DONT_USE) $(FLOW_AHB_HOLD_EARLY_PS)
 FLOW_COMMON = flow/open.tcl flow/settings/$(LEVEL).tcl $(SDC_FUNC) $(SDC_SOURCES) $(BLOCK_LEFS_$(LEVEL)) $(BLOCK_LIBS_$(LEVEL))
 
 # Stages

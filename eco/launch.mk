@@ -24,7 +24,10 @@ $(LAUNCH_SRC)/patched: $(wildcard rtl/*.sv) $(wildcard tb/*) $(LAUNCH_PATCHES) e
 	touch $@
 
 # The layout. The slice's round-1 views and GDS stand in for the base slice's, and the functional
-# constraints get the ECO's setup uncertainty in a copy, which synthesis and every stage read.
+# constraints get the ECO's setup uncertainty in a copy, which synthesis and every stage read. Hold repair
+# takes the hclk inputs 20 ps early, so that the revision meets the hand-off's 30 ps at hclk too (the
+# arrival tolerance table).
+LAUNCH_AHB_HOLD_EARLY_PS := 20
 LAUNCH_SLICE_ROUND := 1
 LAUNCH_SLICE = $(BUILD_ROOT)/eco/rco_slice/round$(LAUNCH_SLICE_ROUND)
 LAUNCH_LAYOUT = $(LAUNCH_ROOT)/riez_rco
@@ -33,7 +36,8 @@ LAUNCH_SYNTH = $(LAUNCH_LAYOUT)/1_synth.v
 LAUNCH_RTL = $(addprefix $(LAUNCH_SRC)/,$(TOP_RTL))
 LAUNCH_SYNTH_LIBS = $(SLOW_LIBS) $(LAUNCH_SLICE)/views/rco_slice_slow.lib $(SRAM_LIB)
 LAUNCH_SDC = $(LAUNCH_ROOT)/riez_rco.func.sdc
-launch_flow = CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(MAKE) --no-print-directory -o slice-views LEVEL=riez_rco \
+launch_flow = CORE_PERIOD_PS=$(ECO_PERIOD_PS) FLOW_AHB_HOLD_EARLY_PS=$(LAUNCH_AHB_HOLD_EARLY_PS) \
+  $(MAKE) --no-print-directory -o slice-views LEVEL=riez_rco \
   BUILD=$(LAUNCH_LAYOUT) RTL_riez_rco="$(LAUNCH_RTL)" SDC_FUNC=$(LAUNCH_SDC) SLICE_VIEWS=$(LAUNCH_SLICE)/views \
   BLOCK_GDS_riez_rco=$(LAUNCH_SLICE)/final/rco_slice.gds
 

@@ -240,6 +240,7 @@ set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 free_scan_enable
 slice_output_hold
+ahb_input_hold
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

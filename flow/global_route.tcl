@@ -5,6 +5,7 @@ set clock_tree_built 1
 source flow/open.tcl
 free_scan_enable
 slice_output_hold
+ahb_input_hold
 set stage 10_global_route
 
 # Routing

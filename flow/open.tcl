@@ -45,6 +45,19 @@ proc free_scan_enable {} {
   set_input_delay -min 0 {*}[at_mean_arrival $scan_clock] [get_ports $scan_enable]
 }
 
+# Hold repair of the hclk inputs as if they arrived early, where the build asks for it. A revision whose
+# hand-off promises 30 ps of neighbour arrival at every corner needs 20 ps: the hand-off constraints count
+# from the mean arrival, 5.1 ps after the reference register's early arrival at the fast corner, and the
+# repair keeps its own 8 ps margin on top. The stage's session alone sees the earlier arrival.
+proc ahb_input_hold {} {
+  if {![info exists ::env(FLOW_AHB_HOLD_EARLY_PS)] || $::env(FLOW_AHB_HOLD_EARLY_PS) == 0} return
+  set early $::env(FLOW_AHB_HOLD_EARLY_PS)
+  set ports [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
+    ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
+  set_input_delay {*}[port_register_reference hclk [get_ports {ahb_*}]] -min [expr {-$early}] $ports
+  puts "hclk inputs: hold repaired as if they arrived $early ps early"
+}
+
 # Hold margin at the top's registers that a slice output feeds. Flat timing of the hierarchy reads these
 # short paths tighter than the slice's timing view does, so repair pads them by the margin in settings.
 # The slice sets no margin.
