@@ -19,8 +19,8 @@ testbench checks, is in the Riez-RCO interface document. This document
 explains how the block works and why it is sized as it is.
 
 Release 1.0 ships the base and ECO revisions, and this document describes
-them. A third revision, the launch revision, is a functional ECO of the
-1.15 GHz revision that lets software mask launch ports. It shares everything
+them. A third revision, the launch revision, is the 1.15 GHz revision with a
+launch port mask, laid out anew from a patched copy of the RTL. It shares everything
 here except what section Launch revision changes. The metal revision adds to
 it the status of each launch port and a revision field, as section Metal
 revision describes.
@@ -862,11 +862,9 @@ RTL or inferred by synthesis on register banks with a common enable.
 
 The scan shift simulation traces the chains in each revision's final netlist.
 A slice's four chains hold 1,467, 1,467, 1,467 and 1,465 flops (5,866 in all),
-and the top's strips hold 856 or 857 core_clk flops each (860 in chain 8 of
-the launch revision, whose ECO stitched its four core_clk registers there).
-The spare stage moves the last two registers of chain 8 to the ends of
-chains 9 and 13, so the spare revision's strips hold 856 to 858, and so do
-the metal revision's with its four busy flags (section "Spare cells"):
+and the top's strips hold 856 or 857 core_clk flops each in the base, ECO,
+launch and spare revisions, and 856 to 858 in the metal revision with its
+four busy flags (section "Spare cells"):
 
 .. list-table::
    :header-rows: 1
@@ -1033,10 +1031,10 @@ stay not ready gets no wave.
      - release 1.0 with the mask
      - at 0x24
 
-The base revision ships as released and does not change. The committed RTL
-stays that of release 1.0. The change is a patch in ``eco/launch/`` that make
-applies to a copy, and it is laid into the routed 1.15 GHz top by an ECO
-script. The slice does not change.
+The base revision is the committed RTL in ``rtl/``. The change is a patch in ``eco/launch/`` that make
+applies to a copy, and the base's flow lays the copy out at 869.5 ps, with
+the ECO's setup uncertainty and the slice of ECO round 1. The slice does not
+change.
 
 Launch port mask
 ----------------
@@ -1261,14 +1259,11 @@ Sign-off of the launch revision
 -------------------------------
 
 Sign-off's equivalence check compares the final netlist with the
-configuration's synthesized netlist, and the base's no longer matches once the
-function changes. The patched RTL is therefore synthesized on a copy with the
-same script. That netlist is the launch revision's synthesized netlist, the
-reference of its equivalence check and the source of the logic that the ECO
-script lays into the routed top. The cells that the ECO adds, removes,
-resizes or moves are counted against 1% of the top's cells. The cells that
-it removes and the registers that it adds are the frozen check's exceptions,
-since the added gates change no kept item. The mask adds no port register. Its twelve flops are
+configuration's synthesized netlist. The flow synthesizes the patched copy
+with the base's script, and that netlist is the launch revision's synthesized
+netlist and the reference of its equivalence check. The revision is a layout
+of its own, so its configuration keeps no [frozen] table. The mask adds no
+port register. Its twelve flops are
 the register on hclk, the holding register on the hold gate and the core's
 copy on the capture gate, so they join the configuration crossing, and the
 crossing, clock and slack checks of the launch revision cover them with it.
@@ -1486,8 +1481,9 @@ slice's views and GDS.
 
 At the top the stage also balances the scan chains. The floorplan check
 holds the top's own registers on the core_clk chains within two of each
-other, and the launch ECO left chain 8 with 860 against 856 or 857. All
-chains end side by side at the scan_out pins in the north corridor's
+other. The launch layout's chains already lie within two (856 or 857), so
+the stage moves none there, but it balances any start that breaks the rule.
+All chains end side by side at the scan_out pins in the north corridor's
 mid-strip, so the stage moves the last register of the longest chain to the
 end of the nearest chain with the fewest, until the chains lie within two.
 A moved register takes its scan link along, with its hold buffers, and the
@@ -1530,8 +1526,8 @@ netlist with a spare inverter wired to a port's output buffer
 Figures of the spare revision
 -----------------------------
 
-The figures below come from the spare stage's run on release 1.1's slice of
-ECO round 1 and launch top. Distances are measured along x plus y, from the
+The figures below come from the spare stage's run on the slice of ECO
+round 1 and the launch layout. Distances are measured along x plus y, from the
 centre of every logic cell of the level (fill, taps and macros left out) to
 the centre of the nearest spare of the kind. At the top the largest distances
 are those of the launch buses' repeaters toward the ends of the south
@@ -1547,46 +1543,46 @@ corners of the middle band.
      - top, largest distance (um)
    * - inv
      - 39.5
-     - 98.7
+     - 95.6
    * - nand2
      - 38.9
-     - 98.3
+     - 95.4
    * - nor2
      - 39.9
-     - 98.0
+     - 95.7
    * - and2
      - 39.0
-     - 98.6
+     - 96.4
    * - or2
      - 38.3
-     - 98.3
+     - 96.1
    * - ao21
      - 38.8
-     - 97.9
+     - 96.0
    * - oa21
      - 39.1
-     - 98.3
+     - 96.8
    * - xor2
      - 38.8
-     - 97.8
+     - 96.6
    * - buf
      - 40.6
-     - 97.3
+     - 96.7
    * - hold
      - 39.0
-     - 98.0
+     - 97.1
    * - flop
      - 38.7
      - 97.6
    * - flopx2
      - 40.0
-     - 97.8
+     - 97.9
    * - tielo
      - 39.5
      - 98.4
    * - tiehi
      - 40.3
-     - 97.7
+     - 98.6
 
 .. list-table::
    :header-rows: 1
@@ -1603,25 +1599,23 @@ corners of the middle band.
      - 0
    * - utilization, cells, taps and macros over the core
      - 54.2% (54.0% at the start)
-     - 71.5%, the slices counted as macros
+     - 71.6%, the slices counted as macros
    * - worst setup, slow corner, before and after (ps)
      - +5.3, +5.1
-     - +17.4, +14.8
+     - +14.5, +14.4
    * - worst hold, slow corner (ps)
      - +26.3, +26.4
-     - +31.4, +31.4
+     - +22.7, +22.8
    * - worst setup, fast corner (ps)
      - +202.8, +202.6
-     - +208.5, +208.5
+     - +200.4, +200.4
    * - worst hold, fast corner (ps)
      - +11.3, +11.3
-     - +12.6, +12.6
+     - +9.7, +9.7
 
 Timing is the stage's own, at 869.5 ps on extracted parasitics, before the
 spares are added and after the final fill. The slice's timing after the
-stage equals the start's within 0.2 ps. At the top, the tie nets of the
-groups beside the owner registers cost the slow corner's worst setup 2.6 ps,
-and the rest is unchanged. The top is timed on the spare
+stage equals the start's within 0.2 ps, and so does the top's. The top is timed on the spare
 slice's views in both cases. The slice's utilization lies within 3 points of
 the 52% that the statement of work sets for the partition.
 
@@ -1877,10 +1871,10 @@ Clock and scan joins
 A new register joins an ungated leaf net of its own clock (core_clk for the
 busy flags, hclk for the synchronizers), that is a leaf that only buffers
 connect to the clock port. The leaf of a configuration hold gate or any other
-clock gate never takes one. Skew through the hierarchy is 79.3 ps in the
-launch revision against the 100 ps limit, so 20.7 ps are left. The launch
-ECO's first build showed that a register 130 um from the other sinks of its
-leaf added 24 ps, about 0.18 ps per um. We allow half of what is left, so
+clock gate never takes one. Skew through the hierarchy was 79.3 ps at the
+1.15 GHz top against the 100 ps limit when the change was planned, so
+20.7 ps were left, and a register 130 um from the other sinks of its leaf
+had added 24 ps, about 0.18 ps per um. We allow half of what is left, so
 every new register must lie within 50 um of every other sink of the leaf that
 it joins (about 9 ps), and the patch chooses the leaf whose farthest sink is
 nearest. The spare flops for the new registers are chosen next to the
@@ -1891,8 +1885,10 @@ The design is full scan, so each new register also joins a chain of its own
 clock. It goes in behind the nearest register of that clock whose scan output
 feeds the next scan input directly, with that register's scan enable. A
 core_clk register never joins chain 14, which is already the longest. The
-chains are rewired in metal like the cones, and the run record gives their
-lengths before and after.
+next register of the chain may sit on a leaf that is clocked later, so the
+new register's scan output reaches it through the nearest free spare hold
+buffer. The chains are rewired in metal like the cones, and the run record
+gives their lengths before and after.
 
 Verification plan
 =================
