@@ -317,12 +317,10 @@ fail.
      - medium
      - The comparison holds every port end to the tolerance that a committed
        table states for each revision, corner and clock, and fails where a
-       row is missing. The released revisions state 25 ps (typical) and
-       18 ps (fast) for hclk and 30 ps elsewhere, since their layouts are
-       frozen. The launch ECO repairs the hclk input holds as if the inputs
-       came 20 ps early, so that revision states 30 ps everywhere, and
-       its comparison meets it (worst end 34.0 ps, an hclk input hold at
-       the fast corner).
+       row is missing. The base and ECO revisions state 25 ps (typical)
+       and 18 ps (fast) for hclk and 30 ps elsewhere. The launch layout's
+       hold repair takes the hclk inputs 20 ps early, so the launch
+       revision and the two built on it state 30 ps everywhere.
      - make handoff-sdc-compare on every revision and
        make handoff-sdc-compare-bad (run records "Hand-off port tolerance"
        and "Release 1.1")
@@ -514,12 +512,12 @@ Results for R25 to R29, from release 1.2's runs (run record "Release 1.2"):
 * R27: every spare lies in a corridor row and no start cell moved. The crossing wires from the busy
   flags keep 422 ps of their one-period bound, and sign-off's slack check passes on the metal revision.
 * R28: the floorplan check reads each revision's final DEF, gives the slice 54.2% of its core and
-  exempts the unused spare flops, and fails on its bad final layout. It failed the spare and metal tops
-  of release 1.2's first commit on chain balance (chain 8 at 860, from the launch ECO's registers); the
-  spare stage now moves two of those registers to chains 9 and 13, and the check passes on both tops
-  (856 to 858) in the release's clean-checkout run (run record "Release 1.2").
-* R29: release 1.0's 15 files and release 1.1's launch layouts equal their tables on a clean checkout,
-  and each bad table fails on its one wrong sum.
+  exempts the unused spare flops, and fails on its bad final layout. The spare stage balances the top's
+  chains on any start; the launch layout's chains already lie at 856 or 857, and the check passes on the
+  launch, spare and metal tops (run record "Three RTL mends, laid out on every revision").
+* R29: release 1.0's 15 files and release 1.1's launch layouts equal their tables on a clean checkout of
+  commit 08709c0 or earlier, and each bad table fails on its one wrong sum. Later commits build other
+  layouts, so the comparisons run only there.
 
 Open points
 ===========

@@ -227,7 +227,10 @@ release 1.0 build (run record "Hand-off port tolerance") and of the launch
 revision on the release 1.1 build (run record "Release 1.1"). The base and
 ECO revisions have the same figures, because every worst end there is a hold
 check, which the period does not move, and the ECO round changed nothing at
-the top.
+the top. Both tables were measured on the layouts of releases 1.0 to 1.2.
+The layouts built from the mended RTL have clock trees of their own, and the
+tables have not been measured on them yet, so for those layouts the figures
+are not yet stated.
 
 .. csv-table:: Tolerance of the neighbours' clock arrival
    :file: ../constraints/arrival_tolerance.tsv
@@ -245,8 +248,8 @@ the interconnect's own hold margin must then cover that. The released layouts ar
 revisions as delivered. The comparison fails for a revision, corner or clock
 that has no row, so every new revision states its own rows.
 
-The launch revision meets 30 ps everywhere. Its ECO repairs the hclk input
-holds as if the inputs arrived 20 ps early, which is the 30 ps less the 5.1 ps
+The launch revision meets 30 ps everywhere. Its hold repair takes the hclk
+inputs as if they arrived 20 ps early, which is the 30 ps less the 5.1 ps
 between the mean and the reference register's early arrival at the fast corner
 and the repair's own 8 ps margin, rounded up. The comparison of the release
 1.1 build confirms these rows: the worst port ends keep 36.7 ps (core_clk) and
@@ -291,15 +294,15 @@ chain.
      - shift at 100 MHz
    * - 0 to 13
      - 3,788 to 3,791
-     - 3,788 to 3,794
-     - 3,788 to 3,792
+     - 3,788 to 3,791
+     - 3,788 to 3,791
      - 3,788 to 3,792
      - up to 37.9 us
    * - 14
      - 6,722
-     - 6,722
-     - 6,722
-     - 6,722
+     - 6,723
+     - 6,723
+     - 6,723
      - 67.2 us
    * - 15
      - 93
@@ -308,12 +311,11 @@ chain.
      - 109
      - 1.1 us
 
-The spare revision's stage moves two of the top's registers from the end of
-chain 8 to the ends of chains 9 and 13, so that the top's own registers on
-the core_clk chains lie within two of each other; the chip's test program
-takes each revision's chain lengths from its own netlist.
+The top's own registers on the core_clk chains lie within two of each other
+in every revision; the chip's test program takes each revision's chain
+lengths from its own netlist.
 
-Every pattern therefore shifts for 6,722 cycles (67.2 us) in every revision.
+Every pattern therefore shifts for 6,722 or 6,723 cycles (67.2 us) in every revision.
 This is a known weakness: chain 14 passes all four chains of slice 7, and a
 balanced set of 15 core_clk chains would hold 3,985 flops each and shift in
 39.9 us, so the tester spends 1.69 times the shift time that the block needs.

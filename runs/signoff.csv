@@ -31,8 +31,8 @@ rco_slice_eco,bench_single_launched_x1000,998
 rco_slice_eco,bench_single_rate_x1000,1000
 rco_slice_eco,bench_spread_launched_x1000,4000
 rco_slice_eco,bench_spread_rate_x1000,4000
-rco_slice_eco,bench_stalled_port_launched_x1000,2967
-rco_slice_eco,bench_stalled_port_settled_x1000,58
+rco_slice_eco,bench_stalled_port_launched_x1000,2908
+rco_slice_eco,bench_stalled_port_settled_x1000,0
 rco_slice_eco,cell_area_um2,4356.74
 rco_slice_eco,core_area_um2,18607.3
 rco_slice_eco,die_area_um2,19214.8
@@ -41,7 +41,7 @@ rco_slice_eco,excepted_endpoints,0
 rco_slice_eco,exceptions,1
 rco_slice_eco,hold_slack_ns,0.010742
 rco_slice_eco,period_ns,0.8695
-rco_slice_eco,power_mw,42.3638
+rco_slice_eco,power_mw,42.3581
 rco_slice_eco,setup_slack_ns,0.011291
 rco_slice_eco,synth_cells,22014
 rco_slice_eco,timed_endpoints,32466
@@ -55,8 +55,8 @@ rco_slice_spare,bench_single_launched_x1000,998
 rco_slice_spare,bench_single_rate_x1000,1000
 rco_slice_spare,bench_spread_launched_x1000,4000
 rco_slice_spare,bench_spread_rate_x1000,4000
-rco_slice_spare,bench_stalled_port_launched_x1000,2967
-rco_slice_spare,bench_stalled_port_settled_x1000,58
+rco_slice_spare,bench_stalled_port_launched_x1000,2908
+rco_slice_spare,bench_stalled_port_settled_x1000,0
 rco_slice_spare,cell_area_um2,4394.13
 rco_slice_spare,core_area_um2,18607.3
 rco_slice_spare,die_area_um2,19214.8
@@ -64,7 +64,7 @@ rco_slice_spare,excepted_endpoints,0
 rco_slice_spare,exceptions,1
 rco_slice_spare,hold_slack_ns,0.010742
 rco_slice_spare,period_ns,0.8695
-rco_slice_spare,power_mw,42.3641
+rco_slice_spare,power_mw,42.3585
 rco_slice_spare,setup_slack_ns,0.011291
 rco_slice_spare,spare_changes,0
 rco_slice_spare,synth_cells,22014
@@ -79,21 +79,21 @@ riez_rco,bench_single_launched_x1000,998
 riez_rco,bench_single_rate_x1000,1000
 riez_rco,bench_spread_launched_x1000,4000
 riez_rco,bench_spread_rate_x1000,4000
-riez_rco,bench_stalled_port_launched_x1000,2967
-riez_rco,bench_stalled_port_settled_x1000,58
-riez_rco,cell_area_um2,9628.25
+riez_rco,bench_stalled_port_launched_x1000,2908
+riez_rco,bench_stalled_port_settled_x1000,0
+riez_rco,cell_area_um2,9662.81
 riez_rco,core_area_um2,228671
 riez_rco,die_area_um2,232149
-riez_rco,excepted_endpoints,439
-riez_rco,exceptions,16
-riez_rco,hold_slack_ns,0.011689
-riez_rco,max_delays_ns,28.068
+riez_rco,excepted_endpoints,441
+riez_rco,exceptions,18
+riez_rco,hold_slack_ns,0.011579
+riez_rco,max_delays_ns,41.368
 riez_rco,period_ns,0.909
-riez_rco,power_mw,354.414
-riez_rco,setup_slack_ns,0.071767
-riez_rco,synth_cells,38986
+riez_rco,power_mw,25.8262
+riez_rco,setup_slack_ns,0.044451
+riez_rco,synth_cells,38955
 riez_rco,timed_endpoints,70941
-riez_rco,wire_length_um,735312
+riez_rco,wire_length_um,741937
 riez_rco_eco,bench_arrival_latency_cycles,6
 riez_rco_eco,bench_roundrobin_launched_x1000,1000
 riez_rco_eco,bench_roundrobin_rate_x1000,1000
