@@ -64,6 +64,11 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `release_1_2`_ (4)         rco_slice spare release  +11.3 s    0       +10.7 s     n/a        0 s       4,394
 `release_1_2`_ (5)         riez_rco  spare release  +30.7 s    0       +11.7 s     n/a        0 s       9,745
 `release_1_2`_ (6)         riez_rco  metal release  +29.0 s    0       +11.7 s     n/a        0 s       9,745
+`mended_rtl`_ (1)          riez_rco  finish         +47.5      0       +12.1       17         0         n/a
+`mended_rtl`_ (2)          riez_rco  launch ECO     -346.8     n/a     n/a         n/a        n/a       n/a
+`mended_rtl`_ (3)          riez_rco  launch finish  +14.4      0       +9.7        19         0         n/a
+`mended_rtl`_ (4)          riez_rco  launch finish  +9.1       0       +8.8        n/a        0         n/a
+`mended_rtl`_ (5)          riez_rco  sign-off       +44.5 s    0       +11.6 s     0          0 s       9,663
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
@@ -95,3 +100,4 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 .. _metal_function: metal_function.rst
 .. _metal_eco: metal_eco.rst
 .. _release_1_2: release_1_2.rst
+.. _mended_rtl: mended_rtl.rst

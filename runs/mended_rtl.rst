@@ -106,3 +106,77 @@ Equivalence
 
 ``make launch-equiv`` (guided by the launch layout's synthesis stages), ``spare-equiv-top`` and
 ``metal-equiv`` found each netlist EQUIVALENT to its RTL.
+
+Launch layout, second build
+---------------------------
+
+The hand-off's arrival tolerance table holds the launch revision and the two built on it to 30 ps at
+hclk, which the launch ECO had reached by repairing the AHB inputs' hold as if they arrived 20 ps early.
+On the first launch layout those inputs, taken 20 ps early, missed hold by up to 7.4 ps at the fast
+corner (``u_ahb_slave.write_index[2]``) and ``ahb_hreadyout`` by 4.3 ps. The flow's repair stages take
+``FLOW_AHB_HOLD_EARLY_PS`` for that, and the launch layout sets 20 (commit 629bb25). The second launch
+top finished at +9.1 ps of setup and +8.8 ps of hold at the fast corner in the flow's timing, the spare top
+the same, and the metal change then used 80 spare cells, 12 spare flops and 8 spare hold buffers (+8.8 ps,
++5.7 ps). ``launch-equiv`` (15 s), ``spare-equiv-top`` (39 s) and ``metal-equiv`` (63 s) found the
+second build's netlists EQUIVALENT.
+
+Sign-off
+--------
+
+Whole runs with ``--record``, on the development build; two tops and a slice ran side by side, which took
+each top about two hours:
+
+================ ======================================= ============ ============ =========================
+configuration    verdict                                 setup, slow  hold         note
+================ ======================================= ============ ============ =========================
+rco_slice_spare  SIGNOFF PASS, 29 passed                 +11.3 ps     +10.7 ps     record written
+rco_slice_eco    SIGNOFF PASS, 29 passed                 +11.3 ps     +10.7 ps     record written
+rco_slice        SIGNOFF PASS, 29 passed                 +50.3 ps     +10.7 ps     record written
+riez_rco         SIGNOFF FAIL, 29 passed, levels failed  +44.5 ps     +11.6 ps     the slice's run had not
+                                                                                   ended
+riez_rco_launch  SIGNOFF FAIL, 26 passed, sdc, power,    +10.6 ps     +10.7 ps     power, ir and levels ran
+                 ir and levels failed                                              before the slice's run had
+                                                                                   ended
+================ ======================================= ============ ============ =========================
+
+riez_rco's levels check failed because no run of the slice had judged its GDS when the top reached the
+check; a first run of the slice had been stopped to keep the machine within its memory, where the metal
+top's first run had already been stopped by the kernel. riez_rco_eco, riez_rco_spare and riez_rco_metal
+were not run whole; sign-off's slack check alone passes on the ECO top (+20.8 ps, +11.6 ps) and passed on
+the first launch, spare and metal layouts (+28.6 ps of setup each, hold +4.2, +4.6 and +5.2 ps). The
+second launch layout's hold repair of the hclk inputs cost its setup 18 ps at sign-off (+10.6 ps).
+
+riez_rco_launch fails the sdc check at the fast corner, for inputs and outputs in both modes::
+
+  fail input_delay/func: lch_ready[0], lch_ready[1], lch_ready[2] and 261 more: [0.003836, 0.3516] ns
+    against the mean clock arrival at FF (min at most 0, max at least 0.3478)
+
+Its reference register, ``g_port[2].u_skid.entry_record[1][50]``, arrives at 368.78 ps at the fast
+corner. The mean of the port registers, which ``constraints/port_reference.tcl`` takes, is 368.4 ps over
+1,406 registers, and the register is the nearest to it; the mean that the check reads is that of all the
+top's 12,851 core_clk registers, 364.94 ps. In the base top the reference lies 0.13 ps from that mean.
+The reference must be chosen against the mean that the check reads, which changes the constraints of
+every top and is left for the next layouts.
+
+Own scripts
+-----------
+
+On the new layouts, with flat timing and the clock tree through the hierarchy in the timer alone:
+
+================================= ============================= ============================= =============
+check                             base                          launch / spare                metal
+================================= ============================= ============================= =============
+flat timing, setup / hold         +43.8 / +11.3 ps              +5.1 / +8.8 ps (launch)                     +5.1 / +5.9 ps
+clock tree core_clk, slow         535.4 ps, skew 76.0 ps        545.3 ps, skew 85.5 ps        545.4, 85.6 ps
+clock tree hclk, slow             151.7 ps, skew 2.7 ps         128.4 ps, skew 5.1 ps         130.3, 7.0 ps
+SLVT share, top                   9.5%                          12.4%                         12.4%
+scan shift                        pass, 16 chains               pass, 16 chains               pass
+known outputs after reset         pass                          pass                          pass
+floorplan check                   pass                          pass                          pass
+================================= ============================= ============================= =============
+
+The ECO revision's flat timing gives +5.1 ps of setup and +11.3 ps of hold. The IR drop sum reads every
+level's sign-off report and did not run. The hand-off of the launch revision was built, and its
+comparison with the committed constraints failed at every corner (3,398 of 3,657 ends off the reference's
+shift by 19.6 ps), since the arrival table ``constraints/clock_arrival.tsv`` holds the earlier layouts'
+means; the other revisions' hand-offs were not built.

@@ -8,8 +8,8 @@ rco_slice,bench_single_launched_x1000,998
 rco_slice,bench_single_rate_x1000,1000
 rco_slice,bench_spread_launched_x1000,4000
 rco_slice,bench_spread_rate_x1000,4000
-rco_slice,bench_stalled_port_launched_x1000,2967
-rco_slice,bench_stalled_port_settled_x1000,58
+rco_slice,bench_stalled_port_launched_x1000,2908
+rco_slice,bench_stalled_port_settled_x1000,0
 rco_slice,cell_area_um2,4356.74
 rco_slice,core_area_um2,18607.3
 rco_slice,die_area_um2,19214.8
@@ -17,7 +17,7 @@ rco_slice,excepted_endpoints,0
 rco_slice,exceptions,1
 rco_slice,hold_slack_ns,0.010742
 rco_slice,period_ns,0.909
-rco_slice,power_mw,41.0994
+rco_slice,power_mw,41.0983
 rco_slice,setup_slack_ns,0.050307
 rco_slice,synth_cells,22014
 rco_slice,timed_endpoints,32466
@@ -129,23 +129,21 @@ riez_rco_launch,bench_single_launched_x1000,998
 riez_rco_launch,bench_single_rate_x1000,1000
 riez_rco_launch,bench_spread_launched_x1000,4000
 riez_rco_launch,bench_spread_rate_x1000,4000
-riez_rco_launch,bench_stalled_port_launched_x1000,2967
+riez_rco_launch,bench_stalled_port_launched_x1000,3000
 riez_rco_launch,bench_stalled_port_masked_x1000,0
-riez_rco_launch,bench_stalled_port_settled_x1000,58
-riez_rco_launch,cell_area_um2,9663.01
+riez_rco_launch,bench_stalled_port_settled_x1000,263
+riez_rco_launch,cell_area_um2,9719.98
 riez_rco_launch,core_area_um2,228671
 riez_rco_launch,die_area_um2,232149
 riez_rco_launch,excepted_endpoints,471
-riez_rco_launch,exceptions,16
-riez_rco_launch,hold_slack_ns,0.011692
-riez_rco_launch,launch_changes,457
-riez_rco_launch,max_delays_ns,27.989
+riez_rco_launch,exceptions,18
+riez_rco_launch,hold_slack_ns,0.01072
+riez_rco_launch,max_delays_ns,41.289
 riez_rco_launch,period_ns,0.8695
-riez_rco_launch,power_mw,365.774
-riez_rco_launch,setup_slack_ns,0.034446
-riez_rco_launch,synth_cells,38998
-riez_rco_launch,timed_endpoints,71001
-riez_rco_launch,wire_length_um,742519
+riez_rco_launch,setup_slack_ns,0.010598
+riez_rco_launch,synth_cells,39390
+riez_rco_launch,timed_endpoints,70754
+riez_rco_launch,wire_length_um,745865
 riez_rco_metal,bench_arrival_latency_cycles,6
 riez_rco_metal,bench_masked_port_rate_x1000,3000
 riez_rco_metal,bench_roundrobin_launched_x1000,1000
