@@ -146,7 +146,9 @@ were not run whole; sign-off's slack check alone passes on the ECO top (+20.8 ps
 the first launch, spare and metal layouts (+28.6 ps of setup each, hold +4.2, +4.6 and +5.2 ps). The
 second launch layout's hold repair of the hclk inputs cost its setup 18 ps at sign-off (+10.6 ps).
 
-riez_rco_launch fails the sdc check at the fast corner, for inputs and outputs in both modes::
+riez_rco_launch's power, ir and levels checks, run again alone once the ECO slice's run had passed,
+pass (top with slices 366.3 mW, IR drop at the top 1.30%, both estimates). It fails the sdc check at the
+fast corner, for inputs and outputs in both modes::
 
   fail input_delay/func: lch_ready[0], lch_ready[1], lch_ready[2] and 261 more: [0.003836, 0.3516] ns
     against the mean clock arrival at FF (min at most 0, max at least 0.3478)
@@ -166,7 +168,7 @@ On the new layouts, with flat timing and the clock tree through the hierarchy in
 ================================= ============================= ============================= =============
 check                             base                          launch / spare                metal
 ================================= ============================= ============================= =============
-flat timing, setup / hold         +43.8 / +11.3 ps              +5.1 / +8.8 ps (launch)                     +5.1 / +5.9 ps
+flat timing, setup / hold         +43.8 / +11.3 ps              +5.1 / +8.8 ps                +5.1 / +5.9 ps
 clock tree core_clk, slow         535.4 ps, skew 76.0 ps        545.3 ps, skew 85.5 ps        545.4, 85.6 ps
 clock tree hclk, slow             151.7 ps, skew 2.7 ps         128.4 ps, skew 5.1 ps         130.3, 7.0 ps
 SLVT share, top                   9.5%                          12.4%                         12.4%
@@ -176,7 +178,9 @@ floorplan check                   pass                          pass            
 ================================= ============================= ============================= =============
 
 The ECO revision's flat timing gives +5.1 ps of setup and +11.3 ps of hold. The IR drop sum reads every
-level's sign-off report and did not run. The hand-off of the launch revision was built, and its
+level's sign-off report. On the base revision it gives 1.31% (VDD), but riez_rco's run counted no slice
+power (25.8 mW, macro power 0), since the slice's run had not ended, so the top's 0.59% and the sum leave
+the slices' currents out and do not stand; it ran on no other revision. The hand-off of the launch revision was built, and its
 comparison with the committed constraints failed at every corner (3,398 of 3,657 ends off the reference's
 shift by 19.6 ps), since the arrival table ``constraints/clock_arrival.tsv`` holds the earlier layouts'
 means; the other revisions' hand-offs were not built.
