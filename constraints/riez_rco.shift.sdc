@@ -42,12 +42,12 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the port registers, the arrival that the integration
-# notes give the neighbouring blocks. The slices' registers are left out of that mean.
+# Port budgets count from the mean clock arrival at the top's registers of each clock, the arrival that
+# the integration notes give the neighbouring blocks. The slices' registers are not among them.
 source /opt/signoff/sdc.tcl
 source constraints/port_reference.tcl
-set core_ref [port_register_reference core_clk [get_ports {rec_* lch_* sb_*}]]
-set ahb_ref [port_register_reference hclk [get_ports {ahb_*}]]
+set core_ref [mean_arrival_reference core_clk]
+set ahb_ref [mean_arrival_reference hclk]
 
 # Scan enable and chains
 # Chain 15 holds the hclk flops, so its pins count from hclk.

@@ -7,12 +7,12 @@ source [file dirname [info script]]/read_level.tcl
 sta::with_output_to_variable annotation { report_parasitic_annotation }
 puts [string trim $annotation]
 
-# The top's constraints count from its port registers' mean, which they keep in port_reference. The
-# slice's count from the mean of all its registers.
+# The top's constraints count from the mean of its registers of the clock, which they keep in
+# port_reference. The slice's count from the mean of all its registers.
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   if {[info exists ::port_reference($clock)]} {
     lassign $::port_reference($clock) mean count
-    set over "$count port registers"
+    set over "$count registers of the top"
   } else {
     set mean [mean_clock_arrival $clock]
     set over "all registers"

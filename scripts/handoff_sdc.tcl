@@ -111,7 +111,7 @@ proc helper_source {file} {
 
 $sdc alias ::unknown sdc_command
 $sdc alias at_mean_arrival apply {{clock} { list -clock $clock -mean_arrival $clock }}
-$sdc alias port_register_reference apply {{clock ports} { list -clock $clock -mean_arrival $clock }}
+$sdc alias mean_arrival_reference apply {{clock} { list -clock $clock -mean_arrival $clock }}
 $sdc alias mean_clock_arrival apply {{clock args} { error "mean_clock_arrival: write the delay with at_mean_arrival" }}
 $sdc eval { rename source {} }
 $sdc alias source helper_source
