@@ -329,7 +329,7 @@ define run_clock_tree
 	  LEVEL_LIBS="$$(case $$corner in slow) echo $(SLOW_LIBS);; fast) echo $(FAST_LIBS);; *) echo $(TYPICAL_LIBS);; esac) $(SRAM_LIB)" \
 	  CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$5 CLOCK_SKEW_PS=$6 CLOCK_NAMES="$7" \
 	    sta -threads $(OWN_THREADS) -no_splash -exit scripts/clock_tree.tcl >$$log 2>&1 || failed=1; \
-	  grep "^port registers" $$log; \
+	  grep "^port reference" $$log; \
 	  grep -E "^(PASS|FAIL) clock_tree" $$log; \
 	  for clock in $7; do \
 	    grep -qE "^(PASS|FAIL) clock_tree $1 $$corner $$clock:" $$log \
@@ -403,7 +403,7 @@ check-flat-timing:
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    sta -threads $(OWN_THREADS) -no_splash -exit scripts/flat_timing.tcl >$(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log 2>&1 \
 	    || failed=1; \
-	  grep "^port registers" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log; \
+	  grep "^port reference" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log; \
 	  grep -E "^(PASS|FAIL) flat_timing" $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log \
 	    || { echo "FAIL flat_timing $$mode $$corner: no result, see $(OWN_DIR)/flat/$${mode}$(FLAT_TAG)_$${corner}.log"; failed=1; }; \
 	done; done; test $$failed -eq 0

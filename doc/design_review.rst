@@ -159,8 +159,8 @@ release 1.1, each in its own section below.
        hides this, and the silicon then works only if the neighbours'
        registers are clocked as late, and the plan did not say so.
      - high
-     - Port delays are referenced to the mean clock arrival at the port
-       registers, with the percentages kept. The integration notes ask the
+     - Port delays are referenced to the mean clock arrival at the top's
+       registers of the clock, with the percentages kept. The integration notes ask the
        neighbouring blocks to clock their registers at that arrival within
        30 ps. The arrival is measured on each revision's routed layout at
        each corner and tabled in the integration notes, and the hand-off

@@ -150,32 +150,34 @@ for an output. Minimum delays are 0, so the neighbour covers its own hold
 with respect to the reference below. core_rst_n is asynchronous and has no
 budget.
 
-The port delays are referenced to the clock arrival at the block's own port
+The port delays are referenced to the clock arrival at the block's own
 registers, not to the clock pin. The core_clk tree through the hierarchy is
 balanced to the slice registers, which sit about 500 to 565 ps after the
 core_clk pin at the slow corner (a 300 ps trunk and up to 265 ps in a slice).
-The top's port registers are delayed to the slice registers' latest arrival
+The top's registers are delayed to the slice registers' latest arrival
 as the slice's timing view gives it. A 40% budget
 counted from the pin edge would leave the launch outputs and rec_ready about
 520 ps, which the clock arrival alone would use up.
 
 This makes a requirement on the neighbouring blocks. The fabric's and the
 dispatcher's registers that face a ``rec_``, ``lch_`` or ``sb_`` port must be
-clocked with the block's mean port-register arrival at the same corner, within
-plus or minus 30 ps, or within the smaller tolerance that the table at the end
-of this section states for a revision, corner and clock. A larger difference
-comes out of the neighbour's own share, and its hold margin must cover it. The
-``ahb_`` ports follow the same rule against the hclk arrival at the AHB
-registers. The block itself holds its port registers within 30 ps of their
-mean arrival at every corner, and sign-off checks that.
+clocked with the mean core_clk arrival at the top's registers at the same
+corner, within plus or minus 30 ps, or within the smaller tolerance that the
+table at the end of this section states for a revision, corner and clock. A
+larger difference comes out of the neighbour's own share, and its hold margin
+must cover it. The ``ahb_`` ports follow the same rule against the mean hclk
+arrival at the top's hclk registers. The block itself holds the registers on
+its port paths within 30 ps of that mean at every corner, and sign-off checks
+that.
 
-The port registers are the top's registers that a ``rec_``, ``lch_`` or
-``sb_`` port feeds or is fed by (886 of them), and for hclk the AHB slave's
-registers that meet an ``ahb_`` port (85). The slice registers are not among
-them. Sign-off, the flat timing of the whole hierarchy and the flow all count
-the port budgets from the port register nearest this mean, which the
-constraints choose at every corner of the session, by naming it as the port
-delays' reference pin.
+The mean is taken over every register of the clock at the top: for core_clk
+the port registers (the registers that a ``rec_``, ``lch_`` or ``sb_`` port
+feeds or is fed by) and the rest of the top's core_clk registers, for hclk
+the AHB slave's registers and the other hclk registers of the top. The slice
+registers lie inside the partition and are not among them. Sign-off, the flat
+timing of the whole hierarchy and the flow all count the port budgets from
+the register nearest this mean, which the constraints choose at every corner
+of the session, by naming it as the port delays' reference pin.
 
 The static timer takes that register's late arrival for the maximum delays
 and its early arrival for the minimum delays, and with the derates of the
@@ -195,24 +197,24 @@ clock. The figures of that comparison for each revision are in the run records
 "Release 1.0" and "Hand-off port tolerance".
 
 The arrivals below are read from the routed layout of each revision as the
-mean over the port registers, each taken midway between its early and late
+mean over the top's registers of the clock, each taken midway between its early and late
 propagated clock arrival, on the parasitics that sign-off extracted. For the
 slice, whose own constraints count from all its registers, the table gives
 that mean. The table is the file that the hand-off constraints are generated
 from, so the two cannot differ. Times are in ps, "base" is the 1.10 GHz
 revision, "eco" the 1.15 GHz one and "launch" the launch revision.
 
-.. csv-table:: Mean clock arrival at the port registers
+.. csv-table:: Mean clock arrival at the registers
    :file: ../constraints/clock_arrival.tsv
    :delim: tab
    :header-rows: 1
    :widths: 16 12 12 12 12 12 12 12
 
-The slice registers arrive earlier than the top's port registers, by about
+The slice registers arrive earlier than the top's registers, by about
 40 ps at the slow corner and 26 ps at the fast one (mean against mean, in
 flat timing of the base), because the top's tree is balanced to the latest
 slice register as the slice's timing view gives it. This does not concern
-the neighbours, whose paths end and start at the port registers.
+the neighbours, whose paths end and start at the top's port registers.
 
 A neighbour register clocked off the mean arrival takes exactly that offset
 from the slack of the port ends that face it. Clocked early, it takes it from

@@ -784,9 +784,9 @@ derate, at every corner, and the slow corner binds. The SRAMs' clock pins sit
 on the slice's register tree. The top's own flops are delayed to meet the
 slice registers' arrival, which the slice's timing views give, so the top's
 port registers are clocked about 500 to 565 ps after the core_clk pin. Port
-budgets are therefore counted from the mean clock arrival at the port
-registers, and the neighbouring blocks must clock their registers with that
-arrival. The Riez-RCO integration notes, section Port timing, give the rule
+budgets are therefore counted from the mean clock arrival at the top's
+registers of the clock, and the neighbouring blocks must clock their
+registers with that arrival. The Riez-RCO integration notes, section Port timing, give the rule
 and the table of measured arrivals.
 
 Power grid

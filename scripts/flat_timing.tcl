@@ -25,7 +25,7 @@ if {[llength $loaded]} {
 # Reference of the port budgets, as the constraints chose it
 foreach clock [array names ::port_reference] {
   lassign $::port_reference($clock) mean count pin arrival
-  puts [format "port registers %s: mean arrival %.1f ps over %d registers, reference %s at %.1f ps" $clock $mean $count $pin $arrival]
+  puts [format "port reference %s: mean arrival %.1f ps over %d registers of the top, reference %s at %.1f ps" $clock $mean $count $pin $arrival]
 }
 
 set setup [sta::worst_slack_cmd max]

@@ -104,7 +104,7 @@ proc helper_source {file} {
   set listed [join [lmap {clock arrival} $arrivals { string cat "$clock $arrival ps" }] {, }]
   append written "# Clocks are propagated through the block's tree. A port delay on a propagated clock counts from\n"
   append written "# the clock's ideal edge at its source, so each one here holds the outside budget plus the mean\n"
-  append written "# clock arrival at the block's port registers at this corner ($listed), added to an input\n"
+  append written "# clock arrival at the level's registers of the clock at this corner ($listed), added to an input\n"
   append written "# delay and taken from an output delay, minimum delays included.\n"
   append written "set_propagated_clock \[all_clocks\]\n"
 }

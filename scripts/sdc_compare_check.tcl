@@ -4,7 +4,7 @@
 #
 # The committed constraints count a port's delay from a port register's arrival by reference pin, and
 # OpenSTA takes that register's late arrival for the maximum delays and its early one for the minimum
-# delays. The hand-off constraints count from one figure, the mean arrival of the port registers that the
+# delays. The hand-off constraints count from one figure, the mean arrival of the top's registers that the
 # integration notes state. So on every end that a referenced port starts or ends, the hand-off slack must
 # differ from the committed one by the gap between that mean and the register's late or early arrival,
 # measured in the committed session:
