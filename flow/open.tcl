@@ -54,7 +54,7 @@ proc ahb_input_hold {} {
   set early $::env(FLOW_AHB_HOLD_EARLY_PS)
   set ports [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
     ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
-  set_input_delay {*}[port_register_reference hclk [get_ports {ahb_*}]] -min [expr {-$early}] $ports
+  set_input_delay {*}[mean_arrival_reference hclk] -min [expr {-$early}] $ports
   puts "hclk inputs: hold repaired as if they arrived $early ps early"
 }
 
