@@ -203,7 +203,8 @@ if {$level eq "riez_rco"} {
   result slice_gaps [expr {$widest <= 12.0}] [format "widest gap %.2f um, limit 12" $widest]
 }
 
-# Scan chains: from scan_in[c] through SI and QN, across buffers and inverters, to scan_out[c]
+# Scan chains: from scan_in[c] through SI and QN, across buffers and inverters (clock inverters among
+# them, which timing repair also uses on data), to scan_out[c]
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -227,7 +228,7 @@ proc chain_loads {net} {
         # A slice chain, checked at its own level, leads from scan_in[k] to scan_out[k].
         set out [$inst findITerm "scan_out\[$index\]"]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|CKINVDC|HB)} $cell]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
