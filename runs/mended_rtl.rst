@@ -154,11 +154,18 @@ fast corner, for inputs and outputs in both modes::
     against the mean clock arrival at FF (min at most 0, max at least 0.3478)
 
 Its reference register, ``g_port[2].u_skid.entry_record[1][50]``, arrives at 368.78 ps at the fast
-corner. The mean of the port registers, which ``constraints/port_reference.tcl`` takes, is 368.4 ps over
-1,406 registers, and the register is the nearest to it; the mean that the check reads is that of all the
-top's 12,851 core_clk registers, 364.94 ps. In the base top the reference lies 0.13 ps from that mean.
-The reference must be chosen against the mean that the check reads, which changes the constraints of
-every top and is left for the next layouts.
+corner. The mean of the port registers, which the port reference then took, is 368.4 ps over 1,406
+registers, and the register is the nearest to it; the mean that the check reads is that of all the
+top's 12,851 core_clk registers, 364.94 ps. In the base top the reference lay 0.13 ps from that mean.
+
+Port reference
+--------------
+
+The top's port budgets now count from the register nearest the mean arrival of all the top's registers
+of each clock, as sign-off's helper chooses it (commits 7a5abca, e038adc and 234f24b). Flat timing, which
+also loads the slices' netlists, takes the same mean over the top's registers alone (names without an
+instance path) and chooses by the helper's rule. Every top was laid out again by make; the slices'
+final files are byte for byte those of the sections above (their checksums before and after agree).
 
 Own scripts
 -----------

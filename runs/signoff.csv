@@ -132,18 +132,19 @@ riez_rco_launch,bench_spread_rate_x1000,4000
 riez_rco_launch,bench_stalled_port_launched_x1000,3000
 riez_rco_launch,bench_stalled_port_masked_x1000,0
 riez_rco_launch,bench_stalled_port_settled_x1000,263
-riez_rco_launch,cell_area_um2,9719.98
+riez_rco_launch,cell_area_um2,9749.44
 riez_rco_launch,core_area_um2,228671
 riez_rco_launch,die_area_um2,232149
 riez_rco_launch,excepted_endpoints,471
 riez_rco_launch,exceptions,18
-riez_rco_launch,hold_slack_ns,0.01072
+riez_rco_launch,hold_slack_ns,0.010981
 riez_rco_launch,max_delays_ns,41.289
 riez_rco_launch,period_ns,0.8695
-riez_rco_launch,setup_slack_ns,0.010598
+riez_rco_launch,power_mw,366.41
+riez_rco_launch,setup_slack_ns,0.021892
 riez_rco_launch,synth_cells,39390
 riez_rco_launch,timed_endpoints,70754
-riez_rco_launch,wire_length_um,745865
+riez_rco_launch,wire_length_um,743413
 riez_rco_metal,bench_arrival_latency_cycles,6
 riez_rco_metal,bench_masked_port_rate_x1000,3000
 riez_rco_metal,bench_roundrobin_launched_x1000,1000
