@@ -190,7 +190,12 @@ and its outputs as if the neighbour captured that much late for setup and early
 for hold, which is easier. The hand-off constraints below count from the mean
 itself, which is the requirement. ``make handoff-sdc-compare`` times the top
 with both sets of constraints, at every corner in both modes, and checks that
-every port end's slack differs by exactly that gap, within 5 ps, and that no
+every port end's slack differs by exactly that gap, within 5 ps (on the one
+path from a port to a port, ahb_hresetn to ahb_hreadyout, the two gaps
+cancel, except that under its bound, which ignores clock latency, the block's
+constraints count the reference register's late arrival into the input and
+not the output, so its setup slack is that arrival less than the hand-off
+constraints give), and that no
 port end has less slack with the hand-off constraints than the tolerance that
 the table at the end of this section states for its revision, corner and
 clock. The figures of that comparison for each revision are in the run records

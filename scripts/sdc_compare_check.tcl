@@ -11,6 +11,10 @@
 #   input setup  +(late - mean)     input hold   +(mean - early)
 #   output setup -(late - mean)     output hold  -(mean - early)
 # and by nothing on the ends of the other ports. Each end's slack must match that within MATCH_PS.
+# A path from a referenced input port to a referenced output port takes both shifts, which cancel, except
+# under set_max_delay -ignore_clock_latency: there the timer leaves the reference's latency out of the
+# output delay but keeps it in the input delay, so for setup the hand-off slack is the committed one plus
+# the reference register's whole late arrival.
 #
 # A neighbour register clocked off the mean by t takes t from the hand-off slack of the ends that face
 # it: early costs input hold and output setup, late costs input setup and output hold. So every end's
@@ -42,10 +46,10 @@ proc read_log {log} {
     } elseif {[regexp {^CLOCK (\S+) (period \S+ setup \S+ hold \S+)$} $line -> clock figures]} {
       dict set clocks $clock $figures
     } elseif {[string match "END *" $line]} {
-      if {[llength $line] != 8} { fail "unread line in $log: $line" }
-      lassign $line - direction check endpoint port clock referenced slack
-      if {![string is double -strict $slack]} { fail "unread slack in $log: $line" }
-      dict set ends [list $direction $check $endpoint] [list $port $clock $referenced $slack]
+      if {[llength $line] != 10} { fail "unread line in $log: $line" }
+      lassign $line - direction check endpoint port clock referenced slack through unlatched
+      if {![string is double -strict $slack] || $unlatched ni {0 1}} { fail "unread slack in $log: $line" }
+      dict set ends [list $direction $check $endpoint] [list $port $clock $referenced $slack $through $unlatched]
     } elseif {[regexp {^DONE sdc compare (.*): } $line -> label]} {
     } elseif {[string match "FAIL *" $line]} {
       fail "$log: $line"
@@ -101,10 +105,13 @@ dict for {clock figures} $references {
 set corner [lindex $label end]
 set tolerances [read_tolerances $tolerance_table]
 
-proc shift {direction check clock referenced} {
+proc shift {direction check clock referenced through unlatched} {
   global references
   if {!$referenced || ![dict exists $references $clock]} { return 0.0 }
   lassign [dict get $references $clock] mean early late
+  if {$through ne "-"} {
+    return [expr {$check eq "setup" && $unlatched ? $late : 0.0}]
+  }
   switch -- "$direction $check" {
     "in setup" { return [expr {$late - $mean}] }
     "in hold" { return [expr {$mean - $early}] }
@@ -119,15 +126,15 @@ set groups {}
 set worst {}
 dict for {key figures} $expected_ends {
   lassign $key direction check endpoint
-  lassign $figures port clock referenced slack
+  lassign $figures port clock referenced slack through unlatched
   if {![dict exists $found_ends $key]} {
     lappend misses [list inf "$direction $check $endpoint: no path with the hand-off constraints"]
     continue
   }
   set other [lindex [dict get $found_ends $key] 3]
-  set wanted [shift $direction $check $clock $referenced]
+  set wanted [shift $direction $check $clock $referenced $through $unlatched]
   set residual [expr {$other - $slack - $wanted}]
-  set group [list $direction $check $clock $referenced]
+  set group [list $direction $check $clock $referenced[expr {$through eq "-" ? "" : ",port"}]]
   if {![dict exists $groups $group]} { dict set groups $group [list 0 $wanted 1e9 -1e9 1e9 1e9] }
   lassign [dict get $groups $group] count - low high worst_committed worst_handoff
   dict set groups $group [list [incr count] $wanted [expr {min($low, $residual)}] [expr {max($high, $residual)}] \
@@ -156,11 +163,11 @@ dict for {key figures} $found_ends {
   }
 }
 
-puts [format "%-4s %-6s %-10s %4s %6s %8s %17s %10s %10s" dir check clock ref ends shift "residual min/max" committed hand-off]
+puts [format "%-4s %-6s %-10s %6s %6s %8s %17s %10s %10s" dir check clock ref ends shift "residual min/max" committed hand-off]
 dict for {group figures} $groups {
   lassign $group direction check clock referenced
   lassign $figures count wanted low high worst_committed worst_handoff
-  puts [format "%-4s %-6s %-10s %4s %6d %+8.1f %8.1f/%-8.1f %10.1f %10.1f" $direction $check $clock $referenced $count \
+  puts [format "%-4s %-6s %-10s %6s %6d %+8.1f %8.1f/%-8.1f %10.1f %10.1f" $direction $check $clock $referenced $count \
     $wanted $low $high $worst_committed $worst_handoff]
 }
 foreach clock [lsort [dict keys $worst]] {

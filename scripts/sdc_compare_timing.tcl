@@ -44,14 +44,26 @@ foreach clock [all_clocks] {
   puts [format "CLOCK %s period %.2f setup %s hold %s" $name [get_property $clock period] $setup $hold]
 }
 
+# Port pairs under set_max_delay -ignore_clock_latency, as the session holds them
+set joined [string map [list "\\\n" " "] [join $lines \n]]
+set unlatched {}
+foreach line [split $joined \n] {
+  set line [regsub -all {\s+} $line " "]
+  if {[regexp {^set_max_delay -ignore_clock_latency -from \[get_ports \{?([^\]\}]+)\}?\] -to \[get_ports \{?([^\]\}]+)\}?\] } \
+      $line -> from to]} {
+    dict set unlatched [list $from $to] 1
+  }
+}
+
 # Input ports whose delay counts from a reference pin (the sign-off helper records them)
 set referenced {}
 if {[info exists ::clock_arrival::referenced]} {
   foreach pin [dict keys $::clock_arrival::referenced] { dict set referenced [get_full_name $pin] 1 }
 }
 
-# END DIRECTION CHECK ENDPOINT PORT CLOCK REFERENCED SLACK: the worst path to each end from an input,
-# and to each output
+# END DIRECTION CHECK ENDPOINT PORT CLOCK REFERENCED SLACK THROUGH UNLATCHED: the worst path to each end
+# from an input, and to each output. THROUGH is the input port where that path runs from an input port
+# to an output port, else "-"; UNLATCHED is 1 where set_max_delay -ignore_clock_latency bounds that pair.
 set ends 0
 foreach {side name} {max setup min hold} {
   foreach {direction filter} [list in [list -from [all_inputs]] out [list -to [all_outputs]]] {
@@ -69,7 +81,13 @@ foreach {side name} {max setup min hold} {
         set reference 1
       }
       set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
-      puts "END $direction $name $endpoint $port $clock $reference [ps [get_property $path slack]]"
+      set through -
+      set unlatched_pair 0
+      if {[get_property $start is_port] && [get_property [get_property $path endpoint] is_port]} {
+        set through [get_full_name $start]
+        set unlatched_pair [dict exists $unlatched [list $through $endpoint]]
+      }
+      puts "END $direction $name $endpoint $port $clock $reference [ps [get_property $path slack]] $through $unlatched_pair"
       incr ends
     }
   }
