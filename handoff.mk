@@ -223,7 +223,7 @@ clock-arrivals: $(riez_rco_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(cal
 
 # The comparison must fail on an arrival table whose slow-corner core_clk arrival at the top is 100 ps early,
 # on a tolerance table that states 30 ps for hclk at the base's fast corner, where the ahb_ input holds
-# meet 18.6 ps, and on a 1.15 GHz revision's hand-off SDC written without the uncertainty that it keeps.
+# meet 19.6 ps on the present layout, and on a 1.15 GHz revision's hand-off SDC written without the uncertainty that it keeps.
 # The second must fail on the tolerance and the third on core_clk's uncertainty, and not on anything else.
 COMPARE_BAD_REVISION = $(or $(eco_revision),launch)
 handoff-sdc-compare-bad:

@@ -182,9 +182,9 @@ of the session, by naming it as the port delays' reference pin.
 The static timer takes that register's late arrival for the maximum delays
 and its early arrival for the minimum delays, and with the derates of the
 constraints these lie on either side of the mean. At the slow corner of the
-base they are 39.7 ps after and before the mean for core_clk, and
-10.5 ps either way for hclk; at the fast corner 24.9 ps for core_clk and 6.1
-and 5.1 ps for hclk. So the block's own sign-off times its inputs as if the
+base they are 40.1 ps after and before the mean for core_clk, and
+11.0 ps either way for hclk; at the fast corner 25.7 ps for core_clk and 6.6
+and 6.1 ps for hclk. So the block's own sign-off times its inputs as if the
 neighbour launched that much late, which is harder than the requirement above,
 and its outputs as if the neighbour captured that much late for setup and early
 for hold, which is easier. The hand-off constraints below count from the mean
