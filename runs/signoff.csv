@@ -81,19 +81,19 @@ riez_rco,bench_spread_launched_x1000,4000
 riez_rco,bench_spread_rate_x1000,4000
 riez_rco,bench_stalled_port_launched_x1000,2908
 riez_rco,bench_stalled_port_settled_x1000,0
-riez_rco,cell_area_um2,9662.81
+riez_rco,cell_area_um2,9619.02
 riez_rco,core_area_um2,228671
 riez_rco,die_area_um2,232149
 riez_rco,excepted_endpoints,441
 riez_rco,exceptions,18
-riez_rco,hold_slack_ns,0.011579
+riez_rco,hold_slack_ns,0.009861
 riez_rco,max_delays_ns,41.368
 riez_rco,period_ns,0.909
-riez_rco,power_mw,25.8262
-riez_rco,setup_slack_ns,0.044451
+riez_rco,power_mw,354.653
+riez_rco,setup_slack_ns,0.006545
 riez_rco,synth_cells,38955
 riez_rco,timed_endpoints,70941
-riez_rco,wire_length_um,741937
+riez_rco,wire_length_um,741572
 riez_rco_eco,bench_arrival_latency_cycles,6
 riez_rco_eco,bench_roundrobin_launched_x1000,1000
 riez_rco_eco,bench_roundrobin_rate_x1000,1000
@@ -155,23 +155,23 @@ riez_rco_metal,bench_single_launched_x1000,998
 riez_rco_metal,bench_single_rate_x1000,1000
 riez_rco_metal,bench_spread_launched_x1000,4000
 riez_rco_metal,bench_spread_rate_x1000,4000
-riez_rco_metal,bench_stalled_port_launched_x1000,2967
+riez_rco_metal,bench_stalled_port_launched_x1000,3000
 riez_rco_metal,bench_stalled_port_masked_x1000,0
-riez_rco_metal,bench_stalled_port_settled_x1000,58
-riez_rco_metal,cell_area_um2,9745.29
+riez_rco_metal,bench_stalled_port_settled_x1000,263
+riez_rco_metal,cell_area_um2,9831.72
 riez_rco_metal,core_area_um2,228671
 riez_rco_metal,die_area_um2,232149
 riez_rco_metal,excepted_endpoints,503
-riez_rco_metal,exceptions,16
-riez_rco_metal,hold_slack_ns,0.011728
-riez_rco_metal,max_delays_ns,27.989
+riez_rco_metal,exceptions,18
+riez_rco_metal,hold_slack_ns,0.000885
+riez_rco_metal,max_delays_ns,41.289
 riez_rco_metal,metal_cell_changes,0
 riez_rco_metal,period_ns,0.8695
-riez_rco_metal,power_mw,365.803
-riez_rco_metal,setup_slack_ns,0.028429
-riez_rco_metal,synth_cells,39066
-riez_rco_metal,timed_endpoints,71061
-riez_rco_metal,wire_length_um,747000
+riez_rco_metal,power_mw,366.438
+riez_rco_metal,setup_slack_ns,0.022153
+riez_rco_metal,synth_cells,39083
+riez_rco_metal,timed_endpoints,70814
+riez_rco_metal,wire_length_um,747595
 riez_rco_spare,bench_arrival_latency_cycles,6
 riez_rco_spare,bench_masked_port_rate_x1000,3000
 riez_rco_spare,bench_roundrobin_launched_x1000,1000
