@@ -158,19 +158,10 @@ corner. The mean of the port registers, which the port reference then took, is 3
 registers, and the register is the nearest to it; the mean that the check reads is that of all the
 top's 12,851 core_clk registers, 364.94 ps. In the base top the reference lay 0.13 ps from that mean.
 
-Port reference
---------------
+Own scripts on the first new layouts
+------------------------------------
 
-The top's port budgets now count from the register nearest the mean arrival of all the top's registers
-of each clock, as sign-off's helper chooses it (commits 7a5abca, e038adc and 234f24b). Flat timing, which
-also loads the slices' netlists, takes the same mean over the top's registers alone (names without an
-instance path) and chooses by the helper's rule. Every top was laid out again by make; the slices'
-final files are byte for byte those of the sections above (their checksums before and after agree).
-
-Own scripts
------------
-
-On the new layouts, with flat timing and the clock tree through the hierarchy in the timer alone:
+On the layouts before the port reference changed, with flat timing and the clock tree through the hierarchy in the timer alone:
 
 ================================= ============================= ============================= =============
 check                             base                          launch / spare                metal
@@ -191,3 +182,107 @@ the slices' currents out and do not stand; it ran on no other revision. The hand
 comparison with the committed constraints failed at every corner (3,398 of 3,657 ends off the reference's
 shift by 19.6 ps), since the arrival table ``constraints/clock_arrival.tsv`` holds the earlier layouts'
 means; the other revisions' hand-offs were not built.
+
+Port reference
+--------------
+
+The top's port budgets now count from the register nearest the mean arrival of all the top's registers
+of each clock, as sign-off's helper chooses it (commits 7a5abca, e038adc and 234f24b). Flat timing, which
+also loads the slices' netlists, takes the same mean over the top's registers alone (names without an
+instance path) and chooses by the helper's rule. Every top was laid out again by make from the files of
+commit 234f24b; the slices' final files are byte for byte those of the sections above (their checksums
+before and after agree), so the slices' sign-off runs above stand.
+
+The flow's own timing, on extracted parasitics:
+
+=============================== ============ ============ ============ ============ ========================
+layout                          setup, slow  hold, slow   setup, fast  hold, fast   changes
+=============================== ============ ============ ============ ============ ========================
+base top, 909 ps                +8.7 ps      +26.3 ps     +223.8 ps    +10.5 ps     new layout, 55,662 cells
+ECO round 1 top                 +5.0 ps      +26.3 ps     +204.1 ps    +10.5 ps     13 resized, 6 Vt swaps
+launch top                      +23.1 ps     +18.9 ps     +201.7 ps    +9.5 ps      new layout, 56,354 cells
+spare top                       +23.1 ps     +18.9 ps     +201.7 ps    +9.5 ps      594 spare cells added
+metal top                       +23.2 ps     +19.0 ps     +201.6 ps    +1.6 ps      76 spares, 12 spare flops,
+                                                                                    7 spare hold buffers
+=============================== ============ ============ ============ ============ ========================
+
+The base top's worst path in the flow's timing runs from ``rec_data[246]`` through five hold buffers to
+``g_port[3].u_skid.head_target[6]``; the earlier base layout had +47.5 ps. ECO round 1 found six ends
+at 869.5 ps up to 15.0 ps short and changed 19 cells (0.03%). The metal top's worst fast hold runs from
+``u_launch_arbiter.owner[6]`` through two spare gates to the busy flag ``spare_g29_flop_1``, whose leaf
+is clocked later. ``make launch-equiv``, ``spare-equiv-slice``, ``spare-equiv-top``, ``metal-equiv``
+and ``equiv-eco`` of the top found every netlist EQUIVALENT, and ``make metal-frozen-table`` wrote the
+metal change's [frozen] table again (it now joins ``spare_g18_flopx2_0`` in place of
+``spare_g18_flop_1``).
+
+Sign-off, whole runs with ``--record`` on the development build, one top at a time (two at once, or
+one beside CI, were stopped by the kernel for memory):
+
+================ ======================================= ============ ============ =========================
+configuration    verdict                                 setup, slow  hold         power (e), IR drop at top
+================ ======================================= ============ ============ =========================
+riez_rco         SIGNOFF PASS, 30 passed                 +6.5 ps      +9.9 ps      354.7 mW, 1.26%
+riez_rco_launch  SIGNOFF PASS, 30 passed                 +21.9 ps     +11.0 ps     366.4 mW, 1.30%
+riez_rco_metal   SIGNOFF FAIL, 30 passed, equiv failed   +22.2 ps     +0.9 ps      366.4 mW, 1.30%
+riez_rco_spare   not ended
+riez_rco_eco     not ended
+================ ======================================= ============ ============ =========================
+
+riez_rco_launch's sdc check passes with the new reference, and its pending row went. riez_rco_metal's
+equiv check fails on four bits of the AHB read data register::
+
+  fail registers: 4 of 12964 registers' next states differ from the synthesised netlist:
+    u_ahb_slave.ahb_hrdata[10], u_ahb_slave.ahb_hrdata[6], u_ahb_slave.ahb_hrdata[8], u_ahb_slave.ahb_hrdata[9]
+
+These are the states where read_select holds 5 to 7, which ``eco/metal/cones.txt`` assumes away (section
+"The metal change" above): the metal change keeps the spare start's logic there, and the synthesis of
+the metal RTL, which sign-off compares register by register from free states, fills that undefined read
+otherwise. Sign-off's rtl check, against the RTL, passes, and so does the sequential proof from reset.
+It is listed in ``signoff/pending``; mending needs a synthesis of the metal RTL that keeps the start's
+fill, or a read defined for every index in the RTL of a later layout. The metal top's hold slack, +0.9
+ps, is the busy flag's path above.
+
+Own scripts
+~~~~~~~~~~~
+
+================================= ======================= ======================= =======================
+check                             base                    launch / spare          metal
+================================= ======================= ======================= =======================
+flat timing, setup / hold         +5.4 / +10.5 ps         +5.1 / +9.5 ps          +5.1 / +1.6 ps
+clock tree core_clk, slow         534.9 ps, skew 74.5 ps  545.6 ps, skew 87.1 ps  545.6 ps, skew 87.2 ps
+clock tree hclk, slow             152.1 ps, skew 2.2 ps   127.8 ps, skew 4.7 ps   130.1 ps, skew 6.9 ps
+SLVT share, top                   8.8%                    12.3% / 12.2%           12.2%
+summed IR drop, VDD / VSS         1.97% / 1.98%           2.05% / 2.05%           2.05% / 2.05%
+scan shift                        pass, 16 chains         pass, 16 chains         pass, 16 chains
+known outputs after reset         pass                    pass                    pass
+floorplan check                   pass                    pass                    pass
+================================= ======================= ======================= =======================
+
+The ECO revision's flat timing gives +1.7 ps of setup and +10.5 ps of hold; its clock tree is the
+base's. The floorplan check first failed the base top's chain 13 after one flop, since timing repair had
+put a clock inverter (``CKINVDCx16``) into its link and the check followed buffers and plain inverters
+only; the scan shift simulation of the same netlist passed. It now follows clock inverters too (commit
+1e1e357).
+
+Hand-off
+~~~~~~~~
+
+``make clock-arrivals`` measured each revision's column of ``constraints/clock_arrival.tsv`` on its
+recording run, and ``make handoff timing-reports handoff-sdc-compare`` then passed at every corner in
+both modes. The comparison first missed only the three ends of the one port-to-port path, ahb_hresetn to
+ahb_hreadyout, where the input's and the output's shifts cancel and, under its bound that ignores clock
+latency, the committed constraints count the reference register's late arrival into the input and not
+the output (committed 256.2 ps, hand-off 331.1 ps at the launch top's fast corner). The check now holds
+such ends to that shift (commit 813a222).
+
+=========== ============= ============= ============= ============= ============= =============
+revision    core_clk slow typical       fast          hclk slow     typical       fast
+=========== ============= ============= ============= ============= ============= =============
+base        46.6 ps       65.0 ps       40.0 ps       42.9 ps       28.8 ps       19.6 ps
+launch      62.0 ps       64.7 ps       43.0 ps       80.2 ps       53.8 ps       38.2 ps
+
+=========== ============= ============= ============= ============= ============= =============
+
+The figures are each revision's worst port end with the hand-off constraints, which sets its tolerance
+in ``constraints/arrival_tolerance.tsv``. The base's flow repairs the hclk inputs' hold for no early
+arrival, so its typical and fast hclk tolerances are 28 and 19 ps. The eco, spare and metal entries of both tables were not measured again.
