@@ -182,20 +182,20 @@ riez_rco_spare,bench_single_launched_x1000,998
 riez_rco_spare,bench_single_rate_x1000,1000
 riez_rco_spare,bench_spread_launched_x1000,4000
 riez_rco_spare,bench_spread_rate_x1000,4000
-riez_rco_spare,bench_stalled_port_launched_x1000,2967
+riez_rco_spare,bench_stalled_port_launched_x1000,3000
 riez_rco_spare,bench_stalled_port_masked_x1000,0
-riez_rco_spare,bench_stalled_port_settled_x1000,58
-riez_rco_spare,cell_area_um2,9745.29
+riez_rco_spare,bench_stalled_port_settled_x1000,263
+riez_rco_spare,cell_area_um2,9831.72
 riez_rco_spare,core_area_um2,228671
 riez_rco_spare,die_area_um2,232149
 riez_rco_spare,excepted_endpoints,471
-riez_rco_spare,exceptions,16
-riez_rco_spare,hold_slack_ns,0.011692
-riez_rco_spare,max_delays_ns,27.989
+riez_rco_spare,exceptions,18
+riez_rco_spare,hold_slack_ns,0.010981
+riez_rco_spare,max_delays_ns,41.289
 riez_rco_spare,period_ns,0.8695
-riez_rco_spare,power_mw,365.778
-riez_rco_spare,setup_slack_ns,0.029579
+riez_rco_spare,power_mw,366.415
+riez_rco_spare,setup_slack_ns,0.021824
 riez_rco_spare,spare_changes,0
-riez_rco_spare,synth_cells,38998
-riez_rco_spare,timed_endpoints,71001
-riez_rco_spare,wire_length_um,743018
+riez_rco_spare,synth_cells,39390
+riez_rco_spare,timed_endpoints,70754
+riez_rco_spare,wire_length_um,743908
