@@ -229,15 +229,12 @@ So the block meets a tolerance of t ps at a corner when every port end of
 that clock keeps at least t ps of slack with the hand-off constraints, in
 both modes. The table below states the tolerance of each revision, corner and
 clock, and the reason gives the worst port end that sets it. The figures come
-from ``make handoff-sdc-compare`` of the base and ECO revisions on the
-release 1.0 build (run record "Hand-off port tolerance") and of the launch
-revision on the release 1.1 build (run record "Release 1.1"). The base and
-ECO revisions have the same figures, because every worst end there is a hold
-check, which the period does not move, and the ECO round changed nothing at
-the top. Both tables were measured on the layouts of releases 1.0 to 1.2.
-The layouts built from the mended RTL have clock trees of their own, and the
-tables have not been measured on them yet, so for those layouts the figures
-are not yet stated.
+from ``make handoff-sdc-compare`` on the layouts built from the mended RTL
+with the present port reference, for the base, launch, spare and metal revisions (run record
+"Three RTL mends, laid out on every revision", section Port reference).
+The ECO revision's rows, and its column of the arrival table, still hold
+the figures measured on the release 1.0 build (run record "Hand-off port
+tolerance"), and were not measured again on its new layout.
 
 .. csv-table:: Tolerance of the neighbours' clock arrival
    :file: ../constraints/arrival_tolerance.tsv

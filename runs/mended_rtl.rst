@@ -224,8 +224,8 @@ configuration    verdict                                 setup, slow  hold      
 riez_rco         SIGNOFF PASS, 30 passed                 +6.5 ps      +9.9 ps      354.7 mW, 1.26%
 riez_rco_launch  SIGNOFF PASS, 30 passed                 +21.9 ps     +11.0 ps     366.4 mW, 1.30%
 riez_rco_metal   SIGNOFF FAIL, 30 passed, equiv failed   +22.2 ps     +0.9 ps      366.4 mW, 1.30%
-riez_rco_spare   not ended
-riez_rco_eco     not ended
+riez_rco_spare   SIGNOFF PASS, 31 passed                 +21.8 ps     +11.0 ps     366.4 mW, 1.30%
+riez_rco_eco     not ended; 27 checks run, all passed    +0.7 ps      +9.9 ps      not written
 ================ ======================================= ============ ============ =========================
 
 riez_rco_launch's sdc check passes with the new reference, and its pending row went. riez_rco_metal's
@@ -267,9 +267,9 @@ only; the scan shift simulation of the same netlist passed. It now follows clock
 Hand-off
 ~~~~~~~~
 
-``make clock-arrivals`` measured each revision's column of ``constraints/clock_arrival.tsv`` on its
-recording run, and ``make handoff timing-reports handoff-sdc-compare`` then passed at every corner in
-both modes. The comparison first missed only the three ends of the one port-to-port path, ahb_hresetn to
+``make clock-arrivals`` measured the base, launch, spare and metal revisions' columns of
+``constraints/clock_arrival.tsv`` on their recording runs, and ``make handoff timing-reports
+handoff-sdc-compare`` then passed on each at every corner in both modes. The comparison first missed only the three ends of the one port-to-port path, ahb_hresetn to
 ahb_hreadyout, where the input's and the output's shifts cancel and, under its bound that ignores clock
 latency, the committed constraints count the reference register's late arrival into the input and not
 the output (committed 256.2 ps, hand-off 331.1 ps at the launch top's fast corner). The check now holds
@@ -280,9 +280,10 @@ revision    core_clk slow typical       fast          hclk slow     typical     
 =========== ============= ============= ============= ============= ============= =============
 base        46.6 ps       65.0 ps       40.0 ps       42.9 ps       28.8 ps       19.6 ps
 launch      62.0 ps       64.7 ps       43.0 ps       80.2 ps       53.8 ps       38.2 ps
-
+spare       62.0 ps       64.7 ps       43.0 ps       80.5 ps       54.0 ps       38.2 ps
+metal       62.1 ps       64.8 ps       43.0 ps       88.0 ps       54.9 ps       38.9 ps
 =========== ============= ============= ============= ============= ============= =============
 
 The figures are each revision's worst port end with the hand-off constraints, which sets its tolerance
 in ``constraints/arrival_tolerance.tsv``. The base's flow repairs the hclk inputs' hold for no early
-arrival, so its typical and fast hclk tolerances are 28 and 19 ps. The eco, spare and metal entries of both tables were not measured again.
+arrival, so its typical and fast hclk tolerances are 28 and 19 ps. The ECO revision's entries of both tables were not measured again.
