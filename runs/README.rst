@@ -69,6 +69,12 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `mended_rtl`_ (3)          riez_rco  launch finish  +14.4      0       +9.7        19         0         n/a
 `mended_rtl`_ (4)          riez_rco  launch finish  +9.1       0       +8.8        n/a        0         n/a
 `mended_rtl`_ (5)          riez_rco  sign-off       +44.5 s    0       +11.6 s     0          0 s       9,663
+`mended_rtl`_ (6)          riez_rco  finish         +8.7       0       +10.5       n/a        0         n/a
+`mended_rtl`_ (7)          riez_rco  sign-off       +6.5 s     0       +9.9 s      n/a        0 s       9,619
+`mended_rtl`_ (8)          riez_rco  launch signoff +21.9 s    0       +11.0 s     n/a        0 s       9,749
+`mended_rtl`_ (9)          riez_rco  spare sign-off +21.8 s    0       +11.0 s     n/a        0 s       9,832
+`mended_rtl`_ (10)         riez_rco  metal sign-off +22.2 s    0       +0.9 s      n/a        0 s       9,832
+`mended_rtl`_ (11)         riez_rco  ECO slack      +0.7 s     0       +9.9 s      n/a        n/a       n/a
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst
