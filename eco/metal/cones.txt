@@ -41,10 +41,13 @@ D(u_ahb_slave.g_launch_busy[2].u_launch_busy_sync.q) = Q("u_ahb_slave.g_launch_b
 D(u_ahb_slave.g_launch_busy[3].u_launch_busy_sync.meta) = strong(Q("g_launch[3].u_port.launch_busy"))
 D(u_ahb_slave.g_launch_busy[3].u_launch_busy_sync.q) = Q("u_ahb_slave.g_launch_busy[3].u_launch_busy_sync.meta")
 
-# read_select holds a counter's index, 0 to 4, whenever a read uses it. The RTL's read of a larger index
-# is undefined, and the syntheses of the start and of the patched RTL fill it differently, so the checks
-# leave those patterns out.
-assume ~(Q("u_ahb_slave.read_select[2]") & (Q("u_ahb_slave.read_select[1]") | Q("u_ahb_slave.read_select[0]")))
+# read_select holds a counter's index, 0 to 4, whenever a read uses it. The RTL leaves the read of a larger
+# index undefined. There the synthesized netlist loads 0 into bits 6, 8, 9 and 10, and the start another
+# value, so those bits take a term that clears them in that case; every other bit fills it as the start.
+let counter_load = Q("u_ahb_slave.read_wait") & Q("u_ahb_slave.u_configured_sync.q") \
+  & Q("u_ahb_slave.snapshot_request") & Q("u_ahb_slave.u_snapshot_acknowledge_sync.q")
+let high_index = Q("u_ahb_slave.read_select[2]") & (Q("u_ahb_slave.read_select[1]") | Q("u_ahb_slave.read_select[0]"))
+let keep_start = ~(L("counter_load") & L("high_index"))
 
 # Register reads that load STATUS or PARAMS into the read data register
 let read_start = PORT("ahb_hresetn") & ~Q("u_ahb_slave.read_wait") & PORT("ahb_hsel") & PORT("ahb_htrans[1]") \
@@ -59,8 +62,13 @@ D(u_ahb_slave.ahb_hrdata[4]) = OLD("u_ahb_slave.ahb_hrdata[4]") \
   | L("status_read") & Q("u_ahb_slave.g_launch_busy[0].u_launch_busy_sync.q")
 D(u_ahb_slave.ahb_hrdata[5]) = OLD("u_ahb_slave.ahb_hrdata[5]") \
   | L("status_read") & Q("u_ahb_slave.g_launch_busy[1].u_launch_busy_sync.q")
-D(u_ahb_slave.ahb_hrdata[6]) = OLD("u_ahb_slave.ahb_hrdata[6]") \
+D(u_ahb_slave.ahb_hrdata[6]) = OLD("u_ahb_slave.ahb_hrdata[6]") & L("keep_start") \
   | L("status_read") & Q("u_ahb_slave.g_launch_busy[2].u_launch_busy_sync.q")
 D(u_ahb_slave.ahb_hrdata[7]) = OLD("u_ahb_slave.ahb_hrdata[7]") \
   | L("status_read") & Q("u_ahb_slave.g_launch_busy[3].u_launch_busy_sync.q")
 D(u_ahb_slave.ahb_hrdata[12]) = OLD("u_ahb_slave.ahb_hrdata[12]") | L("params_read")
+
+# Counter bits whose undefined read the synthesized netlist fills with 0
+D(u_ahb_slave.ahb_hrdata[8]) = OLD("u_ahb_slave.ahb_hrdata[8]") & L("keep_start")
+D(u_ahb_slave.ahb_hrdata[9]) = OLD("u_ahb_slave.ahb_hrdata[9]") & L("keep_start")
+D(u_ahb_slave.ahb_hrdata[10]) = OLD("u_ahb_slave.ahb_hrdata[10]") & L("keep_start")
