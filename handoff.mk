@@ -99,8 +99,9 @@ $(HANDOFF_ROOT)/$1/$1_fast.spef: $(call handoff_spef,$1,fast) | handoff-revision
 	cp $$< $$@
 
 # LEF and Liberty, each corner in a session of its own, on that corner's parasitics and from the
-# functional constraints without driving cells
-$(HANDOFF_ROOT)/$1/$1.lef: $(call source_files,$1) $$($1_SPEFS) flow/abstract.tcl constraints/$1.func.sdc $$($1_BLOCK_LEFS) \
+# functional constraints, with the 1.15 GHz revisions' setup uncertainty, without driving cells
+$(HANDOFF_ROOT)/$1/$1.lef: $(call source_files,$1) $$($1_SPEFS) flow/abstract.tcl constraints/$1.func.sdc \
+    $(HANDOFF_FUNC_SDCS) $$($1_BLOCK_LEFS) \
     $(foreach corner,$(HANDOFF_CORNERS),$$(call $1_BLOCK_LIBS,$(corner))) | handoff-revision
 	$$(call guarded,$$(call handoff_views,$1),$(REVISION) $(PERIOD_$(REVISION)) $(call handoff_stage,$1))
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$1/$1_$(corner).lib): $(HANDOFF_ROOT)/$1/$1.lef
@@ -122,7 +123,7 @@ $(HANDOFF_ROOT)/$1/timing/%.rpt: $(call source_files,$1) $$($1_SPEFS) scripts/ha
 endef
 
 # handoff_views: LEF and Liberty of level $1 by flow/abstract.tcl
-handoff_views = grep -v set_driving_cell constraints/$1.func.sdc >$(HANDOFF_ROOT)/$1/$1.views.sdc && \
+handoff_views = cat constraints/$1.func.sdc $(HANDOFF_FUNC_SDCS) | grep -v set_driving_cell >$(HANDOFF_ROOT)/$1/$1.views.sdc && \
   for corner in $(HANDOFF_CORNERS); do \
     case $$corner in slow) libs="$(call corner_lib_list,slow)";; fast) libs="$(call corner_lib_list,fast)";; \
       *) libs="$(call corner_lib_list,typical)";; esac; \
