@@ -75,6 +75,9 @@ Run                        Level     Stage reached  WNS (ps)   TNS     Hold (ps)
 `mended_rtl`_ (9)          riez_rco  spare sign-off +21.8 s    0       +11.0 s     n/a        0 s       9,832
 `mended_rtl`_ (10)         riez_rco  metal sign-off +22.2 s    0       +0.9 s      n/a        0 s       9,832
 `mended_rtl`_ (11)         riez_rco  ECO slack      +0.7 s     0       +9.9 s      n/a        n/a       n/a
+`mended_rtl`_ (12)         riez_rco  ECO sign-off   +0.7 s     0       +9.9 s      n/a        0 s       9,619
+`mended_rtl`_ (13)         riez_rco  metal change   +23.1      0       +3.3        n/a        0         n/a
+`mended_rtl`_ (14)         riez_rco  metal sign-off +22.0 s    0       +2.7 s      n/a        0 s       9,832
 ========================== ========= ============== ========== ======= =========== ========== ========= ==========
 
 .. _slice_clock_tree: slice_clock_tree.rst

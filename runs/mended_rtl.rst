@@ -287,3 +287,85 @@ metal       62.1 ps       64.8 ps       43.0 ps       88.0 ps       54.9 ps     
 The figures are each revision's worst port end with the hand-off constraints, which sets its tolerance
 in ``constraints/arrival_tolerance.tsv``. The base's flow repairs the hclk inputs' hold for no early
 arrival, so its typical and fast hclk tolerances are 28 and 19 ps. The ECO revision's entries of both tables were not measured again.
+
+ECO top and metal change
+------------------------
+
+The ECO top's whole sign-off ran again, alone, on the design files of the section above, and the metal
+change was mended so that sign-off's equivalence check passes (commit 2cb1c27). The hand-off views of
+the 1.15 GHz revisions are now written with core_clk's 27.3 ps setup uncertainty (commit 6bdf959), and
+every 1.15 GHz revision's hand-off was built again with them.
+
+The ECO top
+~~~~~~~~~~~
+
+riez_rco_eco gives SIGNOFF PASS with 30 checks (``--record``): setup +0.7 ps, hold +9.9 ps, 365.9 mW (e)
+and 1.30% of IR drop at the top, and 19 of the top's cells changed (0.034%); drc passed on the 468 of the
+die's 2,336 windows that the deck ran on. ``make check-ir`` sums 2.05% with rco_slice_eco (VDD 2.045%,
+VSS 2.049%). ``make clock-arrivals`` measured the revision's column of the arrival table, which equals
+the base's, since the round changed no clock net. ``make handoff timing-reports handoff-sdc-compare``
+passed at every corner in both modes; the worst port ends set the revision's tolerance rows (table
+below). The hand-off timing reports, with the 27.3 ps uncertainty, give sign-off's worst slacks
+(``build/handoff/eco/timing_summary.txt``)::
+
+  RESULT rco_slice func slow setup 11.3 tns 0.0 in 31.2 out 137.7 hold 25.1 tns 0.0 in 50.0 out 111.3
+  RESULT riez_rco func slow setup 0.7 tns 0.0 in 0.7 out 136.1 hold 24.9 tns 0.0 in 31.9 out 69.0
+  RESULT riez_rco func fast setup 199.9 tns 0.0 in 199.9 out 253.3 hold 9.9 tns 0.0 in 13.6 out 32.1
+
+The metal change's undefined read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A SAT query on each synthesized netlist gave the next state of the four failing bits with read_select at
+5 to 7 in the cycle that loads a counter snapshot (read_wait, the synchronized configured flag,
+snapshot_request and the synchronized acknowledge all at 1), on six random snapshots. The synthesis of
+the metal RTL loads 0 into bits 6, 8, 9 and 10. The launch synthesis, whose logic the spare start carries,
+loads other functions of the snapshot bits there (bit 6 reads 1 on every pattern at index 5). The query
+was run from a scratch script and is not part of the tree; the cone check and sign-off's proof below
+stand for its result.
+
+``eco/metal/cones.txt`` now clears those four bits in that case with one shared term of the counter load
+and the index, every other bit keeping the start's fill, and its assume line went, so the cone check
+compares every random pattern. ``make metal-eco`` then took 71 s: 88 spare cells (81 gates and 7 hold
+buffers) and 12 spare flops, 214 nets routed again, the router's check 0 violations, and the change's own
+timing +23.1 ps of setup and +3.3 ps of hold at the fast corner. ``make metal-frozen-table`` wrote the
+same [frozen] table. ``make metal-equiv`` found the final netlist EQUIVALENT to the metal RTL, and
+``metal-equiv-bad`` failed as it must. Sign-off's equiv check alone (``--only equiv``) passed, failing
+only on the pending row, which went.
+
+The metal top's first whole run, started beside the ECO top's drc, was stopped by the kernel for memory
+(a 13 GB process of the run). Run again alone, riez_rco_metal gives SIGNOFF PASS with 31 checks: setup
++22.0 ps, hold +2.7 ps, 366.4 mW (e) and 1.30% at the top; frozen: no cell added, removed, resized or
+moved, the 12 joined flops as the clock tree's exception and 251 nets rerouted; faults 21 of 21, equiv,
+rtl, drc and lvs pass. The worst hold is still the busy flag's path, from ``u_launch_arbiter.owner[6]``
+through two spare gates to ``spare_g29_flop_1``.
+
+Own scripts on the new metal layout all pass: flat timing +5.1 ps of setup and +3.3 ps of hold (fast);
+the clock tree through the hierarchy 545.6 ps and 87.2 ps of skew for core_clk and 130.5 and 7.4 ps for
+hclk at the slow corner; SLVT 12.2% of the top's cells; scan shift through all 16 chains; known outputs
+after reset; the floorplan and scan check (856 to 858 flops on the core_clk chains, 109 on chain 15); and
+the summed IR drop, 2.05%. ``make check-idle-term`` passes on the mended RTL.
+
+Hand-off of the 1.15 GHz revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF and Liberty rule read the functional constraints alone, so each 1.15 GHz revision's timing
+models took 26.1 ps of setup uncertainty (3% of 869.5 ps) where its sign-off and the rest of its
+hand-off read 27.3 ps. The views now append the revision's uncertainty file; the ECO slice's slow model
+gives a minimum period of 858.26 ps, against 857.06 before. The base's views keep their inputs.
+
+``make handoff timing-reports handoff-sdc-compare`` then passed at every corner in both modes on the ECO,
+launch, spare and metal revisions. The metal revision's column of the arrival table was measured again
+on its new layout (hclk 126.9, 90.7 and 71.1 ps at the slow, typical and fast corners; core_clk
+unchanged), and the ECO revision's for the first time on the new layouts. The launch and spare revisions'
+worst port ends are those of the table in section Port reference; the ECO and metal revisions' are:
+
+=========== ============= ============= ============= ============= ============= =============
+revision    core_clk slow typical       fast          hclk slow     typical       fast
+=========== ============= ============= ============= ============= ============= =============
+eco         40.8 ps       65.0 ps       40.0 ps       42.9 ps       28.8 ps       19.6 ps
+metal       62.0 ps       64.9 ps       43.0 ps       89.7 ps       55.1 ps       38.9 ps
+=========== ============= ============= ============= ============= ============= =============
+
+The ECO round keeps the base's hold repair of the hclk inputs, so its typical and fast hclk tolerances
+are 28 and 19 ps, as the base's; every other row of both revisions states 30 ps. The ECO revision's
+comparison ran again with those rows and passed.

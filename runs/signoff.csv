@@ -103,22 +103,22 @@ riez_rco_eco,bench_single_launched_x1000,998
 riez_rco_eco,bench_single_rate_x1000,1000
 riez_rco_eco,bench_spread_launched_x1000,4000
 riez_rco_eco,bench_spread_rate_x1000,4000
-riez_rco_eco,bench_stalled_port_launched_x1000,2967
-riez_rco_eco,bench_stalled_port_settled_x1000,58
-riez_rco_eco,cell_area_um2,9628.25
+riez_rco_eco,bench_stalled_port_launched_x1000,2908
+riez_rco_eco,bench_stalled_port_settled_x1000,0
+riez_rco_eco,cell_area_um2,9618.69
 riez_rco_eco,core_area_um2,228671
 riez_rco_eco,die_area_um2,232149
-riez_rco_eco,eco_changes_pct,0
-riez_rco_eco,excepted_endpoints,439
-riez_rco_eco,exceptions,16
-riez_rco_eco,hold_slack_ns,0.011689
-riez_rco_eco,max_delays_ns,27.989
+riez_rco_eco,eco_changes_pct,0.0341346
+riez_rco_eco,excepted_endpoints,441
+riez_rco_eco,exceptions,18
+riez_rco_eco,hold_slack_ns,0.009861
+riez_rco_eco,max_delays_ns,41.289
 riez_rco_eco,period_ns,0.8695
-riez_rco_eco,power_mw,365.693
-riez_rco_eco,setup_slack_ns,0.051865
-riez_rco_eco,synth_cells,38986
+riez_rco_eco,power_mw,365.883
+riez_rco_eco,setup_slack_ns,0.000679
+riez_rco_eco,synth_cells,38955
 riez_rco_eco,timed_endpoints,70941
-riez_rco_eco,wire_length_um,735312
+riez_rco_eco,wire_length_um,741573
 riez_rco_launch,bench_arrival_latency_cycles,6
 riez_rco_launch,bench_masked_port_rate_x1000,3000
 riez_rco_launch,bench_roundrobin_launched_x1000,1000
@@ -163,15 +163,15 @@ riez_rco_metal,core_area_um2,228671
 riez_rco_metal,die_area_um2,232149
 riez_rco_metal,excepted_endpoints,503
 riez_rco_metal,exceptions,18
-riez_rco_metal,hold_slack_ns,0.000885
+riez_rco_metal,hold_slack_ns,0.002691
 riez_rco_metal,max_delays_ns,41.289
 riez_rco_metal,metal_cell_changes,0
 riez_rco_metal,period_ns,0.8695
-riez_rco_metal,power_mw,366.438
-riez_rco_metal,setup_slack_ns,0.022153
+riez_rco_metal,power_mw,366.441
+riez_rco_metal,setup_slack_ns,0.022045
 riez_rco_metal,synth_cells,39083
 riez_rco_metal,timed_endpoints,70814
-riez_rco_metal,wire_length_um,747595
+riez_rco_metal,wire_length_um,748363
 riez_rco_spare,bench_arrival_latency_cycles,6
 riez_rco_spare,bench_masked_port_rate_x1000,3000
 riez_rco_spare,bench_roundrobin_launched_x1000,1000
