@@ -317,8 +317,9 @@ fail.
      - medium
      - The comparison holds every port end to the tolerance that a committed
        table states for each revision, corner and clock, and fails where a
-       row is missing. The base revision's present layout states 28 ps
-       (typical) and 19 ps (fast) for hclk and 30 ps elsewhere. The launch
+       row is missing. The base revision's present layout and the ECO round
+       on it state 28 ps (typical) and 19 ps (fast) for hclk and 30 ps
+       elsewhere. The launch
        layout's hold repair takes the hclk inputs 20 ps early, so the
        launch revision and the two built on it state 30 ps everywhere.
      - make handoff-sdc-compare on every revision and

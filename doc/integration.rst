@@ -230,11 +230,9 @@ that clock keeps at least t ps of slack with the hand-off constraints, in
 both modes. The table below states the tolerance of each revision, corner and
 clock, and the reason gives the worst port end that sets it. The figures come
 from ``make handoff-sdc-compare`` on the layouts built from the mended RTL
-with the present port reference, for the base, launch, spare and metal revisions (run record
-"Three RTL mends, laid out on every revision", section Port reference).
-The ECO revision's rows, and its column of the arrival table, still hold
-the figures measured on the release 1.0 build (run record "Hand-off port
-tolerance"), and were not measured again on its new layout.
+with the present port reference, for every revision (run record "Three RTL
+mends, laid out on every revision", sections Port reference and "ECO top and
+metal change").
 
 .. csv-table:: Tolerance of the neighbours' clock arrival
    :file: ../constraints/arrival_tolerance.tsv
@@ -242,24 +240,23 @@ tolerance"), and were not measured again on its new layout.
    :header-rows: 1
    :widths: 12 12 12 14 50
 
-Both revisions meet 30 ps for core_clk at every corner and for hclk at the
-slow corner. For hclk at the typical and fast corners they meet 25 and 18 ps,
-because a few AHB-Lite inputs reach the AHB slave's registers through only an
-input buffer and one gate, about 22 ps at the fast corner. For example, an
-interconnect register that launches ahb_hsize clocked 30 ps early at the fast
-corner leaves the hold check at the write lane register 11.4 ps short, and
-the interconnect's own hold margin must then cover that. The released layouts are frozen, so these figures hold for both
-revisions as delivered. The comparison fails for a revision, corner or clock
-that has no row, so every new revision states its own rows.
+The base and ECO revisions meet 30 ps for core_clk at every corner and for
+hclk at the slow corner. For hclk at the typical and fast corners they meet
+28 and 19 ps, because their flow repairs the hold of the AHB-Lite inputs for
+no early arrival, and a few of them reach the AHB slave's registers through
+only an input buffer and one gate. For example, an interconnect register that
+launches ahb_hwdata[0] clocked 30 ps early at the fast corner leaves the hold
+check at ``u_ahb_slave.hold_timeout[0]`` 10.4 ps short, and the
+interconnect's own hold margin must then cover that. The comparison fails for
+a revision, corner or clock that has no row, so every new revision states its
+own rows.
 
 The launch revision meets 30 ps everywhere. Its hold repair takes the hclk
 inputs as if they arrived 20 ps early, which is the 30 ps less the 5.1 ps
 between the mean and the reference register's early arrival at the fast corner
-and the repair's own 8 ps margin, rounded up. The comparison of the release
-1.1 build confirms these rows: the worst port ends keep 36.7 ps (core_clk) and
-34.0 ps (hclk) at the fast corner, and 48.1 ps for hclk at the typical one.
-The spare and metal revisions meet 30 ps everywhere as well, with worst ends
-of 36.7 ps (core_clk) and 34.1 and 33.8 ps (hclk) at the fast corner.
+and the repair's own 8 ps margin, rounded up. The worst port ends of the
+launch, spare and metal revisions keep 38.2 to 38.9 ps for hclk and 43.0 ps
+for core_clk at the fast corner (the table).
 
 Resets
 ======

@@ -1846,8 +1846,12 @@ that netlist is the revision's reference. The changed cones are written as
 next-state expressions over existing registers and input ports in a cone file
 beside the patch script, one line per register: the busy flag of each port,
 both stages of each synchronizer, and read data bits 4 to 7 and 12, which
-take their old next state ORed with the STATUS or PARAMS read term. The
-script checks each expression against the synthesized netlist on random
+take their old next state ORed with the STATUS or PARAMS read term. The RTL
+leaves a counter read of an index above 4 undefined, which no read reaches;
+the synthesized netlist loads 0 there into read data bits 6 and 8 to 10,
+where the start loads another value, so those bits' old next state is
+cleared by a term of the counter load and the index, and every other bit
+keeps the start's fill. The script checks each expression against the synthesized netlist on random
 values before it lays anything out, so a wrong line stops the change.
 
 Where the layout already has a net with the value of a term, or of its
@@ -1896,7 +1900,7 @@ Verification plan
 A reference model, written from this document and the interface document,
 predicts every launched wave from the records that reach each slice. The
 self-checking top-level testbench (``rco_tb``) is written from the interface
-document by someone other than the RTL's author. Each run selects a test with
+document, not from the RTL. Each run selects a test with
 ``+test=NAME``, ends with ``BENCH PASS`` or ``BENCH FAIL``, and checks on every
 run that every accepted record that is not dropped is launched exactly once,
 in a legal wave, keeping the orders that the interface document promises.
