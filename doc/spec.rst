@@ -968,7 +968,7 @@ not change.
 A round may resize, swap the threshold of, add or move at most 3% of a level's
 instances. We count the placed standard cells without fill, decap, tap cells
 and macros, as sign-off's placed-cell figure does, because these are what a
-repair changes. That gives 26,283 cells in the slice and 55,642 at the top, so
+repair changes. That gives 26,283 cells in the slice and 55,662 at the top, so
 788 and 1,669 changes a round. The slice's changes land once, on the master,
 which every slice instance shares. The round script and the ECO sign-off's
 goal are stricter than the rule: both count the changes of all rounds
