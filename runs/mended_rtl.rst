@@ -368,4 +368,5 @@ metal       62.0 ps       64.9 ps       43.0 ps       89.7 ps       55.1 ps     
 
 The ECO round keeps the base's hold repair of the hclk inputs, so its typical and fast hclk tolerances
 are 28 and 19 ps, as the base's; every other row of both revisions states 30 ps. The ECO revision's
-comparison ran again with those rows and passed.
+comparison ran again with those rows and passed. ``make handoff-sdc-compare-bad`` still fails its three cases,
+each on what it plants (the early arrival, the base's tolerance and the missing uncertainty).
